@@ -1,0 +1,161 @@
+vshader interface
+=================
+
+The block has two streams on the core clock, a ring node on the ring clock, and the clock, reset and
+scan pins. Every output comes from a register. Every input goes to a register through buffers only,
+except ``vary_ready``, which acts in the cycle in which it is sampled.
+
+Ports
+-----
+
+=====================  ====  =====  ===========  =====  ==========================================
+Port                   Dir   Width  Clock        Edge   Function
+=====================  ====  =====  ===========  =====  ==========================================
+``clk``                in    1                   south  core clock, 7.5 ns
+``rst_n``              in    1      async        south  core reset, active low
+``ring_clk``           in    1                   south  ring clock, 20 ns
+``ring_rst_n``         in    1      async        south  ring reset, active low
+``attr_valid``         in    1      clk          west   attribute word offered
+``attr_data``          in    128    clk          west   attribute word, x in bits 31:0
+``attr_ready``         out   1      clk          west   attribute word will be taken
+``vary_valid``         out   1      clk          east   varying word offered
+``vary_data``          out   128    clk          east   varying word, x in bits 31:0
+``vary_ready``         in    1      clk          east   varying word taken
+``ring_in_valid``      in    1      ring_clk     north  flit on ``ring_in_data``
+``ring_in_data``       in    64     ring_clk     north  incoming flit
+``ring_out_valid``     out   1      ring_clk     north  flit on ``ring_out_data``
+``ring_out_data``      out   64     ring_clk     north  outgoing flit
+``scan_en``            in    1                   south  scan shift, high in shift
+``test_mode``          in    1                   south  resets straight from their pins
+``scan_in``            in    17                  south  chain inputs, bit 16 on ``ring_clk``
+``scan_out``           out   17                  south  chain outputs, low in functional mode
+=====================  ====  =====  ===========  =====  ==========================================
+
+Port timing counts from the mean clock arrival at our registers: 3.0 ns of input and output delay on
+the attribute stream, 3.4 ns on the varying stream, 9 ns on the ring, and 3.0 ns elsewhere. In shift
+both clocks run at 40 ns with 10 ns of port delay.
+
+Streams
+-------
+
+Both streams transfer a word at each rising edge of ``clk`` at which valid and ready are both high.
+
+Attribute stream
+    ``attr_ready`` is registered. Every word offered while it is high is taken and kept, in order.
+    The word goes to a pin register at every edge and into the FIFO one edge later, so
+    ``attr_ready`` falls while two entries are still free. The sender may drop ``attr_valid`` at any
+    time.
+
+Varying stream
+    ``vary_valid`` and ``vary_data`` come from the output register, which holds the oldest word. A
+    word stays on the port, unchanged, until it is taken. When ``vary_ready`` is high at an edge with
+    ``vary_valid`` high, the output register loads the next word at that same edge, so words can leave
+    at every edge.
+
+The words of a batch follow program order: for each IN (or OUT), vertex 0 to vertex 15.
+
+Ring
+----
+
+The node is one register stage on a daisy-chained ring. A flit is 64 bits.
+
+=======  ======  ==================================================================
+Bits     Field   Meaning
+=======  ======  ==================================================================
+63:62    kind    0 write request, 1 read request, 2 response, 3 error response
+61:56    node    a request's destination; a response's source
+55:48    tag     chosen by the requester, returned in the response
+47:46    --      zero
+45:32    addr    word address (below)
+31:0     data    write data, read data, or zero
+=======  ======  ==================================================================
+
+At each rising edge of ``ring_clk`` the node loads its output register from ``ring_in``. A request
+whose node field is ``NODE_ID`` (1) is consumed: it leaves an empty slot, which carries a response if
+one is waiting. Every other flit passes unchanged, one cycle later. Responses name our node, return
+the request's tag and address, and carry the read data of a successful read or else zero.
+
+Every request to the node is answered exactly once. Responses leave in the order of their requests,
+except a refusal of a request that finds the request FIFO full, which is answered at once in the
+request's own slot with an error. With the request and response FIFOs eight entries deep, requests
+at one per ``ring_clk`` cycle never fill them while the core is running its clock, because a request
+returns its entry within about five ``ring_clk`` cycles (the pointer crossing, the access and the
+return crossing).
+
+Address map
+~~~~~~~~~~~
+
+Addresses count 32-bit words.
+
+==================  ========  ================================================================
+Address             Access    Contents
+==================  ========  ================================================================
+0x0000 - 0x07FF     RW        instruction store: instruction addr[10:2], word addr[1:0]
+                              (word 0 is bits 31:0 of the instruction)
+0x0800 - 0x0BFF     RW        constant store: constant addr[9:2], component addr[1:0] (0 = x)
+0x1000              RW        CTRL: bit 0 run
+0x1001              RW        START_PC: bits 8:0
+0x1002              RO        STATUS: bit 0 idle, bits 7:4 error code, bits 24:16 error PC
+0x1003              RO        BATCHES: completed batches since the core reset
+==================  ========  ================================================================
+
+Unlisted bits read as zero. Every other address, and a write to a read-only register, gets an error
+response and changes nothing.
+
+Writing CTRL with the run bit set clears the error code and error PC and starts the shader when it is
+idle. Clearing the run bit lets the current batch finish, after which the shader goes idle. START_PC
+takes effect at the next batch start.
+
+Store access and the shader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stores can be read and written only while the shader is idle, which includes the wait for the
+first attribute word of a batch. At other times a store access is refused with an error response and
+changes nothing. A store or START_PC write accepted during the wait makes the sequencer fetch the
+first instruction and its constant again before the batch starts, so the batch runs the new code.
+CTRL, START_PC, STATUS and BATCHES can be accessed at any time. Requests are served in order, one at a
+time; the core performs a write in the same cycle in which it sends its response.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released at the second rising edge of its own clock after
+its pin rises; the logic behind it takes its first transfer at the third edge. The stores' contents and
+the registers of the register file survive every reset.
+
+Core reset alone (``rst_n``)
+    Both stream FIFOs are emptied, the sequencer stops, CTRL, START_PC, STATUS and BATCHES clear, and
+    ``attr_ready`` and ``vary_valid`` stay low until the core leaves reset. The ring node goes on
+    running: a request waiting for the core, or arriving during the reset, is answered with an error,
+    and responses already queued leave as normal. A write answered with an error did not happen.
+
+Ring reset alone (``ring_rst_n``)
+    The node's register stage clears and ``ring_out_valid`` stays low. Flits arriving during the reset
+    are dropped, so the ring must carry no valid flit until the third ``ring_clk`` edge after
+    ``ring_rst_n`` rises. The shader goes on running. Requests accepted before the reset are still
+    answered, after it.
+
+Both resets together
+    The request and response FIFOs of the crossing are emptied too. They clear only when both resets
+    are low at once, so neither domain alone can move a crossing pointer under the other.
+
+In ``test_mode`` the resets reach the logic straight from the pins.
+
+Where requests meet
+-------------------
+
+============================================  ==================================================
+Case                                          Outcome
+============================================  ==================================================
+Store access while a batch runs               refused with an error response, store unchanged
+Store write during the wait for the first     accepted; the first instruction and its constant
+attribute word                                are fetched again before the batch starts
+Register file read and write in one cycle     always different vertices, so never one address
+Attribute FIFO push and pop in one cycle      both happen
+Varying FIFO push and pop in one cycle        both happen; a full FIFO stalls the OUT, not the
+                                              stream
+Requests faster than the core serves them     queued in the request FIFO; one that finds it
+                                              full is refused at once with an error
+Write to CTRL and END in one cycle            the write wins; END reads the run bit after it
+Write of START_PC while a batch runs          used at the next batch start
+============================================  ==================================================

@@ -1,0 +1,464 @@
+padma-vs specification
+======================
+
+padma-vs is the vertex shader of the cluster SoC. Sixteen vertices run in lock step as one batch, and
+the block issues one vec4 instruction for one vertex in every cycle. It is hardened as one flat macro,
+``vshader``, on IHP SG13G2 and runs from the memory controller's 133.33 MHz clock (``clk``, 7.5 ns).
+A second clock, ``ring_clk`` (50 MHz, asynchronous), runs the ring node through which the host loads
+the instruction and constant stores and reads the status.
+
+The ports, the ring flits and the address map are given in the interface document. This document
+covers the instruction set, the number formats, the pipeline and the physical plan.
+
+Parameters
+----------
+
+=========  =======  ==============================================================
+Name       Value    Meaning
+=========  =======  ==============================================================
+LANES      4        FP32 component lanes. 2 to 4 are accepted by the plan; the RTL
+                    is built and tested for 4 only (see `Sizing`_)
+NODE_ID    1        ring node identifier (6 bits)
+=========  =======  ==============================================================
+
+Units
+-----
+
+The block contains these units. Each is one RTL module, or a small group of them.
+
+=================  ============================  =====================================================
+Unit               Module                        Function
+=================  ============================  =====================================================
+Sequencer          ``vs_sequencer``              PC, run control, active mask, mask and loop stacks,
+                                                 predicates, prefetch of both successors, errors
+Instruction store  ``vs_instr_store``            two 1P 512x64 SRAMs, bits 63:0 and 127:64
+Constant store     ``vs_const_store``            two 1P 256x64 SRAMs, components x,y and z,w
+Register file      ``vs_regfile``                copy A (read port 0) and copy B (read port 1), four
+                                                 2P 512x32 SRAMs each, one per component
+Operand stage      ``vs_operand``                source select, swizzle, absolute value, negate
+Vector lanes       ``vs_lane``                   fused multiply-add, MIN/MAX, compares, FLR/FRC
+Dot-product tree   ``vs_dot_tree``               (p0+p1)+(p2+p3) for DP3 and DP4
+Scalar unit        ``vs_scalar``                 RCP, RSQ, EX2, LG2 by table and quadratic
+Write-back         ``vs_writeback``              result select, write mask, active mask, predicate
+Stream FIFOs       ``vs_attr_fifo``,             8 x 128-bit each, valid/ready on the stream side
+                   ``vs_vary_fifo``
+Stall              ``vs_stall``                  one registered stall for the whole core
+Ring node          ``vs_ring_node``              ring register stage, request and response crossings
+Wrappers           ``vs_sram_*``,                SRAMs, clock gates and synchronizers
+                   ``vs_clock_gate``, ``vs_sync``
+=================  ============================  =====================================================
+
+Instruction set
+---------------
+
+Every instruction is 128 bits wide. It names up to two registers (``ra`` on read port 0, ``rb`` on read
+port 1) and one constant (``cidx``), and each of its three operands picks one of them.
+
+Encoding
+~~~~~~~~
+
+=========  ========  =================================================================
+Bits       Field     Meaning
+=========  ========  =================================================================
+127:122    op        opcode
+121:117    dst       destination register
+116:113    wmask     component write mask, bit 0 is x and bit 3 is w
+112        setp      a compare also writes the vertex's predicate
+111:110    comp      component for the scalar source and for the predicate
+109:105    ra        register read on port 0 (copy A)
+104:100    rb        register read on port 1 (copy B)
+99:92      cidx      constant index
+91:80      src0      operand a
+79:68      src1      operand b
+67:56      src2      operand c
+55:47      target    branch target
+46:39      count     loop count
+38:0       --        ignored, written as zero
+=========  ========  =================================================================
+
+Each operand field has this layout.
+
+=========  ========  =================================================================
+Bits       Field     Meaning
+=========  ========  =================================================================
+11:10      sel       0 = register ``ra``, 1 = register ``rb``, 2 = constant ``cidx``,
+                     3 = reads as +0.0 in every component
+9:2        swizzle   source component of each result component: bits 3:2 for x,
+                     5:4 for y, 7:6 for z, 9:8 for w (0 = x ... 3 = w)
+1          neg       negate
+0          abs       absolute value
+=========  ========  =================================================================
+
+The modifiers work on the bit pattern: absolute value clears bit 31, then negate inverts it. The
+identity swizzle is 8'b11_10_01_00.
+
+Opcodes
+~~~~~~~
+
+Operands a, b and c are src0, src1 and src2 after swizzle and modifiers. Denormal operands are read as
+zero of the same sign by every arithmetic operation.
+
+======  ========  =====================================================================
+Code    Name      Operation
+======  ========  =====================================================================
+0x00    NOP       nothing
+0x01    MOV       d = a, as MAD(a, 1.0, -0.0)
+0x02    MUL       d = a * b, as MAD(a, b, -0.0)
+0x03    ADD       d = a + b, as MAD(a, 1.0, b)
+0x04    MAD       d = a * b + c, rounded once
+0x05    DP3       d.xyzw = (p0 + p1) + (p2 + -0.0), pk = MUL(a.k, b.k)
+0x06    DP4       d.xyzw = (p0 + p1) + (p2 + p3)
+0x07    MIN       d = min(a, b)
+0x08    MAX       d = max(a, b)
+0x09    SLT       d = a < b ? 1.0 : 0.0
+0x0A    SGE       d = a >= b ? 1.0 : 0.0
+0x0B    SEQ       d = a == b ? 1.0 : 0.0
+0x0C    SNE       d = a != b ? 1.0 : 0.0
+0x0D    FRC       d = MAD(a, 1.0, -FLR(a))
+0x0E    FLR       d = floor(a)
+0x10    RCP       d.xyzw = 1 / a[comp]
+0x11    RSQ       d.xyzw = 1 / sqrt(a[comp])
+0x12    EX2       d.xyzw = 2 ^ a[comp]
+0x13    LG2       d.xyzw = log2(a[comp])
+0x18    IN        d = next attribute word, as MOV
+0x19    OUT       push a to the varying stream, bits unchanged
+0x20    IF        see `Control flow`_
+0x21    ELSE
+0x22    ENDIF
+0x23    LOOP
+0x24    BREAK
+0x25    ENDLOOP
+0x3F    END       end of the batch
+======  ========  =====================================================================
+
+Every other code is illegal. Each sum in DP3 and DP4 is an ADD, so it is rounded and flushed on its
+own.
+
+Write-back
+~~~~~~~~~~
+
+Every opcode from MOV to LG2, and IN, produces a result, which writes component k of ``dst`` for
+vertex v when ``wmask[k]`` is set and v is active. NOP, OUT, the control instructions and END write
+nothing. A compare with ``setp`` also sets the predicate of each active vertex to its result in
+component ``comp`` (1 for 1.0); inactive vertices keep theirs. ``setp`` is ignored on other opcodes.
+
+Registers keep their contents between batches and through resets. Their contents after power-up are
+undefined, so a program writes a register before it reads it.
+
+Number formats
+--------------
+
+All values are IEEE 754 binary32. Results are bit-exact against the reference model.
+
+Rounding
+    Every result is rounded once, to nearest, ties to even, with an unbounded exponent. A rounded
+    magnitude of at least 2^128 gives infinity of the result's sign.
+
+Denormals
+    Denormal operands are read as zero of their own sign. A rounded result whose magnitude is below
+    2^-126 becomes zero of the result's sign (flush after rounding).
+
+Zeros
+    An exact zero sum is +0, unless both addends are negative zeros (or negative products of zeros),
+    which gives -0. The sign of a product is the exclusive OR of its operands' signs.
+
+NaN
+    Every NaN result is the canonical 0x7FC00000. NaN operands, infinity times zero and the sum of
+    opposite infinities give it.
+
+MIN, MAX
+    Any NaN operand gives the canonical NaN. Otherwise -0 orders below +0, so min(-0, +0) = -0 and
+    max(-0, +0) = +0. The result is the chosen operand after the denormal flush.
+
+Compares
+    IEEE rules on the flushed operands: -0 equals +0, and a NaN operand makes SLT, SGE and SEQ false
+    and SNE true.
+
+FLR
+    NaN gives the canonical NaN and infinities stay. For magnitudes below 1, +0 and positive values
+    give +0, -0 gives -0, and negative values give -1.0. Otherwise the fraction bits are cleared,
+    and a negative value with a non-zero fraction is moved one down.
+
+FRC
+    MAD(a, 1.0, -FLR(a)), so FRC(+-inf) and FRC(NaN) are NaN, FRC of an integer is +0, and
+    FRC(-2^-30) rounds to 1.0.
+
+Scalar unit
+-----------
+
+RCP, RSQ, EX2 and LG2 read component ``comp`` of operand a and write the same value to all four
+components. Each reduces its input to a 7-bit segment index ``i`` and a 16-bit offset ``d``, evaluates
+a quadratic on integers, and assembles the result. The coefficients come from the table package
+``vs_scalar_table_pkg`` (rtl/vs_scalar_table_pkg.sv), which scripts/gen_scalar_tables.py writes.
+
+Evaluation
+~~~~~~~~~~
+
+For function f and index i the package gives ``C0`` (unsigned, 27 bits), ``C1`` (signed, 24 bits) and
+``C2`` (signed, 16 bits), in units of 2^-27. With ``>>>`` the arithmetic shift (floor):
+
+.. code-block:: text
+
+   sq = (d * d) >> 16
+   y  = C0 + ((C1 * d) >>> 16) + ((C2 * sq) >>> 16)
+   q  = (y + 8) >>> 4, limited to 0 .. 2^23 - 1
+
+For RCP, RSQ and EX2, ``q`` is the 23-bit fraction of the result. The tables approximate g over each
+segment, with s = d / 2^16 the position in it.
+
+Reduction
+~~~~~~~~~
+
+Below, a normal input is (-1)^s * (1 + u * 2^-23) * 2^e with e unbiased.
+
+=====  ===========================  =======================================  ==========================
+Func   Index and offset             g                                        Result
+=====  ===========================  =======================================  ==========================
+RCP    i = u[22:16], d = u[15:0]    2 / (1 + u') - 1                         (-1)^s * (1 + q) * 2^(-e-1)
+RSQ    i = {e[0], u[22:17]},        2 / sqrt(t) - 1, t = 2^e[0] * (1 + u')   (1 + q) * 2^(-(e - e[0])/2 - 1)
+       d = u[16:1]
+EX2    X = floor(a * 2^23),         2^v' - 1                                 (1 + q) * 2^n
+       n = X >>> 23, v = X[22:0],
+       i = v[22:16], d = v[15:0]
+LG2    i = u[22:16], d = u[15:0]    log2(1 + u')                             V * 2^-27, V = e * 2^27 + y,
+                                                                             rounded to nearest even
+=====  ===========================  =======================================  ==========================
+
+Here u' and v' are the fractions as real numbers in [0, 1), and q counts units of 2^-23.
+
+Special cases, checked first:
+
+======  ====================================================================================
+Func    Cases
+======  ====================================================================================
+RCP     NaN gives NaN. +-0 gives +-inf, +-inf gives +-0. u = 0 gives exactly (-1)^s * 2^-e.
+        A result below 2^-126 (e > 125, or e = 127 with u = 0) gives zero of sign s.
+RSQ     NaN and every negative value but -0 give NaN. -0 gives -inf, +0 gives +inf,
+        +inf gives +0. e even with u = 0 gives exactly 2^(-e/2).
+EX2     NaN gives NaN. a >= 128, +inf included, gives +inf. a < -126, -inf included, gives +0.
+LG2     NaN and negative values give NaN (-0 excepted). +-0 gives -inf, +inf gives +inf.
+        V = 0 gives +0.
+======  ====================================================================================
+
+In RSQ, e[0] is bit 0 of e in two's complement, so an odd e selects the upper 64 segments, which
+cover t in [2, 4). The generator fits each segment by interpolation at three Chebyshev nodes, rounds
+the coefficients to integers, checks their widths, and prints the largest error over every input of
+every segment. Its figures are in `Scalar accuracy`_.
+
+Control flow
+------------
+
+A batch starts with all sixteen vertices active, every predicate 0, both stacks empty and the PC at
+the start PC. The active mask gates register and predicate writes. Every instruction, control
+instructions and END included, takes sixteen issue cycles, one for each vertex. The choice of the
+next instruction is made in the cycle in which vertex 15 issues, from the predicates and the mask as
+they are then, and vertex 0 of the chosen instruction issues in the next cycle.
+
+The mask stack is eight entries deep and holds active masks. The loop stack is four entries deep;
+each entry holds the start PC (the LOOP's PC plus one), the remaining count, the entry mask and the
+mask-stack depth at the LOOP.
+
+=========  ==========================================================================================
+Op         Action
+=========  ==========================================================================================
+IF         Push the mask, then mask = mask AND predicates. An empty mask jumps to ``target``,
+           which names the matching ELSE or ENDIF.
+ELSE       mask = top AND NOT mask. The entry stays on the stack. An empty mask jumps to
+           ``target``, which names the matching ENDIF.
+ENDIF      mask = pop. An empty mask jumps to ``target`` (below); otherwise the next instruction
+           follows.
+LOOP       With count 0 or an empty mask, jump to ``target`` (the instruction after the matching
+           ENDLOOP) and push nothing. Otherwise push {PC + 1, count, mask, mask depth}.
+BREAK      b = mask AND predicates. Clear b in the mask and in every mask-stack entry pushed inside
+           the innermost loop (index at or above its recorded depth). An empty mask jumps to
+           ``target`` (below).
+ENDLOOP    count = count - 1. With count > 0 and a non-empty mask, jump to the start PC. Otherwise
+           pop the loop stack and restore its entry mask.
+END        With the run bit set, the next batch starts at the start PC; otherwise the shader
+           goes idle.
+=========  ==========================================================================================
+
+The targets of BREAK and ENDIF name the next matching point of the code around them: the ELSE or
+ENDIF of the innermost IF that is open inside the innermost loop, or, with none open, that loop's
+ENDLOOP. Outside every loop the target of ENDIF is the next instruction. The program writer sets the
+targets; the hardware does not check them. In the example below, vertices 0-7 have p set; BREAK
+empties the mask and jumps to ENDIF, which restores 8-15, so they do the work of this and later
+iterations.
+
+.. code-block:: text
+
+   LOOP 4          ; target after ENDLOOP
+     IF p          ; target ENDIF
+       BREAK       ; target ENDIF
+     ENDIF         ; target ENDLOOP
+     work
+   ENDLOOP
+
+Predicates change only by compares with ``setp``, and only for active vertices. A vertex that breaks
+out of a loop stays inactive until that loop's ENDLOOP restores the entry mask.
+
+Errors
+~~~~~~
+
+An error is found when an instruction becomes current, before its first vertex issues. That
+instruction issues nothing; the slots already issued drain, the shader goes idle, the run bit is
+cleared, and the status keeps the code and the PC.
+
+====  =================================================================================
+Code  Cause
+====  =================================================================================
+0     none
+1     IF with the mask stack full
+2     ELSE or ENDIF with no IF open inside the innermost loop (or none at all)
+3     LOOP with the loop stack full (only when it would push)
+4     BREAK or ENDLOOP with the loop stack empty, or ENDLOOP with an IF still open inside
+      its loop
+5     IN or OUT with either stack not empty
+6     illegal opcode
+7     the next PC would pass 511
+8     END with either stack not empty
+====  =================================================================================
+
+A second ELSE in one IF is not detected; it inverts the mask again.
+
+Streams
+-------
+
+IN and OUT are legal only with both stacks empty, so all sixteen vertices are active and each moves
+exactly sixteen words: vertex 0 first. IN writes the word as MOV would (denormals flushed, NaN made
+canonical); word bits 31:0 are x and 127:96 are w. OUT sends operand a as the operand stage made it.
+
+The attribute FIFO is popped when the slot enters the operand registers (edge I+4) and the varying
+FIFO is pushed at the same edge. The issue stage keeps credits: an IN issues only if the FIFO holds a
+word that no earlier IN in flight has claimed, and an OUT only if a free entry is left after those
+claimed by OUTs in flight. Otherwise the whole block stalls (see `Stall`_).
+
+Run control
+-----------
+
+The host sets the run bit and the start PC through the ring (interface document). An idle shader with
+the run bit set fetches the instruction at the start PC with its constant, and starts the batch once
+the attribute FIFO holds a word that no IN in flight has claimed. While it waits it counts as idle:
+the stores can be accessed, and a cleared run bit sends it idle. A store write or a start PC write
+accepted during the wait discards the prefetched instruction and constant, which are fetched again
+before the batch may start. END with the run bit set moves on to the next batch at once under the
+same rule; after the last slot of END has issued, the first slot of the next batch issues in the next
+cycle when the FIFO already holds its word. The status keeps a count of completed batches.
+
+Pipeline
+--------
+
+With LANES = 4 one vertex slot moves as below. I is its issue cycle, and edge n ends cycle n.
+
+========  ==============================================================================
+Edge      Event
+========  ==============================================================================
+I         issue: instruction register and vertex counter give the addresses and the slot's
+          active bit
+I+1       read addresses registered beside the register-file SRAMs
+I+2       SRAM read (port A of both copies)
+I+3       read data captured in registers at the SRAM pins, with no logic between
+I+4       operand registers (source select, swizzle, modifiers, broadcast constant);
+          attribute pop and varying push
+I+5       lanes: multiplier partial products, addend alignment
+I+6       lanes: partial product reduction
+I+7       lanes: final addition
+I+8       lanes: normalization
+I+9       lanes: rounding, specials; products for the dot-product tree
+I+10      tree level 1: alignment
+I+11      tree level 1: addition and normalization
+I+12      tree level 1: rounding
+I+13      tree level 2: alignment
+I+14      tree level 2: addition and normalization
+I+15      result select registered beside the write port; predicate written
+I+16      SRAM write (port B of both copies)
+========  ==============================================================================
+
+Every operation has this latency, so the write port never sees two results at once, and lane, MIN,
+MAX, compare and scalar results wait in delay registers for the tree's. The register read at I+2 and
+the write at I+16 are 14 cycles apart, so the same vertex of the next instruction reads at I+18 and
+needs no interlock. A read and a write in one cycle are always for different vertices. A compare
+whose vertex 15 issues at I writes that predicate at edge I+15, and an IF that follows issues vertex
+15 at I+16 and registers its choice at edge I+16.
+
+With LANES = 2 each vertex would take two cycles, x and y first, and the tree would take the second
+pair's products a cycle later, still within the 14 cycles. That size is not built.
+
+Stall
+-----
+
+One register, ``stall``, holds the stall for the core. It is computed one cycle ahead from the
+credits of the slot that would issue next and registered, and in the next cycle it disables every
+pipeline clock gate and every SRAM enable. An SRAM that is not enabled keeps its output, so data read
+just before a stall are captured when it ends, and no skid stage is needed. The stream side of both
+FIFOs, their pin registers, ``attr_ready`` and ``vary_valid`` run on the free clock, so the FIFOs
+fill and drain during a stall. The ring handler's store accesses happen only while the shader is
+idle, so a stall never blocks them.
+
+Resets and modes
+----------------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer
+on its own clock. In ``test_mode`` the resets come straight from their pins. The outcome of each reset
+alone, and what the ring crossing does through it, are given in the interface document.
+
+In scan shift (``scan_en`` high) every clock gate is open and every SRAM enable is held off.
+
+Clocks and scan
+---------------
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``) and every clock gate is ``sg13g2_slgcp_1``, whose
+test enable is ``scan_en``. There are sixteen core chains on ``clk`` (``scan_in[15:0]`` to
+``scan_out[15:0]``) and one chain on ``ring_clk`` (bit 16), stitched by location and balanced. No
+chain ends on the first stage of a synchronizer. The RTL declares the scan ports and drives
+``scan_out`` low; the flow connects them.
+
+The core clock enters at the south centre and climbs the datapath on a hand-placed trunk, which no
+macro blocks. Clock gates take each stage's register group. Insertion delay must stay within 3.0 ns
+at the slow corner, and skew over every core-clock sink within 0.6 ns.
+
+SRAM interface timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The 512-word read takes 6.62 ns at the slow corner, 6.95 ns with the 5% derate. With the capture
+flop's 0.30 ns setup and 0.225 ns of uncertainty that leaves nothing in 7.5 ns, so the SRAM clock
+pins are scheduled about 0.3 ns ahead of the flops, which leaves about 0.26 ns.
+
+The address, data and mask pins need about 0.85 to 1.03 ns of hold at the slow corner. We launch them
+from ordinary rising-edge registers and let the flow's hold repair add delay cells, at both corners.
+The early SRAM clock adds 0.3 ns to their hold margin and takes it from their setup, which has more
+than 5 ns to spare. About 1,100 pins need one or two delay cells each, which we place in the channels
+where the pins face the logic. We rejected falling-edge launch registers, because they halve the
+time of the logic in front of them and mix clock edges in the scan chains.
+
+Sizing
+------
+
+The first synthesis decides LANES, the setting that comes nearest to 100,000 cells. The counts are in
+runs/. The RTL checks at elaboration that LANES is 4.
+
+Floorplan
+---------
+
+The core is a rectangle 1.3 times as wide as it is tall, at 62% utilization. With about 1.8 mm² of
+cells and 1.69 mm² of SRAM, that gives 1.8 + 1.69 = 3.49 mm² of content, 5.63 mm² of core, and
+about 2706 x 2081 um. The outline is fixed at RTL freeze from the measured cell area.
+
+Register-file copy A stands on the west edge and copy B on the east, one row per component from the
+south edge up, rows x and y (and z and w) facing each other across a shared channel with their pins
+on it. The instruction store stands above the constant store in each north corner, their pins facing
+across a fetch channel. The stream FIFOs sit in the band between the stores and the register file,
+with their pins on the west and east edges, and the datapath takes the whole centre from the south
+edge up to the sequencer. Macros use R0 and MX only and keep at least 5 um from each other.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with the block's supply pins on
+TopMetal1; TopMetal2 is left to the chip. Metal5 straps cross every SRAM to reach its Metal4 supply
+pins. Static IR drop is at most 3% on each rail.
+
+Scalar accuracy
+---------------
+
+Filled in from the table generator's output.
