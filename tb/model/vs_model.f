@@ -1,0 +1,2 @@
+rtl/vs_scalar_table_pkg.sv
+model/vs_model_pkg.sv
