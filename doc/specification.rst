@@ -231,13 +231,13 @@ Special cases, checked first:
 ======  ====================================================================================
 Func    Cases
 ======  ====================================================================================
-RCP     NaN gives NaN. +-0 gives +-inf, +-inf gives +-0. u = 0 gives exactly (-1)^s * 2^-e.
-        A result below 2^-126 (e > 125, or e = 127 with u = 0) gives zero of sign s.
+RCP     NaN gives NaN. +-0 gives +-inf, +-inf gives +-0. u = 0 gives exactly (-1)^s * 2^-e,
+        which is zero of sign s for e = 127. Otherwise e > 125 gives zero of sign s.
 RSQ     NaN and every negative value but -0 give NaN. -0 gives -inf, +0 gives +inf,
         +inf gives +0. e even with u = 0 gives exactly 2^(-e/2).
 EX2     NaN gives NaN. a >= 128, +inf included, gives +inf. a < -126, -inf included, gives +0.
 LG2     NaN and negative values give NaN (-0 excepted). +-0 gives -inf, +inf gives +inf.
-        V = 0 gives +0.
+        u = 0 gives exactly e, so every power of two has an exact logarithm.
 ======  ====================================================================================
 
 In RSQ, e[0] is bit 0 of e in two's complement, so an odd e selects the upper 64 segments, which
@@ -461,4 +461,18 @@ pins. Static IR drop is at most 3% on each rail.
 Scalar accuracy
 ---------------
 
-Filled in from the table generator's output.
+The generator evaluates every input of every segment with the integer method and reports the largest
+error against the exact function.
+
+=====  ===========================================================================================
+Func   Largest error
+=====  ===========================================================================================
+RCP    0.83 ulp
+RSQ    2.08 ulp; 1.18 ulp when u[0] is 0, because d drops u[0]
+EX2    0.64 ulp on the reduced argument; about 1.9 ulp end to end, since floor(a * 2^23) drops
+       input bits below 2^-23
+LG2    3.5 x 2^-27 absolute; 0.72 ulp for inputs outside [0.5, 2)
+=====  ===========================================================================================
+
+NaN results are the positive canonical NaN whatever the input's sign. LG2 takes the result's sign
+from e alone, which holds because the generator keeps y within [0, 2^27) for every input.
