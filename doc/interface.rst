@@ -3,7 +3,9 @@ vshader interface
 
 The block has two streams on the core clock, a ring node on the ring clock, and the clock, reset and
 scan pins. Every output comes from a register. Every input goes to a register through buffers only,
-except ``vary_ready``, which acts in the cycle in which it is sampled.
+except ``vary_ready``, which acts in the cycle in which it is sampled, and the ring input, whose node
+compare and slot choice lie in front of the node's output register within the 11 ns that its budget
+leaves.
 
 Ports
 -----
@@ -75,7 +77,8 @@ whose node field is ``NODE_ID`` (1) is consumed: it leaves an empty slot, which 
 one is waiting. Every other flit passes unchanged, one cycle later. Responses name our node, return
 the request's tag and address, and carry the read data of a successful read or else zero.
 
-Every request to the node is answered exactly once. Responses leave in the order of their requests,
+A request is accepted when it enters the request FIFO. Every request to the node is answered
+exactly once. Responses leave in the order of their requests,
 except a refusal of a request that finds the request FIFO full, which is answered at once in the
 request's own slot with an error. With the request and response FIFOs eight entries deep, requests
 at one per ``ring_clk`` cycle never fill them while the core is running its clock, because a request
@@ -120,7 +123,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released at the second rising edge of its own clock after
-its pin rises; the logic behind it takes its first transfer at the third edge. The stores' contents and
+its pin rises. The ring node takes its first flit at the third ``ring_clk`` edge. ``attr_ready`` rises
+at the third ``clk`` edge, so the first attribute word moves at the fourth. The stores' contents and
 the registers of the register file survive every reset.
 
 Core reset alone (``rst_n``)

@@ -1,0 +1,169 @@
+// Ring node with its clock-domain crossings and the core-side request server.
+module vs_ring #(
+  parameter logic [5:0] NODE_ID = 6'd1,
+  parameter int STORE_READ_LATENCY = 1      // cycles from a store read request to store_rdata
+) (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,       // synchronized ring reset
+  input  logic        clk,
+  input  logic        rst_n,            // synchronized core reset
+  input  logic        rst_pin_n,
+  input  logic        ring_rst_pin_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        ring_in_valid,
+  input  logic [63:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic [63:0] ring_out_data,
+  output logic        run,
+  output logic [8:0]  start_pc,
+  output logic        refetch,
+  output logic        store_req,
+  output logic        store_we,
+  output logic [13:0] store_addr,
+  output logic [31:0] store_wdata,
+  input  logic [31:0] store_rdata,
+  input  logic        idle,
+  input  logic        error_valid,
+  input  logic [3:0]  error_code,
+  input  logic [8:0]  error_pc,
+  input  logic        batch_done
+);
+
+  logic              crossing_pin_n;
+  logic              ring_crossing_rst_n;
+  logic              core_crossing_rst_n;
+  logic              request_push;
+  logic [54:0]       request_in;
+  logic              request_full;
+  logic [3:0]        request_wr_gray;
+  logic [3:0]        request_rd_gray;
+  logic [7:0][54:0]  request_storage;
+  logic              request_pop;
+  logic [3:0]        request_count;
+  logic [54:0]       request_out;
+  logic              response_push;
+  logic [54:0]       response_in;
+  logic              response_full;
+  logic [3:0]        response_wr_gray;
+  logic [3:0]        response_rd_gray;
+  logic [7:0][54:0]  response_storage;
+  logic              response_advance;
+  logic              response_offset;
+  logic [3:0]        response_count;
+  logic [54:0]       response_out;
+
+  // CROSSING RESET
+  // The crossing pointers clear only while both pins are low, each half
+  // through a synchronizer on its own clock, so a reset of one domain alone
+  // never moves a pointer that the other domain is reading.
+  assign crossing_pin_n = rst_pin_n | ring_rst_pin_n;
+
+  vs_reset_sync u_ring_crossing_reset (
+    .clk(ring_clk),
+    .rst_pin_n(crossing_pin_n),
+    .test_mode(test_mode),
+    .rst_n(ring_crossing_rst_n)
+  );
+
+  vs_reset_sync u_core_crossing_reset (
+    .clk(clk),
+    .rst_pin_n(crossing_pin_n),
+    .test_mode(test_mode),
+    .rst_n(core_crossing_rst_n)
+  );
+
+  // RING NODE
+  vs_ring_node #(.NODE_ID(NODE_ID)) u_node (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .request_push(request_push),
+    .request_data(request_in),
+    .request_full(request_full),
+    .response_advance(response_advance),
+    .response_offset(response_offset),
+    .response_count(response_count),
+    .response_data(response_out)
+  );
+
+  // REQUEST CROSSING
+  vs_async_fifo_wr #(.WIDTH(55)) u_request_wr (
+    .clk(ring_clk),
+    .rst_n(ring_crossing_rst_n),
+    .scan_en(scan_en),
+    .push(request_push),
+    .data(request_in),
+    .rd_gray(request_rd_gray),
+    .full(request_full),
+    .wr_gray(request_wr_gray),
+    .storage(request_storage)
+  );
+
+  vs_async_fifo_rd #(.WIDTH(55)) u_request_rd (
+    .clk(clk),
+    .rst_n(core_crossing_rst_n),
+    .advance(request_pop),
+    .offset(1'b0),
+    .wr_gray(request_wr_gray),
+    .storage(request_storage),
+    .rd_gray(request_rd_gray),
+    .count(request_count),
+    .data(request_out)
+  );
+
+  // RESPONSE CROSSING
+  vs_async_fifo_wr #(.WIDTH(55)) u_response_wr (
+    .clk(clk),
+    .rst_n(core_crossing_rst_n),
+    .scan_en(scan_en),
+    .push(response_push),
+    .data(response_in),
+    .rd_gray(response_rd_gray),
+    .full(response_full),
+    .wr_gray(response_wr_gray),
+    .storage(response_storage)
+  );
+
+  vs_async_fifo_rd #(.WIDTH(55)) u_response_rd (
+    .clk(ring_clk),
+    .rst_n(ring_crossing_rst_n),
+    .advance(response_advance),
+    .offset(response_offset),
+    .wr_gray(response_wr_gray),
+    .storage(response_storage),
+    .rd_gray(response_rd_gray),
+    .count(response_count),
+    .data(response_out)
+  );
+
+  // REQUEST SERVER
+  vs_ring_handler #(.STORE_READ_LATENCY(STORE_READ_LATENCY)) u_handler (
+    .clk(clk),
+    .rst_n(rst_n),
+    .crossing_rst_n(core_crossing_rst_n),
+    .request_count(request_count),
+    .request_data(request_out),
+    .request_pop(request_pop),
+    .response_full(response_full),
+    .response_push(response_push),
+    .response_data(response_in),
+    .run(run),
+    .start_pc(start_pc),
+    .refetch(refetch),
+    .store_req(store_req),
+    .store_we(store_we),
+    .store_addr(store_addr),
+    .store_wdata(store_wdata),
+    .store_rdata(store_rdata),
+    .idle(idle),
+    .error_valid(error_valid),
+    .error_code(error_code),
+    .error_pc(error_pc),
+    .batch_done(batch_done)
+  );
+
+endmodule

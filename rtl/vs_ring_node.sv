@@ -1,0 +1,79 @@
+// Ring register stage that takes requests for this node and sends its responses.
+module vs_ring_node #(
+  parameter logic [5:0] NODE_ID = 6'd1
+) (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        ring_in_valid,
+  input  logic [63:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic [63:0] ring_out_data,
+  output logic        request_push,
+  output logic [54:0] request_data,     // read, tag, addr, data
+  input  logic        request_full,
+  output logic        response_advance,
+  output logic        response_offset,
+  input  logic [3:0]  response_count,
+  input  logic [54:0] response_data     // error, tag, addr, data
+);
+
+  localparam logic [1:0] KIND_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+
+  logic        ours;
+  logic        refuse;
+  logic        slot_free;
+  logic        send;
+  logic        sent;
+  logic [63:0] refusal_flit;
+  logic [63:0] response_flit;
+
+  // INCOMING FLIT
+  assign ours = ring_in_valid & ~ring_in_data[63] & (ring_in_data[61:56] == NODE_ID);
+  assign refuse = ours & request_full;
+  assign slot_free = ~ring_in_valid | (ours & ~request_full);
+
+  // The FIFO write pointer is not on this reset, so the push is gated by it.
+  assign request_push = ours & ~request_full & ring_rst_n;
+  assign request_data = {ring_in_data[62], ring_in_data[55:48], ring_in_data[45:0]};
+
+  assign refusal_flit = {KIND_ERROR, NODE_ID, ring_in_data[55:48], 2'b00, ring_in_data[45:32], 32'd0};
+
+  // OUTGOING RESPONSE
+  // A response is taken from the FIFO one edge after it is loaded, when the
+  // next node has captured it. A ring reset in between clears sent, so the
+  // response is sent again after the reset instead of being lost.
+  assign send = slot_free & (response_count > {3'b000, sent});
+  assign response_advance = sent;
+  assign response_offset = sent;
+
+  assign response_flit = {
+    response_data[54] ? KIND_ERROR : KIND_RESPONSE,
+    NODE_ID,
+    response_data[53:46],
+    2'b00,
+    response_data[45:0]
+  };
+
+  // REGISTER STAGE
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= '0;
+      sent <= 1'b0;
+    end else begin
+      sent <= send;
+      if (refuse) begin
+        ring_out_valid <= 1'b1;
+        ring_out_data <= refusal_flit;
+      end else if (send) begin
+        ring_out_valid <= 1'b1;
+        ring_out_data <= response_flit;
+      end else begin
+        ring_out_valid <= ring_in_valid & ~ours;
+        ring_out_data <= ring_in_data;
+      end
+    end
+  end
+
+endmodule
