@@ -300,7 +300,8 @@ out of a loop stays inactive until that loop's ENDLOOP restores the entry mask.
 Errors
 ~~~~~~
 
-An error is found when an instruction becomes current, before its first vertex issues. That
+An error is found when an instruction becomes current, before its first vertex issues; for the
+first instruction of a batch that is when the batch would start. Error 7 reports PC 511. That
 instruction issues nothing; the slots already issued drain, the shader goes idle, the run bit is
 cleared, and the status keeps the code and the PC.
 

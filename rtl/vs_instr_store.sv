@@ -1,0 +1,35 @@
+// Instruction store: bits 63:0 of every instruction in one 512 x 64 SRAM, bits 127:64 in the other.
+module vs_instr_store (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic [1:0]   en,      // bit 0 low half, bit 1 high half
+  input  logic         we,
+  input  logic [8:0]   addr,
+  input  logic [63:0]  wdata,
+  input  logic [63:0]  wmask,
+  output logic [127:0] rdata
+);
+
+  vs_sram_1p_512x64 u_low (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (en[0]),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata),
+    .wmask   (wmask),
+    .rdata   (rdata[63:0])
+  );
+
+  vs_sram_1p_512x64 u_high (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (en[1]),
+    .we      (we),
+    .addr    (addr),
+    .wdata   (wdata),
+    .wmask   (wmask),
+    .rdata   (rdata[127:64])
+  );
+
+endmodule
