@@ -1,0 +1,70 @@
+include tools/tools.mk
+
+FLOW := build/flow
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
+SDC_FILES := constraints/vshader.sdc constraints/vshader_common.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FILES)
+
+.PHONY: synth floorplan place early check-floorplan FORCE
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/5_grid.odb
+place: $(FLOW)/8_detail.odb $(FLOW)/8_detail.png
+
+# STAMPS
+# A stage runs again when the content of one of its inputs changes, not its date. Each stage keeps the
+# checksums of its inputs in a .sums file, which is rewritten only when they differ.
+$(FLOW)/%.sums: FORCE
+	@mkdir -p $(@D)/logs
+	@echo "$(TOOL_VERSION)" > $@.new
+	@sha256sum $(filter-out FORCE,$^) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(FLOW)/synth.sums: TOOL_VERSION = $(SYNTH_VERSION)
+$(FLOW)/synth.sums: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl
+
+$(FLOW)/synth.v: $(FLOW)/synth.sums
+	$(SYNTH) $@ constraints/vshader.sdc $(RTL_FILES) > $(FLOW)/logs/synth.log 2>&1 || (tail -30 $(FLOW)/logs/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(FLOW)/logs/synth.log
+
+# LAYOUT
+# $(call stage,NAME,SCRIPT,INPUT): one step of the layout, from the database INPUT to NAME.odb and NAME.def.
+define stage
+$(FLOW)/$(1).sums: TOOL_VERSION = $(PNR_VERSION)
+$(FLOW)/$(1).sums: $(2) $(3) $(FLOW_COMMON)
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sums
+	FLOW_BUILD=$(FLOW) $(PNR) $(2) > $(FLOW)/logs/$(1).log 2>&1 || (tail -30 $(FLOW)/logs/$(1).log; exit 1)
+	@grep -A3 "^STAGE" $(FLOW)/logs/$(1).log
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(FLOW)/synth.v))
+$(eval $(call stage,2_macros,flow/macros.tcl,$(FLOW)/1_floorplan.odb))
+$(eval $(call stage,3_pins,flow/pins.tcl,$(FLOW)/2_macros.odb))
+$(eval $(call stage,4_scan,flow/scan.tcl,$(FLOW)/3_pins.odb))
+$(eval $(call stage,5_grid,flow/grid.tcl,$(FLOW)/4_scan.odb))
+$(eval $(call stage,6_global,flow/place.tcl,$(FLOW)/5_grid.odb))
+$(eval $(call stage,7_resize,flow/resize.tcl,$(FLOW)/6_global.odb))
+$(eval $(call stage,8_detail,flow/detail.tcl,$(FLOW)/7_resize.odb))
+
+$(FLOW)/8_detail.def: $(FLOW)/8_detail.odb
+
+# PICTURE
+$(FLOW)/picture.sums: TOOL_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
+$(FLOW)/picture.sums: $(FLOW)/8_detail.def flow/picture.tcl flow/settings.tcl
+
+$(FLOW)/8_detail.png: $(FLOW)/picture.sums
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=8_detail $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+# CHECKS
+early: $(FLOW)/8_detail.def
+	$(SIGNOFF) run signoff/vshader.toml --early $< --out $(FLOW)/early -j 8
+
+CHECK_DEF ?= $(FLOW)/8_detail.def
+CHECK_SETTINGS ?= flow/settings.tcl
+check-floorplan: $(if $(filter $(FLOW)/%,$(CHECK_DEF)),$(CHECK_DEF))
+	CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
