@@ -361,17 +361,18 @@ I+2       SRAM read (port A of both copies)
 I+3       read data captured in registers at the SRAM pins, with no logic between
 I+4       operand registers (source select, swizzle, modifiers, broadcast constant);
           attribute pop and varying push
-I+5       lanes: multiplier partial products, addend alignment
-I+6       lanes: partial product reduction
-I+7       lanes: final addition
-I+8       lanes: normalization
-I+9       lanes: rounding, specials; products for the dot-product tree
-I+10      tree level 1: alignment
-I+11      tree level 1: addition and normalization
-I+12      tree level 1: rounding
+I+5       lanes: two 24x12 half products; FLR, MIN, MAX and compares
+I+6       lanes: product sum, addend alignment with sticky bit
+I+7       lanes: one addition, sign known early
+I+8       lanes: leading-zero count and normalization shift
+I+9       lanes: rounding, flush, specials; products for the dot-product tree
+I+10      tree level 1: alignment; lane and scalar results chosen
+I+11      tree level 1: addition and leading-zero count
+I+12      tree level 1: normalization and rounding
 I+13      tree level 2: alignment
-I+14      tree level 2: addition and normalization
-I+15      result select registered beside the write port; predicate written
+I+14      tree level 2: addition and leading-zero count; predicate registered
+I+15      tree level 2: normalization and rounding; result select registered beside the
+          write port; predicate written
 I+16      SRAM write (port B of both copies)
 ========  ==============================================================================
 
