@@ -38,9 +38,9 @@ set netlist $build_dir/synth.v
 set sdc_func constraints/vshader.sdc
 
 # FLOORPLAN
-# Core from the plan's estimate: 1.8 mm2 of cells and 1.69 mm2 of SRAM at 62% and 1.3:1.
-set core_width 2706.0
-set core_height 2081.0
+# Core from the placed area of the full netlist (2.823 mm2 of cells and SRAM) at 62% and 1.3:1.
+set core_width 2433.0
+set core_height 1871.0
 set core_margin 10.0                           ;# least, die edge to rows
 set site CoreSite
 
