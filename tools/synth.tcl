@@ -29,7 +29,8 @@ read_rtl -top $top $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
-synthesize
+# The stages beside the netlist guide the equivalence check and leave the netlist as it is.
+synthesize -stages [file dirname $output]/stages
 write_netlist $output
 report_results
 report_cell_usage -flat
