@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := constraints/vshader.sdc constraints/vshader_common.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place early check-floorplan FORCE
+.PHONY: synth floorplan place early check-floorplan equiv FORCE
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/5_grid.odb
@@ -68,3 +68,9 @@ CHECK_DEF ?= $(FLOW)/8_detail.def
 CHECK_SETTINGS ?= flow/settings.tcl
 check-floorplan: $(if $(filter $(FLOW)/%,$(CHECK_DEF)),$(CHECK_DEF))
 	CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# EQUIVALENCE
+# EQUIV_STAGE is the last stage of the flow, or synth for the netlist of synthesis.
+EQUIV_STAGE ?= 8_detail
+equiv: $(FLOW)/synth.v $(filter-out $(FLOW)/synth.odb,$(FLOW)/$(EQUIV_STAGE).odb)
+	FLOW=$(FLOW) $(EQUIV) $(EQUIV_STAGE)
