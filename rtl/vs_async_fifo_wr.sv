@@ -9,6 +9,7 @@ module vs_async_fifo_wr #(
   input  logic [WIDTH-1:0]       data,
   input  logic [3:0]             rd_gray,      // from the read half, not yet synchronized
   output logic                   full,
+  output logic [3:0]             used,         // entries in use as the writer sees them
   output logic [3:0]             wr_gray,
   output logic [7:0][WIDTH-1:0]  storage
 );
@@ -26,6 +27,16 @@ module vs_async_fifo_wr #(
   );
 
   assign full = wr_gray == {~rd_gray_sync[3:2], rd_gray_sync[1:0]};
+
+  // ENTRIES IN USE
+  logic [3:0] rd_bin_sync;
+
+  assign rd_bin_sync[3] = rd_gray_sync[3];
+  assign rd_bin_sync[2] = ^rd_gray_sync[3:2];
+  assign rd_bin_sync[1] = ^rd_gray_sync[3:1];
+  assign rd_bin_sync[0] = ^rd_gray_sync[3:0];
+
+  assign used = wr_bin - rd_bin_sync;
 
   // WRITE POINTER
   assign wr_bin_next = wr_bin + 4'd1;

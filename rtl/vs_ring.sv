@@ -44,7 +44,7 @@ module vs_ring #(
   logic [54:0]       request_out;
   logic              response_push;
   logic [54:0]       response_in;
-  logic              response_full;
+  logic [3:0]        response_used;
   logic [3:0]        response_wr_gray;
   logic [3:0]        response_rd_gray;
   logic [7:0][54:0]  response_storage;
@@ -99,6 +99,7 @@ module vs_ring #(
     .data(request_in),
     .rd_gray(request_rd_gray),
     .full(request_full),
+    .used(),
     .wr_gray(request_wr_gray),
     .storage(request_storage)
   );
@@ -123,7 +124,8 @@ module vs_ring #(
     .push(response_push),
     .data(response_in),
     .rd_gray(response_rd_gray),
-    .full(response_full),
+    .full(),
+    .used(response_used),
     .wr_gray(response_wr_gray),
     .storage(response_storage)
   );
@@ -148,7 +150,7 @@ module vs_ring #(
     .request_count(request_count),
     .request_data(request_out),
     .request_pop(request_pop),
-    .response_full(response_full),
+    .response_used(response_used),
     .response_push(response_push),
     .response_data(response_in),
     .run(run),

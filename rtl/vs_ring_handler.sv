@@ -8,7 +8,7 @@ module vs_ring_handler #(
   input  logic [3:0]  request_count,
   input  logic [54:0] request_data,     // read, tag, addr, data
   output logic        request_pop,
-  input  logic        response_full,
+  input  logic [3:0]  response_used,
   output logic        response_push,
   output logic [54:0] response_data,    // error, tag, addr, data
   output logic        run,
@@ -37,12 +37,10 @@ module vs_ring_handler #(
   logic        serve;
   logic        store_read;
   logic        reading;        // store read data arrives this cycle
-  logic        busy;
   logic [1:0]  pending;        // store reads waiting for data, by age
   logic        write;
   logic        error;
   logic [31:0] register_rdata;
-  logic [31:0] rdata;
   logic        ctrl_write;
   logic        run_q;
   logic [3:0]  error_code_q;
@@ -67,25 +65,47 @@ module vs_ring_handler #(
   assign accepted = rst_n & legal & (idle | ~store_space);
 
   // SERVICE
-  // A store read waits for its data and is started only with room for its
-  // response, because store_rdata is not held once the shader runs again.
-  assign serve = (request_count != 4'd0) & ~response_full & ~busy;
-  assign store_read = serve & accepted & store_space & read;
+  // Every request leaves the FIFO when it is served. A store read is answered when its data
+  // arrives, from the tag and address held beside it, so that reads back to back keep up with one
+  // request per ring_clk cycle. Any other request is answered at once, in a cycle in which no read
+  // data arrives, and only with room in the response FIFO for it and every read in flight.
+  logic       head_read;
+  logic [4:0] claimed;
+  logic       room;
+  logic [7:0] held_tag[2];
+  logic [13:0] held_addr[2];
+  logic [7:0] answer_tag;
+  logic [13:0] answer_addr;
+
+  assign head_read = accepted & store_space & read;
+  assign claimed = {1'b0, response_used} + {4'd0, pending[0]} + {4'd0, pending[1] & (STORE_READ_LATENCY == 2)};
+  assign room = claimed < 5'd8;
+  assign serve = (request_count != 4'd0) & room & (head_read | ~reading);
+  assign store_read = serve & head_read;
   assign write = serve & accepted & ~read;
 
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       pending <= '0;
+      held_tag[0] <= '0;
+      held_tag[1] <= '0;
+      held_addr[0] <= '0;
+      held_addr[1] <= '0;
     end else begin
       pending <= {pending[0], store_read};
+      held_tag[0] <= tag;
+      held_tag[1] <= held_tag[0];
+      held_addr[0] <= addr;
+      held_addr[1] <= held_addr[0];
     end
   end
 
   assign reading = pending[STORE_READ_LATENCY-1];
-  assign busy = (STORE_READ_LATENCY == 2) ? |pending : pending[0];
+  assign answer_tag = held_tag[STORE_READ_LATENCY-1];
+  assign answer_addr = held_addr[STORE_READ_LATENCY-1];
 
-  assign request_pop = reading | (serve & ~store_read);
-  assign response_push = request_pop;
+  assign request_pop = serve;
+  assign response_push = reading | (serve & ~store_read);
 
   // A write takes effect at the edge that pushes its response.
   assign store_req = store_read | (write & store_space);
@@ -105,8 +125,8 @@ module vs_ring_handler #(
   end
 
   assign error = reading ? ~rst_n : ~accepted;
-  assign rdata = reading ? store_rdata : register_rdata;
-  assign response_data = {error, tag, addr, (read & ~error) ? rdata : 32'd0};
+  assign response_data = reading ? {error, answer_tag, answer_addr, error ? 32'd0 : store_rdata}
+                                 : {error, tag, addr, (read & ~error) ? register_rdata : 32'd0};
 
   // CONTROL REGISTERS
   // The CTRL write is decoded without idle, so that run never depends on it.
@@ -151,6 +171,6 @@ module vs_ring_handler #(
   end
 
   // CHECKS
-  read_without_room : assert property (@(posedge clk) disable iff (!crossing_rst_n) !(reading && response_full));
+  read_without_room : assert property (@(posedge clk) disable iff (!crossing_rst_n) !(response_push && response_used == 4'd8));
 
 endmodule
