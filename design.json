@@ -66,13 +66,26 @@
       "model/vs_model_pkg.sv",
       "tb/vs_asm_pkg.sv",
       "tb/vs_bench_pkg.sv",
+      "tb/vs_bench_if.sv",
+      "tb/vs_env_pkg.sv",
       "tb/vshader_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=isa"
+      "+test=isa",
+      "+test=numbers",
+      "+test=scalar",
+      "+test=control",
+      "+test=errors",
+      "+test=ring",
+      "+test=resets",
+      "+test=runctl",
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +long_gaps",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
