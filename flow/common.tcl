@@ -13,6 +13,9 @@ proc read_constraints {} {
     global sdc_func
     read_sdc $sdc_func
     unset_case_analysis [get_ports scan_en]
+    # With scan_en free the AND gates at scan_out open a path from scan_en to the ports, which exists
+    # only in shift mode, where both clocks run at 40 ns and sign-off times it.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 }
 
 proc open_stage {name} {

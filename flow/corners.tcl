@@ -1,5 +1,5 @@
-# Both corners for the back-end stages: the slow one for setup and the fast one for hold. The corners
-# must be defined before any Liberty file is read, so this takes the place of open_stage.
+# The back-end stages time setup at the slow corner and hold at the fast one. Corners must be defined
+# before any Liberty file is read, so these stages open their database here and not with open_stage.
 proc open_stage_corners {name} {
     global build_dir threads dont_use signal_layers clock_layers cell_libs sram_libs rc_settings
     set_thread_count $threads

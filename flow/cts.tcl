@@ -19,7 +19,7 @@ set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_step 250.0                           ;# um between trunk buffers
 set leaf_fanout 8                              ;# the Liberty fanout limit binds clock nets too
 set tree_skew 0.15                             ;# ns, within the tree of one tap
-set sram_lead 0.30                             ;# ns, SRAM clock pins ahead of the mean register
+set sram_lead 0.30                             ;# ns, SRAM clock pins ahead of their capture registers
 
 proc microns {value} {
     expr {double($value) / $::micron}
@@ -86,10 +86,10 @@ set band_count [expr {max(1, int(ceil(($highest - $lowest) / $trunk_step)))}]
 set band_height [expr {($highest - $lowest) / $band_count}]
 
 # TRUNK
-# Large buffers climb the centre of the datapath straight above the clock pin, one for each band of
+# Large buffers climb the middle of the die, up the datapath from the clock pin, one for each band of
 # sink heights. Each drives the next and one tap buffer beside it, whose net takes the sinks of its band.
-set pin_box [[$block findBTerm clk] getBBox]
-set trunk_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set die [$block getDieArea]
+set trunk_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 foreach iterm $sinks {
     set band [expr {min($band_count - 1, int(([lindex [pin_centre $iterm] 1] - $lowest) / $band_height))}]
     lappend band_sinks($band) $iterm
@@ -127,12 +127,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BALANCE
-# Groups of registers are brought to one mean arrival with delay buffers in front of them, in rounds.
-# The first round counts 0.15 ns a buffer, more than one adds, so it stops short of the aim, and later
-# rounds use the delay that was measured. A group is entered by the pins in its list (members), and
-# once delayed by the first buffer of its chain.
+# Groups of registers are brought to the latest group's mean arrival by delay buffers in front of
+# their entry pins, in rounds. The first round counts 0.15 ns a buffer, more than one adds, so it stops
+# short of the aim, and later rounds use the delay that was measured.
 proc registers {} {
-    get_pins [all_registers -clock clk -edge_triggered -clock_pins]
+    set pins {}
+    foreach pin [get_pins [all_registers -clock clk -edge_triggered -clock_pins]] {
+        if {![[[[[ord::get_db_block] findITerm [get_full_name $pin]] getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 
 proc delay_entry {entries name x y count} {
@@ -200,7 +205,8 @@ proc clock_path {net} {
     }
 }
 
-# Taps first, the trunk's own spread, with the delay at each tap buffer.
+# TAP BALANCE
+# The taps differ by the trunk's own delay and by the size of their trees.
 foreach pin [registers] {
     set iterm [$block findITerm [get_full_name $pin]]
     lassign [clock_path [$iterm getNet]] band gate
@@ -211,31 +217,13 @@ foreach pin [registers] {
 }
 balance clock_tap_delay
 
-# Then each clock gate with its registers, and each leaf of registers that no gate clocks.
-array unset group_members
-array unset group_entry
-foreach pin [registers] {
-    set iterm [$block findITerm [get_full_name $pin]]
-    lassign [clock_path [$iterm getNet]] band gate
-    if {$band eq ""} {
-        continue
-    }
-    if {$gate ne ""} {
-        set key [$gate getName]
-        set group_entry($key) [list [$gate findITerm CLK]]
-    } else {
-        set key [[$iterm getNet] getName]
-        lappend group_entry($key) $iterm
-    }
-    lappend group_members($key) $pin
-}
-balance clock_group_delay
-
 # SRAM CLOCKS
 # The 512-word read closes only with the SRAM clock pins about 0.3 ns ahead of the registers that
-# capture the read data. Each SRAM gets its own buffer at its clock pins. Its feed climbs the clock
-# path of a capture register, from above the register's clock gate, until the arrival falls below
-# that aim, and delay buffers then bring it up to the aim.
+# capture the read data. Each SRAM gets a branch of its own: a launch buffer at the point of the tree
+# where the branch leaves it, delay buffers, the wire to the SRAM and a buffer at its clock pins. The
+# branch leaves the clock path of a capture register above that register's clock gate, so the SRAM
+# clock is never gated, and climbs until the arrival falls below the aim. Delay buffers then bring
+# it up to the aim. Delay chains, and nets that already drive eight pins, take no branch.
 proc capture_registers {sram} {
     set found {}
     set nets {}
@@ -284,15 +272,55 @@ proc remove_if_unloaded {net} {
     }
 }
 
+proc place_near {inst net} {
+    set driver [driver_of $net]
+    set box [expr {$driver eq "NULL" ? [[lindex [$net getBTerms] 0] getBBox] : [[$driver getInst] getBBox]}]
+    set y [expr {max([microns [$box yMin]], [microns [[$::block getCoreArea] yMin]])}]
+    $inst setLocation [expr {round(round([microns [$box xMin]] / $::site_width) * $::site_width * $::micron)}] \
+        [expr {round(round($y / $::row_height) * $::row_height * $::micron)}]
+}
+
+# The delay buffer that drives a pin, if one does.
+proc delay_before {iterm} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "NULL" && [string match *_delay_* [[$driver getInst] getName]]} {
+        return [$driver getInst]
+    }
+    return ""
+}
+
+# Delay buffers between the feed and the launch buffer, rebuilt to the count asked for.
+proc pad_branch {launch count} {
+    set input [$launch findITerm A]
+    while {[set delay [delay_before $input]] ne ""} {
+        set feed [[$delay findITerm A] getNet]
+        set between [$input getNet]
+        $input disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $between
+        $input connect $feed
+    }
+    if {$count > 0} {
+        lassign [pin_centre $input] x y
+        delay_entry [list $input] [$launch getName]_delay $x $y $count
+    }
+}
+
+proc sram_target {sram} {
+    set captures [capture_registers $sram]
+    expr {[mean [lmap inst $captures { late_arrival [$inst findITerm CLK] }]] - $::sram_lead}
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend srams $inst
     }
 }
-set sram_count 0
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 set step_delay 0.13
-foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+set sram_count 0
+foreach sram $srams {
     set pins {}
     foreach iterm [$sram getITerms] {
         if {[$iterm getNet] ne "NULL" && [regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
@@ -303,8 +331,8 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     if {![llength $captures]} {
         error "no register captures the read data of [$sram getName]"
     }
-    set capture_mean [mean [lmap inst $captures { late_arrival [$inst findITerm CLK] }]]
-    set target [expr {$capture_mean - $sram_lead}]
+    set target [sram_target $sram]
+    set sram_pins($sram) $pins
 
     set xs [lmap iterm $pins { lindex [pin_centre $iterm] 0 }]
     set y [lindex [pin_centre [lindex $pins 0]] 1]
@@ -312,37 +340,132 @@ foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set y [expr {$y > [microns [$sram_box yMin]] + 1.0 ? $y + 2.0 : $y - $row_height - 2.0}]
     set leaves [lsort -unique [lmap iterm $pins { $iterm getNet }]]
     set name clock_sram_[incr sram_count]
-    set buffer [add_buffer $sram_clock_cell $name [lindex $leaves 0] $pins [mean $xs] $y]
-    set input [$buffer findITerm A]
+    set pin_buffer [add_buffer $sram_clock_cell $name [lindex $leaves 0] $pins [mean $xs] $y]
+    set launch [add_buffer $trunk_cell ${name}_launch [lindex $leaves 0] [list [$pin_buffer findITerm A]] [mean $xs] $y]
+    set input [$launch findITerm A]
+    set launch_of($sram) $launch
 
-    # Start above the clock gate of the first capture register, so the SRAM clock is never gated.
     lassign [clock_path [[[lindex $captures 0] findITerm CLK] getNet]] band gate
     set candidate [expr {$gate eq "" ? [[[lindex $captures 0] findITerm CLK] getNet] : [[$gate findITerm CLK] getNet]}]
     while 1 {
-        $input disconnect
-        $input connect $candidate
-        estimate_parasitics -placement
-        set arrival [late_arrival [lindex $pins 0]]
         set driver [driver_of $candidate]
-        if {$arrival <= $target || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        set usable [expr {[llength [$candidate getITerms]] <= $leaf_fanout
+            && ($driver eq "NULL" || ![string match *_delay_* [[$driver getInst] getName]])}]
+        if {$usable} {
+            $input disconnect
+            $input connect $candidate
+            place_near $launch $candidate
+            estimate_parasitics -placement
+            set arrival [late_arrival [lindex $pins 0]]
+        }
+        if {($usable && $arrival <= $target) || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
             break
         }
         set candidate [[[$driver getInst] findITerm A] getNet]
     }
-    set padding [expr {max(0, int(($target - $arrival) / $step_delay + 0.5))}]
-    if {$padding} {
-        delay_entry [list $input] ${name}_delay [mean $xs] $y $padding
-        estimate_parasitics -placement
-        set arrival [late_arrival [lindex $pins 0]]
-    }
     foreach net $leaves {
         remove_if_unloaded $net
     }
-    puts [format "SRAM %s: %d capture registers at %.3f ns, clock from %s and %d delay buffers at %.3f ns" \
-        [$sram getName] [llength $captures] $capture_mean [$candidate getName] $padding $arrival]
+    pad_branch $launch [expr {max(0, int(($target - $arrival) / $step_delay + 0.5))}]
+    puts [format "SRAM %s: %d capture registers, branch from %s" [$sram getName] [llength $captures] [$candidate getName]]
 }
 estimate_parasitics -placement
+
+# GROUP BALANCE
+# Each clock gate with its registers, entered at the gate, and each leaf of registers that no gate
+# clocks, entered at their clock pins.
+array unset group_members
+array unset group_entry
+foreach pin [registers] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [clock_path [$iterm getNet]] band gate
+    if {$band eq ""} {
+        continue
+    }
+    if {$gate ne ""} {
+        set key [$gate getName]
+        set group_entry($key) [list [$gate findITerm CLK]]
+    } else {
+        set key [[$iterm getNet] getName]
+        lappend group_entry($key) $iterm
+    }
+    lappend group_members($key) $pin
+}
+balance clock_group_delay
+
+# The SRAM branches are padded again for where their capture registers now stand.
+foreach sram $srams {
+    set target [sram_target $sram]
+    for {set round 0} {$round < 3} {incr round} {
+        set arrival [late_arrival [lindex $sram_pins($sram) 0]]
+        set count 0
+        set input [$launch_of($sram) findITerm A]
+        while {[set delay [delay_before $input]] ne ""} {
+            set input [$delay findITerm A]
+            incr count
+        }
+        set change [expr {int(($target - $arrival) / $step_delay + ($target > $arrival ? 0.5 : -0.5))}]
+        if {!$change || $count + $change < 0} {
+            break
+        }
+        pad_branch $launch_of($sram) [expr {$count + $change}]
+        estimate_parasitics -placement
+    }
+    puts [format "SRAM %s: clock at %.3f ns, aim %.3f" [$sram getName] [late_arrival [lindex $sram_pins($sram) 0]] $target]
+}
 report_clock_latency -digits 3
+
+# SRAM OUTPUTS
+# Read data of the stores runs up to 1 mm to the prefetch registers in the centre, beyond the SRAM
+# outputs' 64 fF limit. Setup repair moved the buffers that placement had put near the pins hundreds of
+# microns along the late paths. So every SRAM output with a load further than 100 um away gets its
+# own buffer beside the pin, and the short nets from the pins are held with the cells on them, capture
+# registers aside.
+set output_buffers 0
+set output_nets {}
+set near_cells {}
+foreach sram $srams {
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        lassign [pin_centre $iterm] x0 y0
+        set loads {}
+        set reach 0.0
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+                lassign [pin_centre $load] x1 y1
+                set reach [expr {max($reach, abs($x1 - $x0) + abs($y1 - $y0))}]
+                lappend loads $load
+            }
+        }
+        if {$reach <= 100.0} {
+            foreach load $loads {
+                if {![[[$load getInst] getMaster] isSequential]} {
+                    lappend near_cells [[$load getInst] getName]
+                }
+            }
+        } else {
+            set box [$sram getBBox]
+            set y [expr {$y0 > [microns [$box yMin]] + 1.0 ? $y0 + 1.0 : $y0 - $row_height - 1.0}]
+            set buffer [add_cell sg13g2_buf_4 sram_output_[incr output_buffers] $x0 $y]
+            set output [odb::dbNet_create $block sram_output_${output_buffers}_net]
+            foreach load $loads {
+                $load disconnect
+                $load connect $output
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+        }
+        lappend output_nets [$net getName]
+    }
+}
+set_dont_touch $output_nets
+set_dont_touch [concat $near_cells [lmap inst [$block getInsts] {
+    expr {[string match sram_output_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+puts "SRAM OUTPUTS $output_buffers buffered at the pin"
 
 # Repair keeps to the hand-built part of the tree.
 set_dont_touch [lmap inst [$block getInsts] { expr {[string match clock_* [$inst getName]] ? [$inst getName] : [continue]} }]
@@ -355,6 +478,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.10
 detailed_placement

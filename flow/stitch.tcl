@@ -9,8 +9,9 @@ set micron [$block getDbUnitsPerMicron]
 set core_chains 16
 set chain_file $build_dir/scan_chains.txt
 
-# vs_sync instances end in _sync and vs_reset_sync instances in _reset, and both call their first
-# register stage. That register must be followed in its chain by the second stage it feeds.
+# vs_sync instances end in _sync and vs_reset_sync instances in _reset, and both name their first
+# register stage. That register must be followed in its chain by the second stage it feeds, so that
+# no chain ends on it and its Q drives nothing else.
 set first_stage_patterns {*_sync.stage* *_reset.stage*}
 
 proc driver_of {net} {
@@ -203,6 +204,74 @@ set chain_flops($chain_index) [order_region [units_of $flops(ring_clk)]]
 set chain_clock($chain_index) ring_clk
 set chain_count [expr {$chain_index + 1}]
 
+# CHAIN ENDS
+# Every chain ends on a flop with a reset, so that scan_out is known once a functional reset is over.
+# The last such flop of the chain moves to its end. A chain with none, as in the datapath, trades its
+# last flop for the nearest such flop of another chain on the same clock.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+proc may_end {inst} {
+    global follower paired
+    expr {[has_reset $inst] && ![info exists follower([$inst getName])] && ![info exists paired([$inst getName])]}
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
+    set members $chain_flops($index)
+    set found -1
+    for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+        if {[may_end [lindex $members $position]]} {
+            set found $position
+            break
+        }
+    }
+    if {$found >= 0} {
+        set chain_flops($index) [concat [lreplace $members $found $found] [list [lindex $members $found]]]
+        continue
+    }
+    lassign [centre_of [lindex $members end]] x0 y0
+    set best ""
+    for {set other 0} {$other < $chain_count} {incr other} {
+        if {$other == $index || $chain_clock($other) ne $chain_clock($index)} {
+            continue
+        }
+        set candidates [lrange $chain_flops($other) 0 end-1]
+        for {set position 0} {$position < [llength $candidates]} {incr position} {
+            set inst [lindex $candidates $position]
+            lassign [centre_of $inst] x1 y1
+            set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {($best eq "" || $distance < [lindex $best 0]) && [may_end $inst]} {
+                set best [list $distance $other $position]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no flop with a reset on $chain_clock($index) to end chain $index on"
+    }
+    lassign $best distance other position
+    set last [lindex $members end]
+    set taken [lindex $chain_flops($other) $position]
+    set chain_flops($other) [lreplace $chain_flops($other) $position $position $last]
+    set chain_flops($index) [lreplace $members end end $taken]
+    puts [format "CHAIN %d ends on %s from chain %d, %.0f um away" $index [$taken getName] $other $distance]
+}
+
 # STITCHING
 set scan_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
@@ -252,6 +321,23 @@ proc output_buffer {port} {
     return $input
 }
 
+# The interface holds scan_out low in functional mode, as the RTL drives it, so each chain's last flop
+# reaches its port through an AND gate that scan_en opens.
+set scan_gate [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_enable [[$block findBTerm scan_en] getNet]
+proc output_gate {net index beside} {
+    global block scan_gate scan_enable
+    set gate [odb::dbInst_create $block $scan_gate scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_gate_${index}_net]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm X] connect $gated
+    set box [$beside getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    return $gated
+}
+
 # A long hop gets a buffer beside the flop that drives it, so the flop's own Q net stays short.
 set hop_limit 60.0
 proc hop_buffer {net from} {
@@ -293,7 +379,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {abs($x1 - $x0) + abs($y1 - $y0) > $hop_limit} {
         set previous [hop_buffer $previous $previous_inst]
     }
-    $output connect $previous
+    $output connect [output_gate $previous $index [$output getInst]]
     puts $channel "chain $index $chain_clock($index) [llength $chain_flops($index)]"
     foreach inst $chain_flops($index) {
         puts $channel [$inst getName]
@@ -367,3 +453,4 @@ estimate_parasitics -placement
 report_stage 9_stitch
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 save_stage 9_stitch
+write_verilog $build_dir/9_stitch.v

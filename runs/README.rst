@@ -4,7 +4,9 @@ Runs
 One row per layout run, newest last. Setup slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 225 ps of uncertainty; before the clock tree the clocks are ideal. Hold is at the fast corner.
 Area is the standard-cell area without the SRAMs (1.692 mm²). Each run that decided something has a
-record beside this file.
+record beside this file. Runs 03 to 06 were made while the back-end scripts were still being written;
+their commit is the one the rest of the flow came from, and the scripts as they ended landed with the
+stitching, clock-tree and routing stages.
 
 .. list-table::
    :header-rows: 1
@@ -45,3 +47,51 @@ record beside this file.
      - 1.127
      - 61.9%
      - `02-measured-outline.rst <02-measured-outline.rst>`_
+   * - 03
+     - d255934
+     - routed (scratch)
+     - 73,375
+     - +0.120
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1.204
+     - 51%
+     - `03-scan-and-clock-tree.rst <03-scan-and-clock-tree.rst>`_
+   * - 04
+     - d255934
+     - global route (scratch)
+     - --
+     - +0.082
+     - 0
+     - -0.014
+     - 832 to 0
+     - --
+     - --
+     - 51%
+     - `04-routing-layers.rst <04-routing-layers.rst>`_
+   * - 05
+     - 8316fdc
+     - routed, GDS
+     - 73,142
+     - +0.202
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 1.205
+     - 63.6%
+     - `05-first-route.rst <05-first-route.rst>`_
+   * - 06
+     - 8316fdc
+     - routed, GDS
+     - 73,471
+     - +0.120
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 1.209
+     - 63.7%
+     - `06-sram-outputs.rst <06-sram-outputs.rst>`_

@@ -1,0 +1,84 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set threads 6
+set ::clock_tree_built 1
+open_stage_corners 10_cts
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# LAYER ADJUSTMENTS
+# The die uses about a fifth of its tracks at global route, but the fetch channels between the
+# instruction and constant stores lead some 400 SRAM pins out through 60 um. With the usual 0.5 on
+# Metal3 and 0.15 on Metal5 every overflowing edge lay in those channels, horizontal. Metal3 and Metal5
+# therefore keep nearly all their tracks, and Metal2 keeps a cut so the router does not crowd it.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.00
+
+# GLOBAL ROUTE
+# Without -allow_congestion the route stops the stage on any overflow.
+global_route -congestion_report_file $build_dir/11_route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+# Sign-off extracts about 11% more capacitance than these estimates, which put two SRAM outputs of the
+# constant store over their 64 fF limit, so repair keeps a margin.
+repair_design -cap_margin 15 -slew_margin 10
+repair_timing -setup -setup_margin 0.0
+# Extraction takes 0.05 to 0.1 ns of hold from what the global routes show, so the margin is wider here.
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/11_route_congestion.rpt
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/11_route_congestion.rpt
+
+# FILL
+# Plain fill cells only, placed ahead of detailed routing. The kit's decap cells break Metal1 spacing.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "$unconnected supply pins left unconnected"
+}
+
+# DETAILED ROUTE
+set drc_report $build_dir/11_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "*violation type*" $line]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+puts "ROUTER DRC $markers markers"
+set antennas [check_antennas]
+puts "ANTENNAS $antennas nets"
+
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+save_stage final
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corners final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
