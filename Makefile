@@ -64,13 +64,65 @@ $(FLOW)/8_detail.png: $(FLOW)/picture.sums
 early: $(FLOW)/8_detail.def
 	$(SIGNOFF) run signoff/vshader.toml --early $< --out $(FLOW)/early -j 8
 
-CHECK_DEF ?= $(FLOW)/8_detail.def
+CHECK_DEF ?= $(FLOW)/final.def
 CHECK_SETTINGS ?= flow/settings.tcl
 check-floorplan: $(if $(filter $(FLOW)/%,$(CHECK_DEF)),$(CHECK_DEF))
 	CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # EQUIVALENCE
 # EQUIV_STAGE is the last stage of the flow, or synth for the netlist of synthesis.
-EQUIV_STAGE ?= 8_detail
+EQUIV_STAGE ?= final
 equiv: $(FLOW)/synth.v $(filter-out $(FLOW)/synth.odb,$(FLOW)/$(EQUIV_STAGE).odb)
 	FLOW=$(FLOW) $(EQUIV) $(EQUIV_STAGE)
+
+# TESTS
+# The testbench, its coverage and mutants run through the sign-off command, each group in a folder of
+# its own. The unit tests and the model's self-test build their own Verilator models under build/.
+BENCH_GROUPS ?= lock,design,bench,coverage,mutants
+.PHONY: bench unit tables net-report power-sources ci signoff
+
+bench:
+	$(SIGNOFF) run signoff/vshader.toml --only $(BENCH_GROUPS) --out build/signoff-bench
+
+tables:
+	@mkdir -p build/tables
+	python3 scripts/gen_scalar_tables.py -o build/tables/vs_scalar_table_pkg.sv > /dev/null
+	cmp build/tables/vs_scalar_table_pkg.sv rtl/vs_scalar_table_pkg.sv
+
+unit: tables
+	sh tb/model/run_selftest.sh
+	python3 tb/unit/run_vs_scalar.py
+	python3 tb/unit/run_arith.py
+	sh tb/unit/run_vs_sequencer.sh
+	sh tb/unit/run_pipe.sh
+	sh tb/unit/run_ring.sh
+	sh tb/unit/run_smoke.sh
+
+# FLOW CHECKS
+# The routed design: legal macros, connected supplies, every net routed, no router marker, nothing
+# unconstrained, and no negative slack at either corner.
+.PHONY: flow-check
+flow-check: $(FLOW)/final.odb
+	FLOW_BUILD=$(FLOW) $(PNR) scripts/check_flow.tcl > $(FLOW)/logs/check_flow.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|FLOW)" $(FLOW)/logs/check_flow.log; exit $$status
+
+# REPORTS
+net-report: $(FLOW)/final.odb
+	FLOW_BUILD=$(FLOW) $(PNR) scripts/net_report.tcl > $(FLOW)/logs/net_report.log 2>&1; \
+	status=$$?; grep -A12 "^NET REPORT" $(FLOW)/logs/net_report.log; exit $$status
+
+power-sources: $(FLOW)/final.def
+	@mkdir -p build/power
+	python3 scripts/power_sources.py $< build/power/vshader_power.toml
+	cmp build/power/vshader_power.toml signoff/vshader_power.toml
+include flow/backend.mk
+
+# CONTINUOUS INTEGRATION
+# The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
+# and its GDS, and every check on them.
+ci: bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report
+
+# SIGN-OFF
+# Every level from a clean checkout: the flow, the whole sign-off command and the project's own checks.
+signoff: gds flow-check check-floorplan equiv clock-report scan-flush reset-check net-report power-sources
+	$(SIGNOFF) run signoff/vshader.toml --out build/signoff/vshader

@@ -1,0 +1,86 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+open_stage_corners final
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {name passed text} {
+    global failures
+    puts [format "%s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
+    if {!$passed} {
+        incr failures
+    }
+}
+
+# PLACEMENT
+# check_placement stops the script on an illegal cell or macro, which fails the check.
+check_placement
+set outside 0
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            incr outside
+        }
+    }
+}
+verdict macros [expr {$outside == 0}] "$outside macros outside the die"
+
+# SUPPLIES
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+verdict supplies [expr {$unconnected == 0}] "$unconnected supply pins unconnected"
+
+# ROUTING
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+verdict routed [expr {$unrouted == 0}] "$unrouted signal nets with pins and no wire"
+
+set drc_report $build_dir/11_route_drc.rpt
+set markers -1
+if {[file exists $drc_report]} {
+    set markers 0
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "*violation type*" $line]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+verdict router-drc [expr {$markers == 0}] [expr {$markers < 0 ? "no router report" : "$markers markers"}]
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# check_setup warns with counts and prints nothing when the constraints have no gap.
+with_output_to_variable gaps { check_setup -unconstrained_endpoints -no_clock -loops }
+set gaps [string trim [join [lsearch -all -inline -not [split $gaps \n] {\[INFO*}] \n]]
+verdict constrained [expr {$gaps eq ""}] [expr {$gaps eq "" ? "no unconstrained endpoint, unclocked register or loop" : [join [split $gaps \n] "; "]}]
+set setup [worst_slack -max]
+verdict setup [expr {$setup >= 0}] [format "worst %.3f ns, both corners" $setup]
+set hold [worst_slack -min]
+verdict hold [expr {$hold >= 0}] [format "worst %.3f ns, both corners" $hold]
+
+if {$failures} {
+    puts "FLOW CHECK FAILED: $failures checks"
+    exit 1
+}
+puts "FLOW CHECK PASSED"
