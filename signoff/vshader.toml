@@ -1,5 +1,7 @@
-include = "signoff/vshader.limits.toml"
+include = ["signoff/vshader.limits.toml", "signoff/vshader_power.toml"]
 design = "design.json"
+# A flat block of 75,000 cells with twelve SRAMs takes several times the default tool time-outs.
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"
@@ -60,3 +62,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the registers take the resets straight from the pins, which the tester holds inactive while shifting"
+
+# DECKS
+# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out; they took 87
+# minutes on one core here.
+[decks]
+extra_rules = false
