@@ -120,7 +120,7 @@ include flow/backend.mk
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
 # and its GDS, and every check on them.
-ci: bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report
+ci: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report
 
 # SIGN-OFF
 # Every level from a clean checkout: the flow, the whole sign-off command and the project's own checks.
