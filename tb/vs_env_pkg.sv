@@ -175,9 +175,11 @@ package vs_env_pkg;
             fail($sformatf("model word unknown: batch %0d reads a register it never wrote",
                            e.batch));
           else
-            fail($sformatf({"varying word mismatch in batch %0d, OUT %0d (pc %0d), vertex %0d, ",
-                            "cycle %0d:\n  expected %s\n  got      %s"}, e.batch, e.index / 16,
-                           e.out_pc, e.index % 16, at, hex128(e.word), hex128(got)));
+            // A concatenated format is read as a number by Verilator, so the message has two parts
+            fail({$sformatf("varying word mismatch in batch %0d, OUT %0d (pc %0d), vertex %0d, ",
+                            e.batch, e.index / 16, e.out_pc, e.index % 16),
+                  $sformatf("cycle %0d:\n  expected %s\n  got      %s", at, hex128(e.word),
+                            hex128(got))});
         end
       end
     endfunction
@@ -834,6 +836,21 @@ package vs_env_pkg;
       for (int v = 0; v < 16; v++)
         for (int r = 0; r < 32; r++)
           model.regs[v][r] = 'x;
+    endfunction
+
+    // Both resets together empty the crossing, so no request taken before them is answered. A
+    // write among them may have happened all the same.
+    function int forget_ring_requests();
+      int dropped;
+
+      dropped = inflight.size();
+      foreach (inflight[i]) begin
+        if (inflight[i].kind == KIND_WRITE)
+          shadow.delete(int'(inflight[i].addr));
+        finish_request(inflight[i], 2'bxx, 32'hx);
+      end
+      inflight.delete();
+      return dropped;
     endfunction
 
     task power_up();
@@ -1564,12 +1581,35 @@ package vs_env_pkg;
       p.loop_end();
     endfunction
 
+    // A BREAK under IFs nested depth deep cuts every mask-stack entry that its loop pushed.
+    function void nest_break(vs_program p, int level, int depth);
+      if (level == depth) begin
+        p.set_less(0, depth - 3);
+        p.break_here();
+        mark(p);
+        return;
+      end
+      p.set_less(0, 15 - level);
+      p.if_begin();
+      nest_break(p, level + 1, depth);
+      p.if_end();
+      mark(p);
+    endfunction
+
     function vs_program control_depth(int base);
       vs_program p;
 
       p = control_start("control depth", base);
       nest_if(p, 0);
       nest_loop(p, 0);
+
+      // BREAK below five to eight open IFs
+      for (int depth = 5; depth <= 8; depth++) begin
+        p.loop_begin(2);
+        nest_break(p, 0, depth);
+        p.loop_end();
+        mark(p);
+      end
 
       // loops that never run, and branches that leave no vertex active
       p.loop_begin(0);
@@ -1909,26 +1949,38 @@ package vs_env_pkg;
       ring_sync();
 
       // With the core clock stopped the request FIFO fills, and the node refuses what follows in
-      // the request's own slot. Refused writes must not happen.
-      vif.clock_hold = 1'b1;
-      repeat (3)
-        @(posedge vif.ring_clk);
-      for (int i = 0; i < 24; i++) begin
-        if (i % 3 == 1)
-          send(KIND_WRITE, 14'(SCRATCH_INSTR + i), rng.next(), EXPECT_EITHER);
-        else
-          send(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER, CHECK_STATUS);
+      // the request's own slot. Refused writes must not happen. Exactly eight requests must be
+      // taken wherever the FIFO's pointers stand, so the fill starts once at each of its entries.
+      // Every request taken since the power-up reset has been answered, so their count gives the
+      // entry.
+      for (int place = 7; place >= 0; place--) begin
+        int refused;
+
+        while ((responses - refusals) % 8 != place)
+          read_reg(ADDR_STATUS, data);
+        refused = refusals;
+        vif.clock_hold = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
+        for (int i = 0; i < 12; i++) begin
+          if (i % 3 == 1)
+            send(KIND_WRITE, 14'(SCRATCH_INSTR + place * 12 + i), rng.next(), EXPECT_EITHER);
+          else
+            send(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER, CHECK_STATUS);
+        end
+        repeat (30)
+          @(posedge vif.ring_clk);
+        vif.clock_hold = 1'b0;
+        ring_sync();
+        refused = refusals - refused;
+        if (refused != 4)
+          fail($sformatf("request FIFO took %0d of 12 requests from entry %0d, expected 8",
+                         12 - refused, place));
+        for (int i = 0; i < 12; i++)
+          send(KIND_READ, 14'(SCRATCH_INSTR + place * 12 + i), 32'h0, EXPECT_OK, CHECK_SHADOW);
+        ring_sync();
       end
-      repeat (40)
-        @(posedge vif.ring_clk);
-      vif.clock_hold = 1'b0;
-      ring_sync();
-      if (refusals == 0)
-        fail("no request refused while the core clock was stopped");
       $display("%0d requests refused at once with the core clock stopped", refusals);
-      for (int i = 0; i < 24; i++)
-        send(KIND_READ, 14'(SCRATCH_INSTR + i), 32'h0, EXPECT_OK, CHECK_SHADOW);
-      ring_sync();
 
       // foreign flits alone, then mixed with background requests
       ring_other_percent = 100;
@@ -2353,6 +2405,47 @@ package vs_env_pkg;
         check_batches(p.name);
       end
       ring_other_percent = 0;
+
+      // both resets together in mid-traffic, with requests in both crossing FIFOs
+      begin
+        int id;
+        int dropped;
+        logic [1:0] kind;
+
+        model_batches(p, p.base, 4, code, err_pc);
+        start(p.base);
+        ring_background_percent = 70;
+        ring_other_percent = 30;
+        wait_cycles(rng.range(300, 1200));
+        ring_background_percent = 0;
+        for (int i = 0; i < 6; i++)
+          void'(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER, CHECK_NONE, 1'b1));
+        repeat (8)
+          @(posedge vif.ring_clk);
+        at_phase(1'b1, 6.3);
+        vif.rst_n = 1'b0;
+        vif.ring_rst_n = 1'b0;
+        forget_core_state();
+        dropped = forget_ring_requests();
+        ring_other_percent = 0;
+        $display("both resets: %0d ring requests in flight dropped", dropped);
+        if (dropped == 0)
+          fail("bench: no ring request in flight at the joint reset");
+        wait_cycles(rng.range(2, 12));
+        vif.rst_n = 1'b1;
+        wait_cycles(rng.range(4, 12));
+        first_flit_edge = 0;
+        id = post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_OK, CHECK_STATUS);
+        vif.ring_rst_n = 1'b1;
+        ring_wait(id, kind, data);
+        if (first_flit_edge != 3)
+          fail($sformatf("first request after both resets taken at edge %0d, expected the third",
+                         first_flit_edge));
+        drain_for_reset();
+        after_core_reset("after both resets");
+        init_registers();
+        run_program(p, 2);
+      end
 
       // test mode: both resets straight from their pins
       vif.test_mode = 1'b1;

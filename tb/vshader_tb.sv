@@ -24,11 +24,24 @@ module vshader_tb;
     .ring_clk (ring_clk)
   );
 
+  // RESET PINS
+  // The resets are copied at each of their edges. Verilator settles logic that reads only
+  // signals written through a virtual interface once, at time zero, so without the copy the
+  // crossing reset, which ORs both pins, never fell.
+  logic rst_n;
+  logic ring_rst_n;
+
+  always @(posedge bus.rst_n or negedge bus.rst_n)
+    rst_n = bus.rst_n;
+
+  always @(posedge bus.ring_rst_n or negedge bus.ring_rst_n)
+    ring_rst_n = bus.ring_rst_n;
+
   vshader dut (
     .clk            (clk),
-    .rst_n          (bus.rst_n),
+    .rst_n          (rst_n),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (bus.ring_rst_n),
+    .ring_rst_n     (ring_rst_n),
     .attr_valid     (attr_valid),
     .attr_data      (attr_data),
     .attr_ready     (attr_ready),
