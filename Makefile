@@ -58,7 +58,11 @@ $(FLOW)/picture.sums: TOOL_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)
 $(FLOW)/picture.sums: $(FLOW)/8_detail.def flow/picture.tcl flow/settings.tcl
 
 $(FLOW)/8_detail.png: $(FLOW)/picture.sums
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=8_detail $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=8_detail PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+# The README's picture of the routed layout.
+doc/layout.png: $(FLOW)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=final PICTURE_FILE=$@ PICTURE_WIDTH=480 $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture_final.log 2>&1
 
 # CHECKS
 early: $(FLOW)/8_detail.def
@@ -120,9 +124,11 @@ include flow/backend.mk
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
 # and its GDS, and every check on them.
-ci: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report
+ci: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report \
+    handoff-check
 
 # SIGN-OFF
 # Every level from a clean checkout: the flow, the whole sign-off command and the project's own checks.
-signoff: gds flow-check check-floorplan equiv clock-report scan-flush reset-check net-report power-sources
+signoff: gds flow-check check-floorplan equiv clock-report scan-flush reset-check net-report power-sources \
+    handoff-check
 	$(SIGNOFF) run signoff/vshader.toml --out build/signoff/vshader

@@ -36,3 +36,43 @@ scan-flush: $(SCAN_NETLIST) $(FLOW)/scan_chains.txt
 RESET_NETLIST ?= $(FLOW)/synth.v
 reset-check: $(RESET_NETLIST)
 	tools/reset_check.sh $(RESET_NETLIST) $(FLOW)/reset_check
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session of their own. The slow session also writes the
+# abstract and the netlist.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SDC := constraints/vshader.sdc constraints/vshader_shift.sdc constraints/vshader_common.sdc
+STA ?= sta
+
+.PHONY: handoff handoff-check
+
+handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).lib $(HANDOFF)/vshader_$(corner).spef) \
+    $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC)))
+
+$(HANDOFF)/views.sums: TOOL_VERSION = $(PNR_VERSION)
+$(HANDOFF)/views.sums: $(FLOW)/final.odb flow/handoff.tcl flow/settings.tcl constraints/vshader_views.sdc $(SDC_FILES) FORCE
+	@mkdir -p $(@D)/logs
+	@echo "$(TOOL_VERSION)" > $@.new
+	@sha256sum $(filter-out FORCE,$^) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF)/vshader_%.lib $(HANDOFF)/vshader_%.spef: $(HANDOFF)/views.sums
+	HANDOFF_CORNER=$* HANDOFF_BUILD=$(HANDOFF) FLOW_BUILD=$(FLOW) $(PNR) flow/handoff.tcl > $(HANDOFF)/logs/$*.log 2>&1 || (tail -30 $(HANDOFF)/logs/$*.log; exit 1)
+	@grep -A2 "^VIEWS" $(HANDOFF)/logs/$*.log
+
+$(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v: $(HANDOFF)/vshader_slow_1p08V_125C.lib
+
+$(HANDOFF)/vshader.gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The abstract against the routed DEF, then every Liberty file in the timer.
+handoff-check: handoff $(FLOW)/final.def
+	CHECK_DEF=$(FLOW)/final.def CHECK_LEF=$(HANDOFF)/vshader.lef $(OPENROAD) -no_init -exit scripts/check_abstract.tcl
+	HANDOFF_BUILD=$(HANDOFF) $(STA) -no_init -exit scripts/check_timing_views.tcl

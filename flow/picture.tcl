@@ -11,4 +11,5 @@ read_def $build_dir/$stage.def
 
 # PICTURE
 # The supply grid is hidden, so that the cells show between the macros.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/$stage.png
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

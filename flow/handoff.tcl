@@ -1,0 +1,76 @@
+source flow/settings.tcl
+set corner $::env(HANDOFF_CORNER)
+set handoff_dir [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : "build/handoff"}]
+
+# CORNER
+# One corner per session. With the slow corner loaded beside it, the fast model took the slow corner's
+# minimum period, which hides hold and period misses at the chip.
+set sram_corners [dict create $slow_corner $slow_corner typ_1p20V_25C typ_1p20V_25C $fast_corner $sram_fast_corner]
+# The kit's extraction rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one, and the SPEF files here carry the same factor in their capacitance unit.
+set capacitance_units [dict create $slow_corner 1.12 typ_1p20V_25C 1.0 $fast_corner 0.88]
+if {![dict exists $sram_corners $corner]} {
+    error "no views are written for corner $corner"
+}
+
+set_thread_count 4
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+foreach sram $srams {
+    read_liberty $sram_dir/lib/${sram}_[dict get $sram_corners $corner].lib
+}
+read_db $build_dir/final.odb
+
+# ABSTRACT AND NETLIST
+# Neither depends on the corner, and only the slow session writes them. Every layer that the block
+# uses is closed over the whole die, because the chip crosses it on TopMetal2 alone.
+if {$corner eq $slow_corner} {
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/vshader.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff_dir/vshader.v
+}
+
+# VIA RESISTANCE
+# The database keeps the platform's estimate of 2 ohms a cut, which extraction would take. The
+# technology LEF gives 20 ohms on Via1 to Via4, as sign-off reads them, so its values go back in.
+set tech [ord::get_db_tech]
+set channel [open $tech_lef]
+set layer NULL
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer [$tech findLayer $name]
+    } elseif {[regexp {^\s*END\s+\S+\s*$} $line]} {
+        set layer NULL
+    } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+        $layer setResistance $ohms
+    }
+}
+close $channel
+
+# PARASITICS
+set spef $handoff_dir/vshader_$corner.spef
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef.nominal
+
+set nominal [open $spef.nominal]
+set scaled [open $spef w]
+while {[gets $nominal line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+        puts $scaled "*C_UNIT [dict get $capacitance_units $corner] PF"
+        break
+    }
+    puts $scaled $line
+}
+fcopy $nominal $scaled
+close $nominal
+close $scaled
+file delete $spef.nominal
+read_spef $spef
+
+# TIMING MODEL
+set ::clock_tree_built 1
+read_sdc constraints/vshader_views.sdc
+set_propagated_clock [all_clocks]
+puts "VIEWS $corner"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -library_name vshader_$corner $handoff_dir/vshader_$corner.lib
