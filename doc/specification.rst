@@ -45,7 +45,8 @@ Stream FIFOs       ``vs_attr_fifo``,             8 x 128-bit each, valid/ready o
 Stall              ``vs_stall``                  one registered stall for the whole core
 Ring node          ``vs_ring_node``              ring register stage, request and response crossings
 Wrappers           ``vs_sram_*``,                SRAMs, clock gates and synchronizers
-                   ``vs_clock_gate``, ``vs_sync``
+                   ``vs_clock_gate``,
+                   ``vs_sync``
 =================  ============================  =====================================================
 
 Instruction set

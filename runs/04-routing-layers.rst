@@ -12,7 +12,7 @@ Try    Metal2  Metal3  Metal4  Metal5  Overflow  Where
 =====  ======  ======  ======  ======  ========  ======================================
 a      0.65    0.50    0.15    0.15    832       fetch channels, Metal3 593, Metal5 111
 b      0.65    0.30    0.15    0.10    223       fetch channels
-c      as b, channels at 0                675       fetch channels (worse)
+c      0.65    0.30    0.15    0.10    675       as b, channels at 0: worse
 d      0.50    0.15    0.15    0.05    95        fetch channels
 f      0.50    0.10    0.15    0.00    14        east mouth
 g      0.30    0.05    0.15    0.00    0         none

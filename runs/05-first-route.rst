@@ -12,19 +12,19 @@ whole back end takes under two minutes: stitching 3 s, clock tree 41 s, routing 
     ROUTER DRC 0 markers
     ANTENNAS 0 nets
 
-===============================  ============  ============  ============
-Figure                           Stitched      Clock tree    Routed
-===============================  ============  ============  ============
-Setup WNS, slow (ns)             -0.487 ideal  +0.172        +0.194
-Setup TNS, slow (ns)             -4.00         0             0
-Hold, slow / fast (ns)           --            +0.194/+0.100 +0.299/+0.108
-Global-route overflow            --            --            0
-Router DRC markers               --            --            0
-Cells (without fill)             68,574        69,818        73,142
-Cell area (mm²)                  1.141         1.180         1.205
-Insertion, all sinks (ns)        --            --            2.136
-Skew, all sinks (ns)             --            --            0.500
-===============================  ============  ============  ============
+===============================  ============  ==============  ==============
+Figure                           Stitched      Clock tree      Routed
+===============================  ============  ==============  ==============
+Setup WNS, slow (ns)             -0.487 ideal  +0.172          +0.194
+Setup TNS, slow (ns)             -4.00         0               0
+Hold, slow / fast (ns)           --            +0.194/+0.100   +0.299/+0.108
+Global-route overflow            --            --              0
+Router DRC markers               --            --              0
+Cells (without fill)             68,574        69,818          73,142
+Cell area (mm²)                  1.141         1.180           1.205
+Insertion, all sinks (ns)        --            --              2.136
+Skew, all sinks (ns)             --            --              0.500
+===============================  ============  ==============  ==============
 
 Six taps serve the core clock, and two rounds of tap balance and three of group balance left the
 group means between 2.04 and 2.18 ns at placement. The SRAM clocks lead the mean register by 0.23 to

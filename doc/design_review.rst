@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and a second set of cases
+was worked through it later. Each finding below has its failing case, the change we made, and the
+test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``)
+or a layout run recorded in runs/. The status column says whether that test or run has passed on the
+current design; "passes" means it was run on the committed RTL or the routed database of run 07.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``vary_ready`` into a register lets the output register reload only every second cycle, so
+       back-to-back OUTs at the end of a batch stall it for at least 14 cycles.
+     - serious
+     - ``vary_ready`` drives the FIFO read and the output register load through one mux level.
+     - ``workload`` (rate 1.0 with OUT r2; OUT r1), ``stalls`` (no lost or repeated word)
+     - passes
+   * - R2
+     - A compare's vertex-15 predicate was written at the edge at which the following IF registers
+       its choice, so a compare true only for vertex 15 was missed.
+     - serious
+     - The predicate is written from the I+14 stage at edge I+15; the choice is registered at I+16.
+     - ``control`` (vertex-15-only compare before IF, ELSE, BREAK and ENDLOOP)
+     - passes
+   * - R3
+     - BREAK acted on stale predicates of vertices inactive in an ELSE and removed them from the
+       loop.
+     - serious
+     - Predicates are written only for active vertices, and BREAK acts on mask AND predicates.
+     - ``control`` (the review's program)
+     - passes
+   * - R4
+     - BREAK could not tell which mask-stack entries belong to its loop.
+     - serious
+     - Each loop-stack entry records the mask-stack depth; BREAK clears entries at or above it.
+     - ``control`` (the review's program; nesting 8 IF and 4 LOOP with BREAK at each level; BREAK
+       under five to eight open IFs)
+     - passes
+   * - R5
+     - IN or OUT in skipped code changed the number of stream words of a batch.
+     - serious
+     - IN and OUT with either stack open are error 5.
+     - ``errors`` (IN and OUT inside IF and inside LOOP)
+     - passes
+   * - R6
+     - A starved shader could not be stopped, so the stores could not be reloaded without a reset.
+     - serious
+     - A batch starts only once its first attribute word is there; the wait counts as idle; a
+       cleared run bit stops it; STATUS and BATCHES report it.
+     - ``runctl`` (run, starve, clear run, reload, restart)
+     - passes
+   * - R7
+     - A reset dropped accepted ring requests, and a flit just after a ring reset was lost.
+     - serious
+     - The crossing clears only when both resets are low; every accepted request is answered; the
+       node takes its first flit at the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+     - ``resets`` (each reset alone, and both together, in mid-traffic)
+     - passes
+   * - R8
+     - The datapath did not fit between the register-file columns with the stores in the centre.
+     - serious
+     - Stores moved to the north corners; the datapath takes the whole centre.
+     - global route without overflow and detailed route without markers (runs 04 to 07)
+     - passes
+   * - R9
+     - Abutting SRAMs break Metal1, Metal2 and NWell spacing.
+     - serious
+     - At least 5 um between any two macros, held by the floorplan check.
+     - floorplan check (closest pair 10.8 um; seen to fail on tests/cases/floorplan_bad.def),
+       DRC of the GDS of run 07
+     - passes
+   * - R10
+     - The clock trunk had no straight path to the north sinks.
+     - serious
+     - Clear centre; hand-placed trunk of large buffers up the datapath.
+     - ``make clock-report``: insertion 2.34 ns, skew 0.50 ns (run 07)
+     - passes
+   * - R11
+     - The SRAM timing table left out the capture flop's setup and understated the address hold.
+     - minor
+     - SRAM clocks 0.3 ns early; hold delay cells on the SRAM inputs (specification, SRAM interface
+       timing).
+     - sign-off slack of run 07, hold met at both corners
+     - passes
+   * - R12
+     - DP3 with p3 = +0 turns -0 results into +0.
+     - minor
+     - p3 = -0.
+     - ``numbers`` (DP3 of (-1,-1,-1) and (0,0,0) is -0)
+     - passes
+   * - R13
+     - Qualifying the attribute FIFO's stream-side push by the pipeline deadlocks a stalled IN.
+     - minor
+     - Only the core-side pop and push follow the pipeline; the stream side runs on the free clock.
+     - ``stalls``
+     - passes
+   * - R14
+     - A reset of one domain could reset half of a crossing mid-cycle.
+     - minor
+     - Each half takes the crossing reset through its own synchronizer, and the crossing clears
+       only when both resets are low.
+     - ``resets`` (reset edge moved across the other clock's period)
+     - passes
+   * - R15
+     - At LANES = 2, DP4 took 15 cycles.
+     - minor
+     - The tree takes the second pair a cycle later. LANES = 2 is not built.
+     - not built
+     - n/a
+   * - R16
+     - Copies of the stall register would be merged by synthesis.
+     - minor
+     - One stall register.
+     - ``make net-report``: one stall register reaching 228 endpoints, worst slack 1.37 ns
+     - passes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - IF p; BREAK; ENDIF inside a loop, p set for vertices 0-7: BREAK empties the mask and, with
+       ENDLOOP as its target, ends the loop for 8-15 too.
+     - serious
+     - BREAK's target is the ELSE or ENDIF of the innermost IF open inside the loop, else ENDLOOP;
+       ENDIF has a target taken when it pops an empty mask.
+     - ``control`` (the specification's example)
+     - passes
+   * - S2
+     - A core reset of two core cycles cleared the core half of the ring crossing but not the ring
+       half, so three old requests were performed again.
+     - serious
+     - The crossing pointers clear only when both resets are low together.
+     - ``resets``
+     - passes
+   * - S3
+     - A store write accepted during the wait for the first attribute word left the prefetched old
+       instruction to run.
+     - serious
+     - Such a write (or a START_PC write) discards the prefetch, which is fetched again before the
+       batch starts.
+     - ``runctl``
+     - passes
+   * - S4
+     - The ring has no back-pressure, and a request that met a full node had no outcome.
+     - serious
+     - Request and response FIFOs of eight entries; a request that finds the request FIFO full is
+       refused at once with an error in its own slot, so every request is answered.
+     - ``ring`` (back-to-back requests), ring unit test (full FIFO)
+     - passes

@@ -1,0 +1,142 @@
+Integration notes
+=================
+
+vshader is a flat hard macro of 2453.28 x 1893.78 um on IHP SG13G2. The core is 2433.12 x 1871.10 um,
+10 um inside the die on each side. It uses Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its
+supply grid, and leaves TopMetal2 to the chip. The figures here come from the routed database of run
+07 (runs/).
+
+Pins
+----
+
+==============================  =====  ========  ==================================================
+Ports                           Edge   Layer     Placement
+==============================  =====  ========  ==================================================
+``attr_*``                      west   Metal3    in the band between the register file and stores
+``vary_*``                      east   Metal3    in the band between the register file and stores
+``ring_in_*``, ``ring_out_*``   north  Metal2    between the two store stacks
+clocks, resets, ``scan_*``,     south  Metal2    around the centre, 10 um apart, ``clk`` at the
+``test_mode``                                    centre
+==============================  =====  ========  ==================================================
+
+The streams sit on the edges that face vertex fetch (west) and primitive assembly (east), so those
+blocks should abut or route straight across. The ring enters at the north edge and leaves from the
+pins beside it.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are block pins on TopMetal1: vertical straps 3 um wide, 32 for each net, VSS at
+x = 40.08 um and VDD at x = 77.88 um, then every 75.6 um. Metal5 straps join them to the Metal1 rails
+and cross every SRAM to reach its Metal4 supply pins. The SRAM array supply ``VDDARRAY!`` is joined
+to ``VDD``.
+
+The chip's TopMetal2 grid must cross these straps with a VDD and a VSS strap at least every 180 um.
+Sign-off feeds the block at those crossings (signoff/vshader_power.toml, written by
+scripts/power_sources.py), so the static drop it reports is the block's own share. The 3% limit
+covers both levels, because their drops add; the chip grid therefore keeps to 3% less the block's
+figure in the README.
+
+Clocks and timing
+-----------------
+
+``clk`` enters at the south centre and climbs a trunk up the middle of the die. At the slow corner the
+registers' mean clock arrival is about 2.2 ns and the insertion delay over all sinks at most 2.34 ns,
+under the 3.0 ns cap; skew over all sinks is 0.50 ns, of which the SRAMs' early clock is most. The
+neighbours that exchange data with our port registers balance their own trees to that mean arrival,
+because our port budgets count from it.
+
+====================  ===========================  ============================================
+Interface             Budget outside the block     Note
+====================  ===========================  ============================================
+attribute stream      3.0 ns in, 3.0 ns out        ``attr_ready`` is a register
+varying stream        3.4 ns in, 3.4 ns out        ``vary_ready`` reaches logic in its own cycle
+ring                  9.0 ns in, 9.0 ns out        on ``ring_clk``
+scan, shift mode      10 ns in and out             both clocks at 40 ns
+====================  ===========================  ============================================
+
+``clk`` and ``ring_clk`` are asynchronous to each other. The block synchronizes both resets itself;
+``rst_n`` and ``ring_rst_n`` may be driven from any domain.
+
+Hand-off views
+--------------
+
+The chip takes vshader as a hard macro with the views below. ``make handoff`` rebuilds them from the
+routed database into build/handoff/, and ``make handoff-check`` reads them back. Each corner's
+Liberty and SPEF come from a session that loads that corner alone, and the slow session also writes
+the abstract and the netlist. The three sessions take about half a minute together.
+
+===========  ===================================  ================================================
+View         File                                 Content
+===========  ===================================  ================================================
+abstract     vshader.lef                          2453.28 x 1893.78 um, 430 signal pins on the die
+                                                  edges, ``VDD`` and ``VSS`` on TopMetal1, Metal1
+                                                  to TopMetal1 obstructed over the whole die
+timing       vshader_slow_1p08V_125C.lib,         one cell, ``vshader``, in library
+             vshader_typ_1p20V_25C.lib,           ``vshader_CORNER``, functional mode
+             vshader_fast_1p32V_m40C.lib
+netlist      vshader.v                            the routed netlist with its scan chains, without
+                                                  fill cells
+parasitics   vshader_CORNER.spef                  one extraction of the routed wires for each
+                                                  corner, with couplings
+constraints  vshader.sdc, vshader_shift.sdc,      copies of the functional and shift constraints
+             vshader_common.sdc                   and the file that both read
+layout       vshader.gds                          the merged GDS of the routed block
+===========  ===================================  ================================================
+
+The abstract leaves only TopMetal2 to the chip, and its pins carry their antenna areas. Each clock
+pin of the timing models also gives the shortest and longest delay of the block's own tree. A few of
+their figures, with a sharp edge at the pins:
+
+====================  ================  ==================  ================  ==============
+Corner                clk to            ``attr_data[0]``    clk tree delay    least period
+                      ``vary_data[0]``  setup, hold         of the block      of clk
+                      (20 fF)
+====================  ================  ==================  ================  ==============
+slow_1p08V_125C       3.10 ns           -0.87, 1.27 ns      1.78 to 2.26 ns   7.38 ns
+typ_1p20V_25C         1.94 ns           -0.59, 0.84 ns      1.14 to 1.44 ns   4.66 ns
+fast_1p32V_m40C       1.31 ns           -0.44, 0.60 ns      0.80 to 0.99 ns   3.12 ns
+====================  ================  ==================  ================  ==============
+
+Setup and hold count from the block's ``clk`` pin. The large hold times are the internal clock
+latency less the input path. They are met when the chip's tree clocks the neighbours' registers at
+the mean arrival given under Clocks and timing, as the port budgets assume.
+
+Caveats
+~~~~~~~
+
+- Write one corner per session. A fast model written beside the slow corner kept the right delays
+  but took the slow minimum period (7.38 ns in place of 3.12 ns). ``make handoff-check`` fails
+  unless every arc checked and the minimum period fall from slow to typical to fast.
+- The models are written without the ports' driving cell, from constraints/vshader_views.sdc, because
+  some model writers count the cell on the clock pin into every arc. Ours gave the same slow model
+  with and without it. The chip's own drivers count on its side.
+- Setup and hold checks in the models carry the 5% derate of the constraints. Clock-to-output arcs and
+  clock tree delays do not, so the chip's derate applies to them as to any cell.
+- The models describe the functional mode. ``scan_en``, ``test_mode`` and ``scan_out`` have no arcs.
+  Shift timing at the chip uses the 10 ns budgets of the interface, or flat timing with the netlist.
+- The crossing bounds between ``clk`` and ``ring_clk`` name a clock as their end point and are left
+  out of the models. That can only make a model tighter than the block.
+- The kit's extraction rules are nominal only. The SPEF files carry the capacitance scale that
+  sign-off uses in their unit line (1.12 slow, 1.0 typical, 0.88 fast), and are otherwise identical.
+  Via resistance comes from the technology LEF (20 ohms on Via1 to Via4), because the routed
+  database holds the 2 ohms of the platform's wire estimates.
+- The flow's extraction reads about 6% more capacitance than sign-off's on the median net. Worst
+  slack in the view sessions was within 5 ps of sign-off at the checks that bind (slow setup 0.120
+  against 0.119 ns, fast hold 0.061 against 0.065 ns).
+- The SRAMs have no view at -40 C, so the fast corner uses their -55 C view.
+- The SDC copies read vshader_common.sdc from constraints/, and the sign-off command's SDC procedures
+  (/opt/signoff/sdc.tcl) for the port delays. They must be read from the repository's root. Set
+  ``clock_tree_built`` to 1 before reading them on the routed netlist, or the port delays count from
+  the clock pin and not from the mean register arrival.
+- The port B read outputs of the register-file SRAMs (256 pins) are left open, and the SPEF has no
+  parasitics for them.
+
+Test
+----
+
+Scan has seventeen chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` (575 or 576 flops
+each) and ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk`` (542). ``scan_en`` high shifts, opens
+every clock gate and holds every SRAM enable off. ``scan_out`` is low while ``scan_en`` is low.
+``test_mode`` high takes both resets straight from their pins. The chain order is written by the flow
+to build/flow/scan_chains.txt.
