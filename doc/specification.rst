@@ -450,8 +450,11 @@ The core is a rectangle 1.3 times as wide as it is tall, at 62% utilization. The
 1.8 mm² of cells and 1.69 mm² of SRAM gave 5.63 mm² of core, about 2706 x 2081 um. The placed full
 netlist has 1.127 mm² of cells, scan flops and repair buffers included, so with the SRAMs' 1.692 mm²
 the content is 2.819 mm², and 62% of the core gives 4.55 mm², which at 1.3:1 is 2433 x 1871 um. The
-flow uses that core, with 10 um from each core edge to the die edge. The outline is confirmed at RTL
-freeze from the same measurement.
+flow uses that core, with 10 um from each core edge to the die edge.
+
+The RTL was frozen at commit 6b661bf with this outline: die 2453.28 x 1893.78 um (4.646 mm²), core
+2433.12 x 1871.10 um (4.553 mm²), aspect 1.3004:1. The routed design fills 63.7% of the core, the
+clock tree, hold cells and repair buffers included.
 
 Register-file copy A stands on the west edge and copy B on the east, one row per component from the
 south edge up, rows x and y (and z and w) facing each other across a shared channel with their pins

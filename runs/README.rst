@@ -95,3 +95,15 @@ stitching, clock-tree and routing stages.
      - 1.209
      - 63.7%
      - `06-sram-outputs.rst <06-sram-outputs.rst>`_
+   * - 07
+     - 11e957a
+     - sign-off
+     - 73,179
+     - +0.119
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1.206
+     - 63.7%
+     - `07-first-signoff.rst <07-first-signoff.rst>`_
