@@ -430,8 +430,10 @@ pins are scheduled about 0.3 ns ahead of the flops, which leaves about 0.26 ns.
 The address, data and mask pins need about 0.85 to 1.03 ns of hold at the slow corner. We launch them
 from ordinary rising-edge registers and let the flow's hold repair add delay cells, at both corners.
 The early SRAM clock adds 0.3 ns to their hold margin and takes it from their setup, which has more
-than 5 ns to spare. About 1,100 pins need one or two delay cells each, which we place in the channels
-where the pins face the logic. We rejected falling-edge launch registers, because they halve the
+than 5 ns to spare. The plan budgeted one or two delay cells for each of about 1,100 pins, in the
+channels where the pins face the logic. In the routed design the SRAM clocks lead their capture
+registers by 0.17 to 0.38 ns, and only 107 of the 946 SRAM inputs that logic drives needed a delay
+cell of their own. We rejected falling-edge launch registers, because they halve the
 time of the logic in front of them and mix clock edges in the scan chains.
 
 Sizing
