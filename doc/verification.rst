@@ -71,6 +71,32 @@ Unit tests and own checks
 
 ``make unit`` runs the model's self-test (186 hand-computed number cases and twelve batch
 programs), the scalar unit and the arithmetic against exact references, the sequencer, the
-pipeline with a model datapath, the ring with its resets, and a smoke test of the top. The layout
-checks are listed in the README. Each of these checks was seen to fail once on a broken input or a
-planted fault.
+pipeline with a model datapath, the ring with its resets, and a smoke test of the top. Each was seen
+to fail on planted faults in a copy of the RTL or on a wrong expected value.
+
+The checks of the layout that the sign-off command does not make are ours. Each was seen to fail
+once on a bad input:
+
+=======================  ==========================================  ===================================
+Target                   Checks                                      Seen to fail on
+=======================  ==========================================  ===================================
+``check-floorplan``      utilization, 1.3:1, macro spacing and       tests/cases/floorplan_bad.def with
+                         orientation, keep-outs, pin edges, scan     tests/cases/settings_bad.tcl (all
+                         flops, routing layers                       eight checks)
+``flow-check``           legal macros, supplies, routed nets,        tests/cases/route_drc_bad.rpt as
+                         router markers, constraints, slack at       the router's report
+                         both corners
+``clock-report``         insertion and skew over all core sinks      limits of 2.0 and 0.4 ns; a
+                                                                     missing database
+``scan-flush``           a pattern through every chain in shift      two flops swapped in the chain
+                         mode, four fills                            file
+``reset-check``          no control output unknown after reset,      a netlist copy with the reset of
+                         four states                                 ``vary_valid`` cut
+``net-report``           endpoints and slack of the stall and        a net name that matches nothing
+                         broadcast nets
+``equiv``                last netlist against the RTL                a netlist copy with one gate
+                                                                     changed
+``handoff-check``        abstract against the DEF, Liberty arcs      a broken LEF; a fast model written
+                         falling from slow to fast                   beside the slow corner
+``power-sources``        feed points against the committed file      a DEF without supply nets
+=======================  ==========================================  ===================================
