@@ -51,3 +51,8 @@ Wire length                        4.71 m
 Not run: the kit's extra DRC rules (``decks.extra_rules = false``, as at a release over 10,000
 cells) and the density rules. The ``rtl`` check proved 32,614 of 32,905 compare points and left 291
 multiplier points in the lanes to 20,000 random cycles.
+
+``make signoff`` from a clean clone of commit fef4dae, with an empty HOME, rebuilt the flow and ran
+the own checks and the whole sign-off again in 27 minutes: SIGNOFF PASS, with every figure within
+the record's 2% of runs/signoff.csv. The lock check was not applicable there, because that clone
+had no locked limits beside it; in the project's own checkout it passes.
