@@ -25,7 +25,7 @@ $(FLOW)/final.gds: $(FLOW)/final.def scripts/merge_gds.py
 # CHECKS
 # Each fails on a missing input, as on a miss.
 CLOCK_STAGE ?= final
-clock-report:
+clock-report: $(FLOW)/$(CLOCK_STAGE).odb
 	CLOCK_STAGE=$(CLOCK_STAGE) FLOW_BUILD=$(FLOW) $(PNR) scripts/clock_report.tcl > $(FLOW)/logs/clock_report.log 2>&1; \
 	status=$$?; grep -E "^(CLOCK|  |PASS|FAIL)" $(FLOW)/logs/clock_report.log; exit $$status
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 200000
+cells = 115000
 
 [limits]
 ir_drop_pct = 3.0
@@ -79,3 +79,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_vertex_instr_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4.65e6
