@@ -311,14 +311,40 @@ proc output_buffer {port} {
     set input [[$driver getInst] findITerm A]
     set tie_net [$input getNet]
     $input disconnect
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-        set tie [driver_of $tie_net]
-        if {$tie ne "NULL" && [string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$tie getInst]
-        }
-        odb::dbNet_destroy $tie_net
-    }
+    remove_unloaded $tie_net
     return $input
+}
+
+# Repair may have buffered the tie net that held the scan outputs low. Once the last output buffer
+# leaves it, its tie and every buffer or inverter in front are removed, so no cell is left without a load.
+proc remove_unloaded {net} {
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            return
+        }
+        set driver [driver_of $net]
+        set next NULL
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+                error "[$inst getName] ($master) would be left without a load"
+            }
+            set input [$inst findITerm A]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+            }
+            puts "SCAN removed [$inst getName] ($master), left without a load"
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
 }
 
 # The interface holds scan_out low in functional mode, as the RTL drives it, so each chain's last flop

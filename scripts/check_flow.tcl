@@ -41,6 +41,46 @@ foreach inst [$block getInsts] {
 }
 verdict supplies [expr {$unconnected == 0}] "$unconnected supply pins unconnected"
 
+# LOADS
+# Port B of each register-file SRAM only takes the write, so its read data has no load by design.
+set unloaded_allowed {RM_IHPSG13_2P_512x32_c2_bm_bist/B_DOUT*}
+set unloaded {}
+set allowed 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                }
+            }
+            incr loads [llength [$net getBTerms]]
+        }
+        if {$loads} {
+            continue
+        }
+        set pin [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+        set matched 0
+        foreach pattern $unloaded_allowed {
+            if {[string match $pattern $pin]} {
+                set matched 1
+            }
+        }
+        if {$matched} {
+            incr allowed
+        } else {
+            lappend unloaded "[$inst getName] ($pin)"
+        }
+    }
+}
+verdict loads [expr {[llength $unloaded] == 0}] [format "%d outputs without a load%s, %d allowed (%s)" \
+    [llength $unloaded] [expr {[llength $unloaded] ? ": [join [lrange $unloaded 0 9] {, }]" : ""}] $allowed $unloaded_allowed]
+
 # ROUTING
 set unrouted 0
 foreach net [$block getNets] {
