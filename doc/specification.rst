@@ -445,6 +445,11 @@ third of the cells and take the count further from the plan. The datapath is abo
 cells, the tables of the scalar unit about 4,200. The RTL checks at elaboration that LANES is 4, and
 runs/ keeps the counts.
 
+The planned size of about 100,000 cells was an estimate, and it is corrected to the measured one:
+57,330 cells after synthesis of the frozen RTL, 73,200 once placed with scan, the clock tree and
+repair buffers. The design is neither padded nor cut to meet the first figure. The cell limit is
+twice the corrected size, 115,000.
+
 Floorplan
 ---------
 
@@ -460,8 +465,10 @@ clock tree, hold cells and repair buffers included.
 
 Register-file copy A stands on the west edge and copy B on the east, one row per component from the
 south edge up, rows x and y (and z and w) facing each other across a shared channel with their pins
-on it. The instruction store stands above the constant store in each north corner, their pins facing
-across a fetch channel. The stream FIFOs sit in the band between the stores and the register file,
+on it. The instruction store stands above the constant store in each north corner, 100 um above it,
+with its pins facing down into that fetch channel. The constant store also faces down, into the band
+below, so that only one store's words leave by each channel mouth (run 08). The stream FIFOs sit in
+the band between the stores and the register file,
 with their pins on the west and east edges, and the datapath takes the whole centre from the south
 edge up to the sequencer. Macros use R0 and MX only and keep at least 5 um from each other.
 

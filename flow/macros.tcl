@@ -80,9 +80,10 @@ foreach {component orientation} {x MX y R0 z MX w R0} {
 }
 
 # INSTRUCTION AND CONSTANT STORES
-# Each north corner holds one half of both stores, the instruction store on top with its pins facing
-# down and the constant store below facing up, across the fetch channel. The low half of each word
-# (u_low) goes west.
+# Each north corner holds one half of both stores, the low half of each word (u_low) in the west. The
+# instruction store stands on top with its pins facing down into the fetch channel. The constant store
+# below it also faces down, into the stream band, so that only one store's pins leave by each
+# channel mouth.
 proc west_then_east {pattern} {
     set halves [macros_of $pattern]
     if {[llength $halves] != 2} {
@@ -104,7 +105,7 @@ foreach instruction $instruction_store constant $constant_store side {west east}
     set instruction_y [on_grid [expr {$core_top - [height_of $instruction]}] $core_bottom $row_height floor]
     set constant_y [on_grid [expr {$instruction_y - $fetch_channel - [height_of $constant]}] $core_bottom $row_height floor]
     put_macro $instruction $x $instruction_y R0
-    put_macro $constant $x $constant_y MX
+    put_macro $constant $x $constant_y R0
 }
 
 # KEEP-OUTS

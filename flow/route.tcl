@@ -8,14 +8,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # LAYER ADJUSTMENTS
-# The die uses about a fifth of its tracks at global route, but the fetch channels between the
-# instruction and constant stores lead some 400 SRAM pins out through 60 um. With the usual 0.5 on
-# Metal3 and 0.15 on Metal5 every overflowing edge lay in those channels, horizontal. Metal3 and Metal5
-# therefore keep nearly all their tracks, and Metal2 keeps a cut so the router does not crowd it.
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.05
+# Each instruction store faces the 100 um fetch channel alone, and the constant store below it faces
+# the stream band, so about 200 SRAM pins leave through each channel mouth. Metal3 and Metal5 run
+# across the channels and keep most of their tracks. The usual 0.5 and 0.15 still overflowed the
+# register-file channels, by one or two tracks an edge.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.00
+set_global_routing_layer_adjustment Metal5 0.10
 
 # GLOBAL ROUTE
 # Without -allow_congestion the route stops the stage on any overflow.

@@ -54,9 +54,9 @@ set clock_layers Metal2-Metal5
 # MACROS
 set register_channel 80.0                      ;# facing rows x and y, z and w
 set register_gap 10.0                          ;# back-to-back rows y and z
-# Both stores' words leave the fetch channel sideways into the sequencer. At 60 um a trial global route
-# of the first netlist ran 759 tracks over the adjusted capacity there, at 100 um 70.
-set fetch_channel 100.0                        ;# instruction store over constant store
+# The instruction store's words leave the fetch channel sideways into the sequencer. With both stores
+# facing into it, 60 um ran 759 tracks over the adjusted capacity at a trial global route, 100 um 70.
+set fetch_channel 100.0                        ;# under the instruction store
 set macro_halo 3.0                             ;# rows cut around every macro
 
 # PINS
