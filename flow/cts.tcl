@@ -393,6 +393,45 @@ foreach pin [registers] {
 }
 balance clock_group_delay
 
+# A delay buffer moves an SRAM clock by about 0.13 ns, which left some SRAMs up to 60 ps after their
+# aim, and their reads lost that much setup. The launch and pin buffers are then sized so that the
+# clock lands nearest its aim without passing it.
+proc trim_branch {sram target} {
+    set launch $::launch_of($sram)
+    set pin_buffer [$::block findInst [string range [$launch getName] 0 end-7]]
+    set pin [lindex $::sram_pins($sram) 0]
+    set count 0
+    set input [$launch findITerm A]
+    while {[set delay [delay_before $input]] ne ""} {
+        set input [$delay findITerm A]
+        incr count
+    }
+    set best {}
+    foreach padding [list [expr {$count - 1}] $count] {
+        if {$padding < 0} {
+            continue
+        }
+        pad_branch $launch $padding
+        estimate_parasitics -placement
+        foreach launch_cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+            foreach pin_cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+                $launch swapMaster [$::db findMaster $launch_cell]
+                $pin_buffer swapMaster [$::db findMaster $pin_cell]
+                set arrival [late_arrival $pin]
+                set score [expr {$arrival <= $target ? $target - $arrival : 1.0 + $arrival}]
+                if {$best eq "" || $score < [lindex $best 0]} {
+                    set best [list $score $padding $launch_cell $pin_cell]
+                }
+            }
+        }
+    }
+    lassign $best score padding launch_cell pin_cell
+    pad_branch $launch $padding
+    $launch swapMaster [$::db findMaster $launch_cell]
+    $pin_buffer swapMaster [$::db findMaster $pin_cell]
+    estimate_parasitics -placement
+}
+
 # The SRAM branches are padded again for where their capture registers now stand.
 foreach sram $srams {
     set target [sram_target $sram]
@@ -411,6 +450,7 @@ foreach sram $srams {
         pad_branch $launch_of($sram) [expr {$count + $change}]
         estimate_parasitics -placement
     }
+    trim_branch $sram $target
     puts [format "SRAM %s: clock at %.3f ns, aim %.3f" [$sram getName] [late_arrival [lindex $sram_pins($sram) 0]] $target]
 }
 report_clock_latency -digits 3
