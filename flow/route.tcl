@@ -28,8 +28,9 @@ global_route -start_incremental
 # constant store over their 64 fF limit, so repair keeps a margin.
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.0
-# Extraction takes 0.05 to 0.1 ns of hold from what the global routes show, so the margin is wider here.
-repair_timing -hold -hold_margin 0.15
+# Extraction takes 0.05 to 0.15 ns of hold from what the global routes show, most at the SRAM address
+# and data pins, so the margin is wider here.
+repair_timing -hold -hold_margin 0.20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/11_route_congestion.rpt
 
