@@ -42,13 +42,14 @@ reset-check: $(RESET_NETLIST)
 # abstract and the netlist.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SDC := constraints/vshader.sdc constraints/vshader_shift.sdc constraints/vshader_common.sdc
+HANDOFF_SDC := constraints/vshader.sdc constraints/vshader_shift.sdc
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).spef)
 STA ?= sta
 
 .PHONY: handoff handoff-check
 
-handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).lib $(HANDOFF)/vshader_$(corner).spef) \
+handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds $(HANDOFF_SPEF) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).lib) \
     $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC)))
 
 $(HANDOFF)/views.sums: TOOL_VERSION = $(PNR_VERSION)
@@ -68,9 +69,10 @@ $(HANDOFF)/vshader.gds: $(FLOW)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints stand alone, with every port budget counted from a named register.
+$(HANDOFF)/%.sdc: constraints/%.sdc constraints/vshader_common.sdc flow/handoff_sdc.tcl flow/settings.tcl $(HANDOFF_SPEF)
+	HANDOFF_SDC=$< HANDOFF_BUILD=$(HANDOFF) FLOW_BUILD=$(FLOW) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$*_sdc.log 2>&1 || (tail -30 $(HANDOFF)/logs/$*_sdc.log; exit 1)
+	@grep "^HANDOFF SDC" $(HANDOFF)/logs/$*_sdc.log
 
 # The abstract against the routed DEF, then every Liberty file in the timer.
 handoff-check: handoff $(FLOW)/final.def
