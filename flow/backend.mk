@@ -74,7 +74,12 @@ $(HANDOFF)/%.sdc: constraints/%.sdc constraints/vshader_common.sdc flow/handoff_
 	HANDOFF_SDC=$< HANDOFF_BUILD=$(HANDOFF) FLOW_BUILD=$(FLOW) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$*_sdc.log 2>&1 || (tail -30 $(HANDOFF)/logs/$*_sdc.log; exit 1)
 	@grep "^HANDOFF SDC" $(HANDOFF)/logs/$*_sdc.log
 
-# The abstract against the routed DEF, then every Liberty file in the timer.
-handoff-check: handoff $(FLOW)/final.def
+# The abstract against the routed DEF, every Liberty file in the timer, then the netlist, SPEF and
+# constraints in a folder of their own against the flow's slack. HANDOFF_CHECKED names another folder
+# of views to check.
+HANDOFF_CHECKED ?= $(HANDOFF)
+handoff-check: handoff flow-check $(FLOW)/final.def
 	CHECK_DEF=$(FLOW)/final.def CHECK_LEF=$(HANDOFF)/vshader.lef $(OPENROAD) -no_init -exit scripts/check_abstract.tcl
 	HANDOFF_BUILD=$(HANDOFF) $(STA) -no_init -exit scripts/check_timing_views.tcl
+	STA=$(STA) scripts/check_handoff.sh $(HANDOFF_CHECKED) $(FLOW)/logs/check_flow.log > $(HANDOFF)/logs/check.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|HANDOFF)" $(HANDOFF)/logs/check.log; exit $$status

@@ -78,6 +78,9 @@ set setup [worst_slack -max]
 verdict setup [expr {$setup >= 0}] [format "worst %.3f ns, both corners" $setup]
 set hold [worst_slack -min]
 verdict hold [expr {$hold >= 0}] [format "worst %.3f ns, both corners" $hold]
+foreach corner {slow fast} {
+    puts [format "FLOW slack %s setup %.3f hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 
 if {$failures} {
     puts "FLOW CHECK FAILED: $failures checks"
