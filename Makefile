@@ -111,9 +111,13 @@ flow-check: $(FLOW)/final.odb
 	status=$$?; grep -E "^(PASS|FAIL|FLOW)" $(FLOW)/logs/check_flow.log; exit $$status
 
 # REPORTS
+# The stall and broadcast report is also a hand-off result. NET_REPORT_SDC can name other constraints.
+NET_REPORT_SDC ?= constraints/vshader.sdc
+NET_REPORT_FILE ?= $(HANDOFF)/net_report.txt
 net-report: $(FLOW)/final.odb
-	FLOW_BUILD=$(FLOW) $(PNR) scripts/net_report.tcl > $(FLOW)/logs/net_report.log 2>&1; \
-	status=$$?; grep -A12 "^NET REPORT" $(FLOW)/logs/net_report.log; exit $$status
+	FLOW_BUILD=$(FLOW) NET_REPORT_SDC=$(NET_REPORT_SDC) NET_REPORT_FILE=$(NET_REPORT_FILE) $(PNR) scripts/net_report.tcl \
+	    > $(FLOW)/logs/net_report.log 2>&1; \
+	status=$$?; sed -n '/^NET REPORT of/,$$p' $(FLOW)/logs/net_report.log; exit $$status
 
 power-sources: $(FLOW)/final.def
 	@mkdir -p build/power

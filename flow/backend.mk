@@ -50,7 +50,7 @@ STA ?= sta
 
 handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds $(HANDOFF_SPEF) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).lib) \
-    $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC)))
+    $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))) net-report
 
 $(HANDOFF)/views.sums: TOOL_VERSION = $(PNR_VERSION)
 $(HANDOFF)/views.sums: $(FLOW)/final.odb flow/handoff.tcl flow/settings.tcl constraints/vshader_views.sdc $(SDC_FILES) FORCE
