@@ -64,7 +64,8 @@ Hand-off views
 The chip takes vshader as a hard macro with the views below. ``make handoff`` rebuilds them from the
 routed database into build/handoff/, and ``make handoff-check`` reads them back. Each corner's
 Liberty and SPEF come from a session that loads that corner alone, and the slow session also writes
-the abstract and the netlist. The three sessions take about half a minute together.
+the abstract and the netlist. The three sessions take about half a minute together, and the two
+constraint files and the net report about 25 seconds more.
 
 ===========  ===================================  ================================================
 View         File                                 Content
@@ -79,9 +80,11 @@ netlist      vshader.v                            the routed netlist with its sc
                                                   fill cells
 parasitics   vshader_CORNER.spef                  one extraction of the routed wires for each
                                                   corner, with couplings
-constraints  vshader.sdc, vshader_shift.sdc,      copies of the functional and shift constraints
-             vshader_common.sdc                   and the file that both read
+constraints  vshader.sdc, vshader_shift.sdc       functional and shift mode, each in plain SDC
+                                                  that a timer reads alone with the netlist
 layout       vshader.gds                          the merged GDS of the routed block
+report       net_report.txt                       endpoints of the stall and constant-broadcast
+                                                  nets, with slow setup and fast hold slack
 ===========  ===================================  ================================================
 
 The abstract leaves only TopMetal2 to the chip, and its pins carry their antenna areas. Each clock
@@ -101,6 +104,45 @@ fast_1p32V_m40C       1.31 ns           -0.44, 0.60 ns      0.80 to 0.99 ns   3.
 Setup and hold count from the block's ``clk`` pin. The large hold times are the internal clock
 latency less the input path. They are met when the chip's tree clocks the neighbours' registers at
 the mean arrival given under Clocks and timing, as the port budgets assume.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC files are written by flow/handoff_sdc.tcl from the project's constraints of each
+mode and the routed database, with the SPEF of every corner loaded. They hold SDC commands alone:
+the common file is written into each, every exception keeps the comment that gives its reason, the
+clocks are propagated, and no file, procedure or variable is needed before them.
+
+Each port budget counts from the mean clock arrival at the block's flip-flops, as in the project's
+own constraints. The hand-off names a reference register for each clock (``-reference_pin``), the
+one nearest that mean at all three corners, so the timer adds that register's own latency at the
+corner it times. A comment above the budgets gives the mean and the reference register's arrival at
+each corner. Each arrival is midway between the early and late latency, and SRAMs and clock gates
+are left out.
+
+==========  =========  =======================================  ====================  ===========
+Clock       Flops      Mean arrival, slow / typical / fast      Reference, all        Off the
+                                                                corners               mean
+==========  =========  =======================================  ====================  ===========
+clk         9172       2.222 / 1.414 / 0.964 ns                 2.221 / 1.413 /       at most
+                                                                0.965 ns              1 ps
+ring_clk    542        1.202 / 0.782 / 0.540 ns                 1.201 / 0.783 /       at most
+                                                                0.539 ns              1 ps
+==========  =========  =======================================  ====================  ===========
+
+The reference registers are cells of the routed netlist, so these files time the block flat, with
+vshader.v and its SPEF. With the Liberty models alone, the chip uses the budgets of the interface
+table above and the models' clock tree delays.
+
+Stall and broadcast nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+net_report.txt is written by ``make net-report`` from the routed database with the flow's
+extraction. It lists every endpoint class that the registered stall (``u_stall.stall_register``) and
+the constant broadcast (``u_operand.constant*``) reach, with its count, worst setup slack at the slow
+corner and worst hold slack at the fast one. The report times the same endpoints once with the
+exceptions of the constraints held back and once with them, and fails unless every endpoint keeps its
+slack. Its line that no exception applies is written only then.
 
 Caveats
 ~~~~~~~
@@ -125,10 +167,13 @@ Caveats
   slack in the view sessions was within 5 ps of sign-off at the checks that bind (slow setup 0.120
   against 0.119 ns, fast hold 0.061 against 0.065 ns).
 - The SRAMs have no view at -40 C, so the fast corner uses their -55 C view.
-- The SDC copies read vshader_common.sdc from constraints/, and the sign-off command's SDC procedures
-  (/opt/signoff/sdc.tcl) for the port delays. They must be read from the repository's root. Set
-  ``clock_tree_built`` to 1 before reading them on the routed netlist, or the port delays count from
-  the clock pin and not from the mean register arrival.
+- The flow's own check extracts with nominal capacitance and the database's 2-ohm vias, and gives
+  0.105 ns slow setup and 0.058 ns fast hold. The hand-off netlist, SPEF and SDC, timed alone in
+  OpenSTA, give 0.120 and 0.068 ns, as sign-off does (0.119, 0.065). With a SPEF of the flow's own
+  extraction in their place the same session gives 0.105 and 0.058 ns, so the gap comes from the
+  parasitics alone. ``make handoff-check`` allows 10 ps, and the 15 ps of setup stands in signoff/pending.
+- A reference register of the constraints is chosen again at each rebuild, so its name can change
+  with the layout.
 - The port B read outputs of the register-file SRAMs (256 pins) are left open, and the SPEF has no
   parasitics for them.
 

@@ -92,11 +92,20 @@ Target                   Checks                                      Seen to fai
                          mode, four fills                            file
 ``reset-check``          no control output unknown after reset,      a netlist copy with the reset of
                          four states                                 ``vary_valid`` cut
-``net-report``           endpoints and slack of the stall and        a net name that matches nothing
-                         broadcast nets
+``net-report``           endpoints of the stall and broadcast nets,  a net name that matches nothing;
+                         setup slow and hold fast, and the same      tests/cases/net_report_exception.sdc
+                         slack with every exception held back        (``NET_REPORT_SDC``), a multicycle
+                                                                     path through the stall net
 ``equiv``                last netlist against the RTL                a netlist copy with one gate
                                                                      changed
 ``handoff-check``        abstract against the DEF, Liberty arcs      a broken LEF; a fast model written
-                         falling from slow to fast                   beside the slow corner
+                         falling from slow to fast; netlist, SPEF    beside the slow corner; the
+                         and SDC of each mode alone in an empty      project's constraints/vshader.sdc,
+                         folder, plain SDC read without warnings,    which sources a file, as vshader.sdc
+                         slow setup and fast hold within 10 ps of    of a copy of the hand-off folder
+                         the flow's                                  (``HANDOFF_CHECKED``)
 ``power-sources``        feed points against the committed file      a DEF without supply nets
 =======================  ==========================================  ===================================
+
+While signoff/pending lists its row, ``handoff-check`` ends OPEN on a miss of the flow's figures
+alone (integration notes, Caveats). It fails when that row stands and nothing misses.
