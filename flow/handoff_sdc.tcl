@@ -67,10 +67,13 @@ proc emit {text} {
 }
 
 proc expand_file {path} {
-    global expander pending resume_heading
-    # The sign-off procedures are the only file sourced by a full path. Their result is resolved below.
-    if {[file pathtype $path] ne "relative"} {
+    global expander pending resume_heading source_sdc
+    # The sign-off procedures are left out, and each call of them is resolved below.
+    if {[string match */signoff/sdc.tcl $path]} {
         return
+    }
+    if {[file pathtype $path] ne "relative"} {
+        error "$source_sdc sources $path, which is outside the repository"
     }
     incr ::included
     set channel [open $path]
@@ -79,7 +82,7 @@ proc expand_file {path} {
     set section ""
     set command ""
     foreach line [split $text \n] {
-        if {$command eq "" && [regexp {^\s*(#.*)?$} $line -> comment]} {
+        if {$command eq "" && [regexp {^\s*(#.*)?$} $line]} {
             if {[heading $line]} {
                 set section $line
                 set resume_heading ""
@@ -185,6 +188,10 @@ proc port_reference {clock} {
     }
     set pin [lindex $words 3]
     set pin_name [get_full_name $pin]
+    # The figures come from the same measurement that picked the pin, a procedure of the sign-off file.
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        error "the sign-off procedures no longer give each register's arrival (::clock_arrival::sinks)"
+    }
     set sinks [::clock_arrival::sinks $clock]
     set table {}
     set off 0.0

@@ -2,7 +2,7 @@
 # Usage: scripts/check_handoff.sh HANDOFF_FOLDER FLOW_CHECK_LOG
 set -eu
 handoff=$1
-flow_log=$(realpath "$2")
+flow_log=$(realpath -m "$2")
 root=$(pwd)
 
 # STAND-ALONE FOLDER
