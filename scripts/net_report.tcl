@@ -112,7 +112,8 @@ foreach {title pattern nets} $groups {
     set least_setup [tcl::mathfunc::min {*}[lmap {kind figures} $kinds { lindex $figures 1 }]]
     set least_hold [tcl::mathfunc::min {*}[lmap {kind figures} $kinds { lindex $figures 2 }]]
     lappend lines ""
-    lappend lines "$title ($pattern): [llength $nets] nets, [dict size $setup] endpoints"
+    set net_count [expr {[llength $nets] == 1 ? "1 net" : "[llength $nets] nets"}]
+    lappend lines "$title ($pattern): $net_count, [dict size $setup] endpoints"
     lappend lines [format "  %-28s %7s %12s %12s" endpoint count "setup (ns)" "hold (ns)"]
     foreach kind [lsort [dict keys $kinds]] {
         lassign [dict get $kinds $kind] count worst_setup worst_hold
