@@ -42,14 +42,15 @@ reset-check: $(RESET_NETLIST)
 # abstract and the netlist.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SDC := constraints/vshader.sdc constraints/vshader_shift.sdc constraints/vshader_common.sdc
+HANDOFF_SDC := constraints/vshader.sdc constraints/vshader_shift.sdc
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).spef)
 STA ?= sta
 
 .PHONY: handoff handoff-check
 
-handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).lib $(HANDOFF)/vshader_$(corner).spef) \
-    $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC)))
+handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds $(HANDOFF_SPEF) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).lib) \
+    $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))) net-report
 
 $(HANDOFF)/views.sums: TOOL_VERSION = $(PNR_VERSION)
 $(HANDOFF)/views.sums: $(FLOW)/final.odb flow/handoff.tcl flow/settings.tcl constraints/vshader_views.sdc $(SDC_FILES) FORCE
@@ -68,11 +69,17 @@ $(HANDOFF)/vshader.gds: $(FLOW)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints stand alone, with every port budget counted from a named register.
+$(HANDOFF)/%.sdc: constraints/%.sdc constraints/vshader_common.sdc flow/handoff_sdc.tcl flow/settings.tcl $(HANDOFF_SPEF)
+	HANDOFF_SDC=$< HANDOFF_BUILD=$(HANDOFF) FLOW_BUILD=$(FLOW) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$*_sdc.log 2>&1 || (tail -30 $(HANDOFF)/logs/$*_sdc.log; exit 1)
+	@grep "^HANDOFF SDC" $(HANDOFF)/logs/$*_sdc.log
 
-# The abstract against the routed DEF, then every Liberty file in the timer.
-handoff-check: handoff $(FLOW)/final.def
+# The abstract against the routed DEF, every Liberty file in the timer, then the netlist, SPEF and
+# constraints in a folder of their own against the flow's slack. HANDOFF_CHECKED names another folder
+# of views to check.
+HANDOFF_CHECKED ?= $(HANDOFF)
+handoff-check: handoff flow-check $(FLOW)/final.def
 	CHECK_DEF=$(FLOW)/final.def CHECK_LEF=$(HANDOFF)/vshader.lef $(OPENROAD) -no_init -exit scripts/check_abstract.tcl
 	HANDOFF_BUILD=$(HANDOFF) $(STA) -no_init -exit scripts/check_timing_views.tcl
+	STA=$(STA) scripts/check_handoff.sh $(HANDOFF_CHECKED) $(FLOW)/logs/check_flow.log > $(HANDOFF)/logs/check.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|HANDOFF)" $(HANDOFF)/logs/check.log; exit $$status
