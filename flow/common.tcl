@@ -52,3 +52,54 @@ proc macros_of {pattern} {
     }
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
+
+# The database keeps the platform's estimate of 2 ohms a via cut, which extraction would take. The
+# technology LEF gives 20 ohms on Via1 to Via4, as sign-off reads them, so its values go back in.
+proc restore_via_resistance {} {
+    set tech [ord::get_db_tech]
+    set channel [open $::tech_lef]
+    set layer NULL
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer [$tech findLayer $name]
+        } elseif {[regexp {^\s*END\s+\S+\s*$} $line]} {
+            set layer NULL
+        } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            $layer setResistance $ohms
+        }
+    }
+    close $channel
+}
+
+# A copy of a nominal SPEF whose capacitance unit carries a corner's factor.
+proc write_scaled_spef {nominal scaled factor} {
+    set input [open $nominal]
+    set output [open $scaled w]
+    while {[gets $input line] >= 0} {
+        if {[string match {\*C_UNIT *} $line]} {
+            puts $output "*C_UNIT $factor PF"
+            break
+        }
+        puts $output $line
+    }
+    fcopy $input $output
+    close $input
+    close $output
+}
+
+# Routed wires extracted as sign-off extracts them. Each timing corner (slow, fast, or the one corner of
+# a session that names none) reads the SPEF scaled for its role.
+proc extract_as_signoff {spef roles} {
+    restore_via_resistance
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach {corner role} $roles {
+        write_scaled_spef $spef $spef.$role $::capacitance_scale($role)
+        if {$corner eq ""} {
+            read_spef $spef.$role
+        } else {
+            read_spef -corner $corner $spef.$role
+        }
+    }
+}

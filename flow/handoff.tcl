@@ -6,9 +6,9 @@ set handoff_dir [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD
 # One corner per session. With the slow corner loaded beside it, the fast model took the slow corner's
 # minimum period, which hides hold and period misses at the chip.
 set sram_corners [dict create $slow_corner $slow_corner typ_1p20V_25C typ_1p20V_25C $fast_corner $sram_fast_corner]
-# The kit's extraction rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner
-# and 0.88 at the fast one, and the SPEF files here carry the same factor in their capacitance unit.
-set capacitance_units [dict create $slow_corner 1.12 typ_1p20V_25C 1.0 $fast_corner 0.88]
+# Each SPEF file carries its corner's capacitance factor in its unit.
+set capacitance_units [dict create $slow_corner $capacitance_scale(slow) typ_1p20V_25C $capacitance_scale(typical) \
+    $fast_corner $capacitance_scale(fast)]
 if {![dict exists $sram_corners $corner]} {
     error "no views are written for corner $corner"
 }
@@ -28,41 +28,13 @@ if {$corner eq $slow_corner} {
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff_dir/vshader.v
 }
 
-# VIA RESISTANCE
-# The database keeps the platform's estimate of 2 ohms a cut, which extraction would take. The
-# technology LEF gives 20 ohms on Via1 to Via4, as sign-off reads them, so its values go back in.
-set tech [ord::get_db_tech]
-set channel [open $tech_lef]
-set layer NULL
-foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer [$tech findLayer $name]
-    } elseif {[regexp {^\s*END\s+\S+\s*$} $line]} {
-        set layer NULL
-    } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-        $layer setResistance $ohms
-    }
-}
-close $channel
-
 # PARASITICS
 set spef $handoff_dir/vshader_$corner.spef
+restore_via_resistance
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef.nominal
-
-set nominal [open $spef.nominal]
-set scaled [open $spef w]
-while {[gets $nominal line] >= 0} {
-    if {[string match {\*C_UNIT *} $line]} {
-        puts $scaled "*C_UNIT [dict get $capacitance_units $corner] PF"
-        break
-    }
-    puts $scaled $line
-}
-fcopy $nominal $scaled
-close $nominal
-close $scaled
+write_scaled_spef $spef.nominal $spef [dict get $capacitance_units $corner]
 file delete $spef.nominal
 read_spef $spef
 

@@ -80,6 +80,6 @@ save_stage final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_as_signoff $build_dir/final.spef {slow slow fast fast}
 report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -88,3 +88,10 @@ set sram_strap_offset 4.0
 
 # PLACEMENT
 set place_density 0.60
+
+# PARASITICS
+# The kit's extraction rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner
+# and 0.88 at the fast one, and the flow's own timing after routing does the same.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typical) 1.0
+set capacitance_scale(fast) 0.88

@@ -109,7 +109,7 @@ if {[file exists $drc_report]} {
 verdict router-drc [expr {$markers == 0}] [expr {$markers < 0 ? "no router report" : "$markers markers"}]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_as_signoff $build_dir/check_flow.spef {slow slow fast fast}
 # check_setup warns with counts and prints nothing when the constraints have no gap.
 with_output_to_variable gaps { check_setup -unconstrained_endpoints -no_clock -loops }
 set gaps [string trim [join [lsearch -all -inline -not [split $gaps \n] {\[INFO*}] \n]]

@@ -26,7 +26,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    extract_as_signoff $build_dir/clock_report.spef {"" slow}
 } else {
     estimate_parasitics -placement
 }

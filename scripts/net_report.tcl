@@ -14,7 +14,7 @@ foreach corner {slow fast} {
 }
 read_db $build_dir/final.odb
 source $rc_settings
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_as_signoff $build_dir/net_report.spef {slow slow fast fast}
 
 # CONSTRAINTS, EXCEPTIONS HELD BACK
 # The clocks are propagated and the port budgets count from the tree, as at sign-off. Every exception
