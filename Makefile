@@ -123,6 +123,15 @@ power-sources: $(FLOW)/final.def
 	@mkdir -p build/power
 	python3 scripts/power_sources.py $< build/power/vshader_power.toml
 	cmp build/power/vshader_power.toml signoff/vshader_power.toml
+
+# The static drop with the chip's TopMetal2 pairs IR_PITCH um apart instead of 180.
+IR_PITCH ?= 360
+.PHONY: ir-pitch
+ir-pitch: $(FLOW)/final.def $(FLOW)/final.gds
+	@mkdir -p build/power
+	python3 scripts/power_sources.py $< build/power/vshader_power_$(IR_PITCH).toml --pitch $(IR_PITCH)
+	$(SIGNOFF) run signoff/vshader.toml -D power=build/power/vshader_power_$(IR_PITCH).toml --only power,ir \
+	    --out build/signoff/ir-$(IR_PITCH)
 include flow/backend.mk
 
 # CONTINUOUS INTEGRATION

@@ -7,7 +7,6 @@ from pathlib import Path
 
 # The chip's TopMetal2 straps run across ours, a VDD and VSS pair every 180 um (integration notes).
 CHIP_PITCH_UM = 180.0
-FIRST_UM = 90.0
 
 
 def straps(def_text, net):
@@ -29,6 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
     parser.add_argument("output", type=Path)
+    parser.add_argument("--pitch", type=float, default=CHIP_PITCH_UM,
+                        help="pitch of the chip's TopMetal2 pairs in um")
     arguments = parser.parse_args()
 
     text = arguments.def_file.read_text()
@@ -38,11 +39,11 @@ def main():
     for net in ("VDD", "VSS"):
         columns, bottom, top = straps(text, net)
         points = []
-        y = FIRST_UM
+        y = arguments.pitch / 2
         while y * units <= top:
             if y * units >= bottom:
                 points.extend(f'["TopMetal1", {x / units:.2f}, {y:.2f}]' for x in columns)
-            y += CHIP_PITCH_UM
+            y += arguments.pitch
         lines.append(f"sources.{net} = [{', '.join(points)}]")
         print(f"power_sources: {net} {len(columns)} straps x {len(points) // len(columns)} rows")
     arguments.output.write_text("\n".join(lines) + "\n")

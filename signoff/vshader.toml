@@ -1,4 +1,4 @@
-include = ["signoff/vshader.limits.toml", "signoff/vshader_power.toml"]
+include = ["signoff/vshader.limits.toml", "$power"]
 design = "design.json"
 # A flat block of 75,000 cells with twelve SRAMs takes several times the default tool time-outs.
 patience = 3
@@ -68,3 +68,7 @@ reason = "in test mode the registers take the resets straight from the pins, whi
 # minutes on one core here.
 [decks]
 extra_rules = false
+
+# The chip's feed points. -D power=FILE times the drop for another TopMetal2 pitch (make ir-pitch).
+[vars]
+power = "signoff/vshader_power.toml"
