@@ -132,6 +132,7 @@ ir-pitch: $(FLOW)/final.def $(FLOW)/final.gds
 	python3 scripts/power_sources.py $< build/power/vshader_power_$(IR_PITCH).toml --pitch $(IR_PITCH)
 	$(SIGNOFF) run signoff/vshader.toml -D power=build/power/vshader_power_$(IR_PITCH).toml --only power,ir \
 	    --out build/signoff/ir-$(IR_PITCH)
+
 include flow/backend.mk
 
 # CONTINUOUS INTEGRATION
