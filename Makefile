@@ -60,9 +60,9 @@ $(FLOW)/picture.sums: $(FLOW)/8_detail.def flow/picture.tcl flow/settings.tcl
 $(FLOW)/8_detail.png: $(FLOW)/picture.sums
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=8_detail PICTURE_FILE=$@ $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
 
-# The README's picture of the routed layout.
-doc/layout.png: $(FLOW)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW) PICTURE_STAGE=final PICTURE_FILE=$@ PICTURE_WIDTH=480 $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture_final.log 2>&1
+# The README's picture of the routed design: macros, and the cells as a density map.
+doc/layout.png: $(FLOW)/final.def scripts/floorplan_picture.py
+	python3 scripts/floorplan_picture.py $< $@ --width 480
 
 # CHECKS
 early: $(FLOW)/8_detail.def
