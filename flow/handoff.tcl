@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/common.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : "build/handoff"}]
 
