@@ -28,9 +28,16 @@ global_route -start_incremental
 # constant store over their 64 fF limit, so repair keeps a margin.
 repair_design -cap_margin 15 -slew_margin 10
 repair_timing -setup -setup_margin 0.0
-# Extraction takes 0.05 to 0.15 ns of hold from what the global routes show, most at the SRAM address
-# and data pins, so the margin is wider here.
-repair_timing -hold -hold_margin 0.20
+# Extraction takes 0.05 to 0.1 ns of hold from what the global routes show, so the margin is wider
+# here. At the SRAM address and data pins it takes up to 0.14 ns, so their repair aims 0.1 ns further
+# out through a hold uncertainty on the SRAM clock pins, which is taken off again after the repair.
+set sram_clock_pins [get_pins -quiet {*u_macro/A_CLK *u_macro/B_CLK}]
+if {[llength $sram_clock_pins] != 20} {
+    error "expected 20 SRAM clock pins, found [llength $sram_clock_pins]"
+}
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
+repair_timing -hold -hold_margin 0.15
+unset_clock_uncertainty -hold $sram_clock_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/11_route_congestion.rpt
 
