@@ -32,12 +32,14 @@ $(FLOW)/synth.v: $(FLOW)/synth.sums
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(FLOW)/logs/synth.log
 
 # LAYOUT
-# $(call stage,NAME,SCRIPT,INPUT): one step of the layout, from the database INPUT to NAME.odb and NAME.def.
+# $(call stage,NAME,SCRIPT,INPUT,OTHERS): one step of the layout, from the database INPUT to NAME.odb,
+# NAME.def and any OTHERS it writes. All are targets of the one recipe, so that a file read later is
+# known to change whenever the stage runs.
 define stage
 $(FLOW)/$(1).sums: TOOL_VERSION = $(PNR_VERSION)
 $(FLOW)/$(1).sums: $(2) $(3) $(FLOW_COMMON)
 
-$(FLOW)/$(1).odb: $(FLOW)/$(1).sums
+$(FLOW)/$(1).odb $(FLOW)/$(1).def $(4) &: $(FLOW)/$(1).sums
 	FLOW_BUILD=$(FLOW) $(PNR) $(2) > $(FLOW)/logs/$(1).log 2>&1 || (tail -30 $(FLOW)/logs/$(1).log; exit 1)
 	@grep -A3 "^STAGE" $(FLOW)/logs/$(1).log
 endef
@@ -50,8 +52,6 @@ $(eval $(call stage,5_grid,flow/grid.tcl,$(FLOW)/4_scan.odb))
 $(eval $(call stage,6_global,flow/place.tcl,$(FLOW)/5_grid.odb))
 $(eval $(call stage,7_resize,flow/resize.tcl,$(FLOW)/6_global.odb))
 $(eval $(call stage,8_detail,flow/detail.tcl,$(FLOW)/7_resize.odb))
-
-$(FLOW)/8_detail.def: $(FLOW)/8_detail.odb
 
 # PICTURE
 $(FLOW)/picture.sums: TOOL_VERSION = $(shell $(OPENROAD) -version 2>/dev/null)

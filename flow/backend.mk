@@ -10,13 +10,10 @@ gds: $(FLOW)/final.gds
 backend: gds clock-report scan-flush reset-check
 
 # LAYOUT
-$(eval $(call stage,9_stitch,flow/stitch.tcl,$(FLOW)/8_detail.odb))
+$(eval $(call stage,9_stitch,flow/stitch.tcl,$(FLOW)/8_detail.odb,$(FLOW)/9_stitch.v $(FLOW)/scan_chains.txt))
 $(eval $(call stage,10_cts,flow/cts.tcl,$(FLOW)/9_stitch.odb))
-$(eval $(call stage,final,flow/route.tcl,$(FLOW)/10_cts.odb))
+$(eval $(call stage,final,flow/route.tcl,$(FLOW)/10_cts.odb,$(FLOW)/final.v))
 $(FLOW)/10_cts.sums $(FLOW)/final.sums: $(BACKEND_TCL)
-
-$(FLOW)/9_stitch.def $(FLOW)/9_stitch.v $(FLOW)/scan_chains.txt: $(FLOW)/9_stitch.odb
-$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
 
 $(FLOW)/final.gds: $(FLOW)/final.def scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$< -rd out=$@ > $(FLOW)/logs/gds.log 2>&1 || (tail -20 $(FLOW)/logs/gds.log; exit 1)
