@@ -67,8 +67,10 @@
       "tb/vs_asm_pkg.sv",
       "tb/vs_bench_pkg.sv",
       "tb/vs_bench_if.sv",
+      "tb/vs_enable_pkg.sv",
       "tb/vs_env_pkg.sv",
-      "tb/vshader_tb.sv"
+      "tb/vshader_tb.sv",
+      "tb/vs_enable_probes.sv"
     ],
     "inc": [],
     "data": [],

@@ -6,6 +6,7 @@ package vs_env_pkg;
   import vs_asm_pkg::*;
   import vs_bench_pkg::*;
   import vs_model_pkg::vs_model;
+  import vs_enable_pkg::vs_enable_monitor;
 
   // ADDRESS MAP AND FLITS
   localparam logic [13:0] ADDR_CTRL     = 14'h1000;
@@ -61,6 +62,8 @@ package vs_env_pkg;
     bit checks_on = 1'b0;
     longint cycle = 0;
     longint watchdog_cycles = 400_000;
+    vs_enable_monitor enables = new();
+    longint idle_from = 0;       // cycle from which no slot is in flight, -1 while the run bit may be set
 
     function void fail(string message);
       errors++;
@@ -81,6 +84,7 @@ package vs_env_pkg;
     int core_edges = 0;          // clk edges since rst_n rose, 0 in reset
     bit core_reset_event = 1'b0;
     bit core_quiet;
+    bit core_idle;
     int first_ready_edge = 0;    // edge after rst_n rose at which attr_ready was first high
 
 
@@ -198,6 +202,7 @@ package vs_env_pkg;
         core_edges++;
       core_quiet = !rst_n || core_reset_event || (!vif.test_mode && core_edges <= 2);
       core_reset_event = 1'b0;
+      core_idle = idle_from >= 0 && cycle >= idle_from;
 
       if (cycle > watchdog_cycles) begin
         $display("%t watchdog: test '%s' still running after %0d cycles", $realtime, test_name,
@@ -301,6 +306,17 @@ package vs_env_pkg;
     int refusals = 0;             // requests refused at once in their own slot
     logic [31:0] shadow[int];     // store words known to the bench
     bit ring_trace = 1'b0;        // +ring_trace prints every request and response
+
+    // ENABLE CHECKS
+    // Called at every falling clk edge, for the rising edge before it, with the state that
+    // core_edge saw at that edge.
+    function void enable_edge();
+      if (!checks_on)
+        return;
+      enables.core_edge(cycle, core_quiet, core_idle, vif.scan_en === 1'b1);
+      while (enables.problems.size() > 0)
+        fail(enables.problems.pop_front());
+    endfunction
 
     function void ring_reset_asserted();
       ring_reset_event = 1'b1;
@@ -730,13 +746,16 @@ package vs_env_pkg;
       end
     endtask
 
+    // Every caller has cleared the run bit, or expects an error to have cleared it.
     task wait_idle(string what);
       logic [31:0] status;
 
       for (int i = 0; i < 400; i++) begin
         read_reg(ADDR_STATUS, status);
-        if (status[0] === 1'b1)
+        if (status[0] === 1'b1) begin
+          idle_from = cycle + 20;
           return;
+        end
         repeat (20)
           @(posedge vif.clk);
       end
@@ -757,6 +776,7 @@ package vs_env_pkg;
     endtask
 
     task start(int start_pc);
+      idle_from = -1;
       write_reg(ADDR_START_PC, 32'(start_pc));
       write_reg(ADDR_CTRL, 32'h1);
     endtask
@@ -2462,8 +2482,44 @@ package vs_env_pkg;
       after_core_reset("after a reset in test mode");
       init_registers();
       run_program(p, 2);
+
+      // test mode: core reset pulses that end before the next clock edge, while copy B is read
+      begin
+        vs_program q;
+
+        q = copy_b_program(200);
+        load_program(q);
+        for (int i = 0; i < 3; i++) begin
+          model_batches(q, q.base, 2, code, err_pc);
+          start(q.base);
+          wait_cycles(rng.range(120, 400));
+          at_phase(1'b0, 0.3 * period_ns);
+          vif.rst_n = 1'b0;
+          forget_core_state();
+          #(0.3 * period_ns);
+          vif.rst_n = 1'b1;
+          wait_cycles(8);
+          after_core_reset("after a reset pulse in test mode");
+          init_registers();
+        end
+        run_program(q, 1);
+      end
       vif.test_mode = 1'b0;
     endtask
+
+    // Every slot reads copy B of the register file.
+    function vs_program copy_b_program(int base);
+      vs_program p;
+
+      p = new("copy B reads", base);
+      p.in_(0);
+      for (int i = 0; i < 40; i++)
+        p.add(alu(OP_ADD, 5'(1 + i % 6), ALL, 5'(i % 6), 5'(8 + i % 6), 8'd0, src(SEL_A),
+                  src(SEL_B)));
+      p.out_reg(6);
+      p.finish();
+      return p;
+    endfunction
 
     // MAIN
     task run();
@@ -2514,6 +2570,8 @@ package vs_env_pkg;
                        got_q.size()));
       $display("%0d batches, %0d attribute and %0d varying words, %0d ring responses, %0d cycles",
                batch_number, attr_taken, vary_taken, responses, cycle);
+      $display("enable checks: %0d clock gates and %0d SRAMs watched, %0d advancing edges",
+               enables.gate_count, vs_enable_pkg::sram_names.size(), enables.advancing);
       if (errors == 0)
         $display("BENCH PASS");
       else

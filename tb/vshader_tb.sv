@@ -96,8 +96,10 @@ module vshader_tb;
   end
 
   always @(negedge bus.rst_n)
-    if (env != null)
+    if (env != null) begin
       env.core_reset_event = 1'b1;
+      env.idle_from = 0;
+    end
 
   always @(negedge bus.ring_rst_n)
     if (env != null)
@@ -110,6 +112,10 @@ module vshader_tb;
       attr_data <= env.next_attr_data;
       vary_ready <= env.next_vary_ready;
     end
+
+  always @(negedge clk)
+    if (env != null)
+      env.enable_edge();
 
   always @(posedge ring_clk)
     if (env != null) begin

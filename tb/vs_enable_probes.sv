@@ -1,0 +1,61 @@
+module vs_gate_probe (
+  input logic GCLK
+);
+
+  int index;
+
+  initial index = vs_enable_pkg::add_gate($sformatf("%m"));
+
+  always @(posedge GCLK)
+    vs_enable_pkg::gate_pulses[index]++;
+
+endmodule
+
+module vs_sram_2p_probe (
+  input logic A_CLK,
+  input logic A_MEN,
+  input logic B_CLK,
+  input logic B_MEN
+);
+
+  int index;
+
+  initial index = vs_enable_pkg::add_sram($sformatf("%m"), 1'b1);
+
+  always @(posedge A_CLK)
+    if (A_MEN)
+      vs_enable_pkg::sram_accesses[index]++;
+
+  always @(posedge B_CLK)
+    if (B_MEN)
+      vs_enable_pkg::sram_accesses[index]++;
+
+endmodule
+
+module vs_sram_1p_probe (
+  input logic A_CLK,
+  input logic A_MEN
+);
+
+  int index;
+
+  initial index = vs_enable_pkg::add_sram($sformatf("%m"), 1'b0);
+
+  always @(posedge A_CLK)
+    if (A_MEN)
+      vs_enable_pkg::sram_accesses[index]++;
+
+endmodule
+
+// BINDINGS
+// The probes attach to the kit's cells, not to our wrappers, because only the cells keep their
+// instances in the flattened RTL of the mutant runs. The netlists keep the SRAMs alone.
+bind sg13g2_slgcp_1 vs_gate_probe u_probe (.GCLK(GCLK));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist vs_sram_2p_probe u_probe (
+  .A_CLK(A_CLK),
+  .A_MEN(A_MEN),
+  .B_CLK(B_CLK),
+  .B_MEN(B_MEN)
+);
+bind RM_IHPSG13_1P_512x64_c2_bm_bist vs_sram_1p_probe u_probe (.A_CLK(A_CLK), .A_MEN(A_MEN));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist vs_sram_1p_probe u_probe (.A_CLK(A_CLK), .A_MEN(A_MEN));
