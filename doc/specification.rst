@@ -407,6 +407,106 @@ alone, and what the ring crossing does through it, are given in the interface do
 
 In scan shift (``scan_en`` high) every clock gate is open and every SRAM enable is held off.
 
+Clock gates and SRAM enables
+----------------------------
+
+Every register group of the core sits behind its own clock gate (``vs_clock_gate``, 129 in all), and
+the twelve SRAMs are enabled only for an access. Both are part of the function: the testbench checks
+them as it checks the ports. An edge at which the stall register is clear is an advancing edge. The
+core is idle from a core reset, or from the 16th edge after the last slot of a batch issued, until
+the run bit is set again.
+
+The gates fall into four groups. A stage gate opens at the advancing edge that moves a slot into its
+stage, and a slot moves one stage per advancing edge, so the next stage's gate opens at the next
+advancing edge. The datapath's valid bits come from the opcode in the operand registers, which take
+the current instruction at every advancing edge whether a slot is valid or not. They are not reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 12 12 12 12 12
+
+   * - Gates
+     - Running
+     - Idle
+     - Stalled edge
+     - Core reset
+     - First edge after reset
+     - Count
+   * - Stall only: lane ``e5`` to ``e8`` control, datapath lane and result control, dot-tree control,
+       scalar unit, operand registers, register-file read addresses and capture, sequencer control,
+       write-back stages
+     - open
+     - open
+     - closed
+     - open
+     - open
+     - 56
+   * - Datapath stages: lane ``e5`` to ``e9``, dot-tree adders and pair, held results 0 to 4,
+       result register
+     - open for a slot in the stage
+     - as the opcode held in the operand registers gives
+     - closed
+     - as idle
+     - as idle
+     - 33
+   * - Sequencer and fetch: batch, current instruction, broadcast constant, five prefetch capture
+       groups
+     - open for their step
+     - closed, but a ring read of a store loads the fall-through capture registers
+     - closed
+     - closed
+     - closed
+     - 8
+   * - Free running: attribute and varying FIFO entries, ring request and response FIFO entries
+     - open for each word written
+     - as running
+     - as running
+     - attribute and varying closed, ring as running
+     - as running
+     - 32
+
+Within the datapath the rules are exact. A lane's ``e6`` to ``e9`` gates and the result register's
+gate open at an advancing edge if and only if the stage before opened at the previous advancing edge
+(the result register follows held result 4 or the dot tree's last adder). The four lanes open every
+gate at the same edges, and the two first-level adders of the dot tree open together.
+
+The SRAM enables are the memory enables of the twelve macros. A read of copy A or copy B is the read
+port's enable at edge I+2 of a slot that names ``ra`` or ``rb``, and a register write is the write
+port's enable at edge I+16 of an active slot with a write mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 12 12 12 12
+
+   * - SRAM enable
+     - Running
+     - Idle
+     - Stalled edge
+     - Core reset
+     - First edge after reset
+   * - Register file, copies A and B: read and write
+     - for a slot at I+2 (read) or I+16 (write)
+     - never
+     - never
+     - never
+     - never
+   * - Instruction store, both halves
+     - fetch in slot 0, and in slot 1 for a branch target
+     - ring accesses
+     - never
+     - never
+     - a ring access held through the reset
+   * - Constant store, both halves
+     - fetch in slot 2, and in slot 3 for a branch target
+     - ring accesses
+     - never
+     - never
+     - a ring access held through the reset
+
+These hold for a core reset of any length. In test mode the core reset comes straight from its pin
+and can be shorter than a clock cycle. The read requests of the issue stage are reset together with
+the read enables beside the SRAMs, so no read follows such a pulse either.
+
 Clocks and scan
 ---------------
 
