@@ -69,8 +69,7 @@
       "tb/vs_bench_if.sv",
       "tb/vs_enable_pkg.sv",
       "tb/vs_env_pkg.sv",
-      "tb/vshader_tb.sv",
-      "tb/vs_enable_probes.sv"
+      "tb/vshader_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -33,6 +33,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# BENCHES
+# The enable checks bind probes to the kit's clock-gate and SRAM cells, which the main bench may not
+# do, so they run as a second bench of the same top. Only those cells keep their instances in the
+# flattened RTL of the mutant runs.
+[[extra_bench]]
+top = "vshader_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/vshader_tb.sv", "tb/vs_enable_probes.sv"]
+plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -207,6 +207,12 @@ package vs_enable_pkg;
       end
     endfunction
 
+    function string state(bit opened);
+      if (opened)
+        return "opened";
+      return "stayed closed";
+    endfunction
+
     function void note(string message);
       if (reported < 20)
         problems.push_back(message);
@@ -249,9 +255,10 @@ package vs_enable_pkg;
             if (stall_only[i] >= 0 && !pulsed[stall_only[i]])
               note($sformatf("cycle %0d: %s closed while %0d other stall-only gates opened", cycle,
                              gate_names[stall_only[i]], open_count));
-        if ((quiet || idle) && !advanced)
-          note($sformatf("cycle %0d: stall-only gates closed %s", cycle,
-                         quiet ? "during the core reset" : "while idle"));
+        if (quiet && !advanced)
+          note($sformatf("cycle %0d: stall-only gates closed during the core reset", cycle));
+        else if (idle && !advanced)
+          note($sformatf("cycle %0d: stall-only gates closed while idle", cycle));
         if (stalled)
           foreach (pipeline[i])
             if (pulsed[pipeline[i]])
@@ -260,8 +267,8 @@ package vs_enable_pkg;
         foreach (twin_a[i])
           if (twin_a[i] >= 0 && twin_b[i] >= 0 && pulsed[twin_a[i]] != pulsed[twin_b[i]])
             note($sformatf("cycle %0d: %s %s, %s %s", cycle, gate_names[twin_a[i]],
-                           pulsed[twin_a[i]] ? "opened" : "stayed closed", gate_names[twin_b[i]],
-                           pulsed[twin_b[i]] ? "opened" : "stayed closed"));
+                           state(pulsed[twin_a[i]]), gate_names[twin_b[i]],
+                           state(pulsed[twin_b[i]])));
         if (advanced) begin
           advancing++;
           if (armed) begin
@@ -270,13 +277,13 @@ package vs_enable_pkg;
                   && pulsed[chain_to[i]] != earlier[chain_from[i]])
                 note($sformatf("cycle %0d: %s %s, but %s %s at the last advancing edge", cycle,
                                gate_names[chain_to[i]],
-                               pulsed[chain_to[i]] ? "opened" : "stayed closed",
+                               state(pulsed[chain_to[i]]),
                                gate_names[chain_from[i]],
-                               earlier[chain_from[i]] ? "opened" : "stayed closed"));
+                               state(earlier[chain_from[i]])));
             if (result_gate >= 0 && held_last >= 0 && tree_last >= 0
                 && pulsed[result_gate] != (earlier[held_last] | earlier[tree_last]))
               note($sformatf("cycle %0d: result gate %s, last held stage and tree %0b%0b", cycle,
-                             pulsed[result_gate] ? "opened" : "stayed closed", earlier[held_last],
+                             state(pulsed[result_gate]), earlier[held_last],
                              earlier[tree_last]));
           end
           for (int i = 0; i < gate_count; i++)

@@ -63,6 +63,7 @@ package vs_env_pkg;
     longint cycle = 0;
     longint watchdog_cycles = 400_000;
     vs_enable_monitor enables = new();
+    bit enables_on;              // +enables: probes are bound to the gate and SRAM cells
     longint idle_from = 0;       // cycle from which no slot is in flight, -1 while the run bit may be set
 
     function void fail(string message);
@@ -311,7 +312,7 @@ package vs_env_pkg;
     // Called at every falling clk edge, for the rising edge before it, with the state that
     // core_edge saw at that edge.
     function void enable_edge();
-      if (!checks_on)
+      if (!checks_on || !enables_on)
         return;
       enables.core_edge(cycle, core_quiet, core_idle, vif.scan_en === 1'b1);
       while (enables.problems.size() > 0)
@@ -2530,6 +2531,7 @@ package vs_env_pkg;
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       ring_trace = $test$plusargs("ring_trace");
+      enables_on = $test$plusargs("enables");
       if (!$value$plusargs("test=%s", test_name))
         test_name = "isa";
       rng = new(longint'(seed) * 7919 + 17);
@@ -2570,8 +2572,9 @@ package vs_env_pkg;
                        got_q.size()));
       $display("%0d batches, %0d attribute and %0d varying words, %0d ring responses, %0d cycles",
                batch_number, attr_taken, vary_taken, responses, cycle);
-      $display("enable checks: %0d clock gates and %0d SRAMs watched, %0d advancing edges",
-               enables.gate_count, vs_enable_pkg::sram_names.size(), enables.advancing);
+      if (enables_on)
+        $display("enable checks: %0d clock gates and %0d SRAMs watched, %0d advancing edges",
+                 enables.gate_count, vs_enable_pkg::sram_names.size(), enables.advancing);
       if (errors == 0)
         $display("BENCH PASS");
       else
