@@ -169,3 +169,13 @@ Second review
        refused at once with an error in its own slot, so every request is answered.
      - ``ring`` (back-to-back requests), ring unit test (full FIFO)
      - passes
+   * - S5
+     - A stall-only gate whose clock pin is stuck, a dot-tree valid bit stuck at 1, and a register
+       read request that a core reset pulse between two clock edges leaves set, so that copy B is
+       read while idle: none changes an output, and each survived as a mutant.
+     - minor
+     - No design change. The specification gives when each clock gate may open and each SRAM may be
+       enabled, and a second bench checks this at the kit's gate and SRAM cells. The ``resets`` run
+       adds core reset pulses in test mode.
+     - enable bench (``control``, ``resets``, ``stalls``), mutants 18, 22 and 105
+     - passes

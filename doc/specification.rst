@@ -410,11 +410,10 @@ In scan shift (``scan_en`` high) every clock gate is open and every SRAM enable 
 Clock gates and SRAM enables
 ----------------------------
 
-Every register group of the core sits behind its own clock gate (``vs_clock_gate``, 129 in all), and
-the twelve SRAMs are enabled only for an access. Both are part of the function: the testbench checks
-them as it checks the ports. An edge at which the stall register is clear is an advancing edge. The
-core is idle from a core reset, or from the 16th edge after the last slot of a batch issued, until
-the run bit is set again.
+The pipeline and FIFO registers sit behind 129 clock gates (``vs_clock_gate``), and the twelve
+SRAMs are enabled only for an access. Both are part of the function, and the testbench checks them.
+An edge at which the stall register is clear is an advancing edge. The core is idle from a core
+reset, or from the 16th edge after the last slot of a batch issued, until the run bit is set again.
 
 The gates fall into four groups. A stage gate opens at the advancing edge that moves a slot into its
 stage, and a slot moves one stage per advancing edge, so the next stage's gate opens at the next

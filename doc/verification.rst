@@ -27,7 +27,8 @@ Run                            Content
                                addresses, refusals, back-to-back requests, foreign flits, the
                                request FIFO filled from each of its entries
 ``resets``                     each reset alone and both together in mid-traffic, reset edge
-                               moved across the other clock, first access after each reset
+                               moved across the other clock, first access after each reset,
+                               core reset pulses between two edges in test mode
 ``runctl``                     run, starve, clear run, reload, restart; writes during the wait
                                for the first attribute word
 ``workload``                   sustained program with branches and loops, both streams open:
@@ -37,34 +38,82 @@ Run                            Content
 ``random``                     seeded random programs
 =============================  ===========================================================
 
-All twelve runs pass on the RTL in about 8 s of Verilator time. The workload issues 1.0 vertex
-instructions per cycle; the stall run sustains 0.745 with random starvation and back-pressure and
-0.20 with long gaps, with every word bit-exact.
+All twelve runs pass on the RTL in 3.4 to 3.9 s of simulation in the sign-off command's bench
+check. The workload issues 1.0 vertex instructions per cycle; the stall run sustains 0.745 with
+random starvation and back-pressure and 0.20 with long gaps, with every word bit-exact.
+
+Enable checks
+-------------
+
+The clock gates and SRAM enables are specified like ports (specification, "Clock gates and SRAM
+enables"), and a second bench checks them. It is the same testbench with tb/vs_enable_probes.sv
+added and ``+enables`` given. The probes are bound to the kit's cells, ``sg13g2_slgcp_1`` and the
+three SRAM macros, and count each gate's openings and each SRAM's enabled edges. After every core
+edge the bench checks these counts:
+
+- the 56 stall-only gates open together at every advancing edge, and always during a core reset and
+  while idle;
+- at a stalled edge no gate opens but the FIFO entries and the ring's, and no SRAM is enabled;
+- in the datapath a stage's gate opens exactly when the stage before opened at the previous
+  advancing edge, the four lanes open the same gates at the same edges, and so do the two
+  first-level adders of the dot tree;
+- no SRAM is enabled during a core reset, and neither register-file copy is read or written from a
+  core reset, or from 20 cycles after a stop, until the run bit is set again.
+
+The bench also fails when the probes are missing, because it expects 129 gates and 12 SRAMs. Built
+without tb/vs_enable_probes.sv and run with ``+enables``, it stopped with "0 SRAMs bound, 12
+expected". It runs ``control``, ``resets`` and ``stalls`` with seed 1, in about 3.4 s together.
+
+The ``resets`` run of both benches now ends, in test mode, with three core reset pulses that fall
+between two clock edges while every slot reads copy B. A read request without a reset shows only
+in that case.
+
+We chose this form after trying the others:
+
+- Bound to our own modules (``vs_writeback``, ``vs_lane``), the checks see nothing in the mutant
+  runs. The sign-off command simulates the mutants in the RTL as Yosys flattens it, with one module
+  for the whole core, and there only the kit's cells keep instances of their own.
+- Bound to the kit's cells from the main bench, the checks caught all three mutants, but the
+  sign-off command's design check refuses a bench that binds into the design (``bench/inside``).
+- As an ``[[extra_bench]]`` the binds are accepted, and the bench counts for coverage and mutants.
+  It does not count at a release, and it is not part of the bench and gate-level checks.
+- A ``[[fault]]`` entry for each mutant would have planted its change in a copy of the RTL. It does
+  not fit either. The bench check leaves the extra bench out, so it passes on the planted change,
+  and coverage and mutants end in an error, not in a failing item, when a run of the extra bench
+  fails. We tried the dot tree's change with both.
+
+The design and the mutant draw are unchanged. The gate netlists keep the SRAM macros but flatten the
+clock-gate cells, and the gate-level runs use the main bench alone, so the enable checks do not run
+on the netlists. With the changed main bench all twelve runs pass on the synthesized and the final
+netlist of the main line's routed design (24 of 24).
 
 Coverage and mutants
 --------------------
 
-Through the sign-off command the runs reach 99.1% of the RTL's lines and 99.1% of its branches. Of
-the mutants drawn, 28 of 30 over all modules and 19 of 20 in control logic are caught. Three
-mutants survive, and each changes no output that the specification allows:
+Through the sign-off command both benches together reach 99.1% of the RTL's lines and 99.1% of its
+branches, the same as the main bench alone. All 30 mutants drawn over all modules and all 20 in
+control logic are caught. The main bench alone catches 28 of 30 and 19 of 20, which is what counts at
+a release and is above the bars of 26 and 14. Three mutants survived the main bench alone, because
+each changes no output. The enable checks catch each of them, and each was the bad input on which
+its check was seen to fail:
 
 =======  ============================================  ==============================================
-Mutant   Change                                        Why no output changes
+Mutant   Change                                        First failure in the enable bench
 =======  ============================================  ==============================================
-18       clock of lane 1's ``e7`` control gate stuck   from the all-ones start that sign-off uses,
-                                                       the stuck valid bit only makes later stages
-                                                       load every cycle
-22       ``u_datapath.u_tree.e11_valid`` stuck at 1    it only enables clock gates; every slot still
-                                                       reaches each stage at the same edge
-105      ``u_writeback.read_b_q`` without reset        it drives only copy B's read enable, which
-                                                       loads 0 at the first clock edge of a reset;
-                                                       an extra read while idle goes nowhere
+18       clock pin of lane 1's ``e7`` control gate     that gate stays closed while the other 55
+         stuck at 1                                    stall-only gates open (every run)
+22       ``u_datapath.u_tree.e11_valid`` stuck at 1    the tree's pair gate opens when the first
+                                                       adder's sum gate stayed closed at the
+                                                       advancing edge before (every run)
+105      ``u_writeback.read_b_q`` without reset        copy B read in the second edge after a test
+                                                       mode reset pulse, while idle (``resets``)
 =======  ============================================  ==============================================
 
-Mutants 14, 27 and 28 survived the first draw and now fail the ``control``, ``ring`` and ``resets``
-runs. Mutant 28 showed that Verilator evaluated the crossing reset, an OR of both reset pins, only
-once when the pins were driven through the bench's virtual interface, so the bench now copies the
-reset pins at each of their edges.
+Without the enable bench these three would be survivors again. Mutants 14, 27 and 28 survived an
+earlier draw and now fail the ``control``, ``ring`` and ``resets`` runs. Mutant 28 showed that
+Verilator evaluated the crossing reset, an OR of both reset pins, only once when the pins were
+driven through the bench's virtual interface, so the bench now copies the reset pins at each of
+their edges.
 
 Unit tests and own checks
 -------------------------
