@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, and a sec
 was worked through it later. Each finding below has its failing case, the change we made, and the
 test or run that covers it. A run named here is a run of the top-level testbench (``+test=NAME``)
 or a layout run recorded in runs/. The status column says whether that test or run has passed on the
-current design; "passes" means it was run on the committed RTL or the routed database of run 07.
+current design; "passes" means it was run on the committed RTL or the routed database of run 09.
 
 First review
 ------------
@@ -169,13 +169,62 @@ Second review
        refused at once with an error in its own slot, so every request is answered.
      - ``ring`` (back-to-back requests), ring unit test (full FIFO)
      - passes
-   * - S5
+
+Closure review
+--------------
+
+Once the routed design of run 07 had passed sign-off, we read it again for the points that a chip
+team would rely on: the limits, tests that only look at outputs, cells that serve nothing, routing
+margin where a metal-only change would land, and the timing margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The limits held twice the first size estimate (200,000 cells) and no outline.
+     - minor
+     - The cell limit is twice the measured 57,330 (115,000), and the die area is held to at most
+       4.65 mm², the outline frozen with the RTL.
+     - sign-off ``size`` and ``goals``
+     - passes
+   * - C2
      - A stall-only gate whose clock pin is stuck, a dot-tree valid bit stuck at 1, and a register
        read request that a core reset pulse between two clock edges leaves set, so that copy B is
-       read while idle: none changes an output, and each survived as a mutant.
+       read while idle: none changes an output, and each survived as a mutant (18, 22, 105).
      - minor
      - No design change. The specification gives when each clock gate may open and each SRAM may be
        enabled, and a second bench checks this at the kit's gate and SRAM cells. The ``resets`` run
        adds core reset pulses in test mode.
      - enable bench (``control``, ``resets``, ``stalls``), mutants 18, 22 and 105
+     - passes
+   * - C3
+     - The routed netlist held ``rebuffer235``, a buffer whose output drove nothing.
+     - minor
+     - Scan stitching removes the tie and every buffer or inverter in front of it once the last
+       scan-out buffer leaves the tie net.
+     - ``make flow-check`` (loads), which failed on the run 07 database
+     - passes
+   * - C4
+     - Global route with the usual layer adjustments overflowed by 137 tracks at the east mouth of the
+       fetch channels, where both stores' pins left, and closed only with Metal3 and Metal5 at 0.05
+       and 0.0.
+     - serious
+     - The constant stores face down into the stream band, so each mouth carries one store's pins;
+       routing keeps 0.50, 0.30, 0.15 and 0.10 on Metal2 to Metal5.
+     - run 08 (global route with no overflow), router and DRC markers at sign-off
+     - passes
+   * - C5
+     - The slow setup of the register-file reads moved with each clock tree, by up to 60 ps, because
+       a delay buffer steps an SRAM clock by 0.13 ns; fast hold at the SRAM inputs was 62 to 65 ps.
+     - minor
+     - Each SRAM branch's buffers are sized to land just ahead of its aim, and hold repair aims 0.1
+       ns further out at the SRAM inputs.
+     - run 09 (sign-off slack), ``make clock-report`` (insertion and skew)
      - passes

@@ -37,6 +37,21 @@ scripts/power_sources.py), so the static drop it reports is the block's own shar
 covers both levels, because their drops add; the chip grid therefore keeps to 3% less the block's
 figure in the README.
 
+Fill and density
+----------------
+
+The block holds filler cells in every free site of its rows but no metal fill on any layer. Metal
+fill over the block is the chip's, and is added when the chip fills the die, on Metal1 to Metal5 and
+TopMetal1 inside our outline as well as on TopMetal2. The abstract obstructs every layer up to
+TopMetal1 over the whole die, so a fill step that honours obstructions leaves the block empty, and
+the chip must fill inside the outline with our GDS merged, at the kit's spacing from our wires.
+
+Fill adds capacitance that our extraction and sign-off do not contain. It slows the data paths,
+which takes from the setup margin at the slow corner (+0.177 ns), and it slows clock wires too, so
+hold can move either way where fill lands beside the clock tree. We ran neither the kit's density rules nor its extra DRC rules
+on the block, so the density of each layer inside the outline is known only once the chip has
+filled it and run them.
+
 Clocks and timing
 -----------------
 

@@ -132,9 +132,10 @@ Target                   Checks                                      Seen to fai
 ``check-floorplan``      utilization, 1.3:1, macro spacing and       tests/cases/floorplan_bad.def with
                          orientation, keep-outs, pin edges, scan     tests/cases/settings_bad.tcl (all
                          flops, routing layers                       eight checks)
-``flow-check``           legal macros, supplies, routed nets,        tests/cases/route_drc_bad.rpt as
-                         router markers, constraints, slack at       the router's report
-                         both corners
+``flow-check``           legal macros, supplies, outputs without a   tests/cases/route_drc_bad.rpt as
+                         load (register-file ``B_DOUT`` allowed),    the router's report; the run 07
+                         routed nets, router markers, constraints,   database, whose ``rebuffer235``
+                         slack at both corners                       drives nothing
 ``clock-report``         insertion and skew over all core sinks      limits of 2.0 and 0.4 ns; a
                                                                      missing database
 ``scan-flush``           a pattern through every chain in shift      two flops swapped in the chain
@@ -156,5 +157,6 @@ Target                   Checks                                      Seen to fai
 ``power-sources``        feed points against the committed file      a DEF without supply nets
 =======================  ==========================================  ===================================
 
-While signoff/pending lists its row, ``handoff-check`` ends OPEN on a miss of the flow's figures
-alone (integration notes, Caveats). It fails when that row stands and nothing misses.
+The flow check, the clock and net reports and the hand-off SPEF all extract the routed wires as
+sign-off does (via resistance from the technology LEF, capacitance scaled 1.12 slow and 0.88 fast),
+so ``handoff-check`` compares like with like.
