@@ -2466,6 +2466,11 @@ package vs_env_pkg;
     endtask
 
     // MAIN
+    // Benches built on this class add their own tests here.
+    virtual task run_other_test(string name);
+      fail($sformatf("unknown test '%s'", name));
+    endtask
+
     task run();
       $timeformat(-9, 2, " ns", 12);
       period_ns = 7.5;
@@ -2501,7 +2506,7 @@ package vs_env_pkg;
         "workload": test_workload();
         "stalls":   test_stalls();
         "random":   test_random();
-        default:    fail($sformatf("unknown test '%s'", test_name));
+        default:    run_other_test(test_name);
       endcase
 
       ring_background_percent = 0;
