@@ -129,6 +129,6 @@ ci: tools bench unit gds flow-check check-floorplan early equiv clock-report sca
 
 # SIGN-OFF
 # Every level from a clean checkout: the flow, the whole sign-off command and the project's own checks.
-signoff: gds flow-check check-floorplan equiv clock-report scan-flush reset-check net-report power-sources \
-    handoff-check
+signoff: gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
+    power-sources handoff-check
 	$(SIGNOFF) run signoff/vshader.toml --out build/signoff/vshader

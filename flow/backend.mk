@@ -37,6 +37,12 @@ RESET_NETLIST ?= $(FLOW)/synth.v
 reset-check: $(RESET_NETLIST)
 	tools/reset_check.sh $(RESET_NETLIST) $(FLOW)/reset_check
 
+# Three seeds of 2,000 batches each under random stalls, on the RTL and on the routed netlist.
+STALL_NETLIST ?= $(FLOW)/final.v
+.PHONY: stall-run
+stall-run: $(STALL_NETLIST)
+	python3 tools/stall_run.py $(STALL_NETLIST) build/stall_run $(HANDOFF)/stall_run.txt
+
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session of their own. The slow session also writes the
 # abstract and the netlist.
