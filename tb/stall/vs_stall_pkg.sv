@@ -40,7 +40,7 @@ package vs_stall_pkg;
     function bit set_profile(string name);
       case (name)
         "short":  profile(70, 3, 40, 60, 3, 40);
-        "long":   profile(90, 1, 400, 90, 1, 400);
+        "long":   profile(90, 1, 1000, 90, 1, 1000);
         "open":   profile(100, 0, 0, 100, 0, 0);
         "starve": profile(20, 2, 200, 100, 0, 0);
         "block":  profile(100, 0, 0, 15, 2, 200);
