@@ -6,6 +6,7 @@ import hashlib
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -60,9 +61,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def netlist_source(netlist, rtl_files):
-    """Whether the synthesis stamp beside the netlist lists this checkout's RTL."""
-    sums = Path(netlist).parent / "synth.sums"
+def netlist_source(sums, rtl_files):
+    """Whether the synthesis stamp taken with the netlist lists this checkout's RTL."""
     if not sums.is_file():
         return "unknown (no synthesis stamp beside the netlist)"
     listed = sums.read_text()
@@ -185,7 +185,20 @@ def main():
         fail(f"unknown view in '{' '.join(views)}'")
     build.mkdir(parents=True, exist_ok=True)
     report.parent.mkdir(parents=True, exist_ok=True)
-    lists, rtl = file_lists(netlist, build, views)
+
+    # The runs take a copy, because the flow may write the netlist again while they go on.
+    source = Path(netlist).resolve()
+    copy = build / "netlist.v"
+    sums = build / "netlist_synth.sums"
+    sums.unlink(missing_ok=True)
+    if "netlist" in views:
+        if not source.is_file():
+            fail(f"{netlist} does not exist")
+        written = datetime.datetime.fromtimestamp(source.stat().st_mtime, datetime.timezone.utc)
+        shutil.copyfile(source, copy)
+        if (source.parent / "synth.sums").is_file():
+            shutil.copyfile(source.parent / "synth.sums", sums)
+    lists, rtl = file_lists(copy, build, views)
 
     # The netlist runs are the longest, so they start first.
     started = time.monotonic()
@@ -200,10 +213,9 @@ def main():
              "and the batch count compared with the reference model.", "",
              f"checkout  {checkout()}"]
     if "netlist" in views:
-        stamp = datetime.datetime.fromtimestamp(os.path.getmtime(netlist), datetime.timezone.utc)
-        lines += [f"netlist   {Path(netlist).resolve()}",
-                  f"          written {stamp:%Y-%m-%d %H:%M} UTC, sha256 {sha256(netlist)[:16]}",
-                  f"          {netlist_source(netlist, rtl)}",
+        lines += [f"netlist   {source}",
+                  f"          written {written:%Y-%m-%d %H:%M} UTC, sha256 {sha256(copy)[:16]}",
+                  f"          {netlist_source(sums, rtl)}",
                   "          scan_en, test_mode and scan_in held at 0, four states, cell and SRAM",
                   "          models of the PDK without timing"]
     if plusargs:
