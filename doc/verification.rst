@@ -41,6 +41,60 @@ All twelve runs pass on the RTL in about 8 s of Verilator time. The workload iss
 instructions per cycle; the stall run sustains 0.745 with random starvation and back-pressure and
 0.20 with long gaps, with every word bit-exact.
 
+Sustained stall run
+-------------------
+
+``make stall-run`` keeps the shader busy for 2,000 batches of the workload program, with the four
+extra back-to-back OUTs of the ``stalls`` run, while the attribute stream is starved and the varying
+stream is held back at random. Each of three seeds has its own gap setting, and every seed runs on
+the RTL and on the routed, scan-inserted netlist. The netlist runs in four states with the PDK's cell
+and SRAM models, without timing, and with ``scan_en``, ``test_mode`` and ``scan_in`` held at 0. The
+top (tb/stall/vs_stall_tb.sv) uses a subclass of the bench's class, so the program, the model and
+the scoreboard are those of the sign-off runs, and ring requests go on in the background as in
+``stalls``.
+
+==========  ====================================================  ============================
+Setting     Attribute stream (valid)                              Varying stream (ready)
+==========  ====================================================  ============================
+short       70% of cycles, and a gap of 1 to 40 cycles with 3%    60%, gaps as for attributes
+            chance each cycle
+long        90%, and a gap of 1 to 1,000 cycles with 1% chance    90%, gaps as for attributes
+bursts      phases of 500 to 8,000 cycles, each drawn from: both  as in the phase
+            streams open; the short setting; valid at 20% with
+            gaps to 200 cycles; ready at 15% with gaps to 200
+            cycles
+==========  ====================================================  ============================
+
+A gap of the long setting can outlast a whole batch, which takes 820 to 880 cycles with both
+streams open, so both FIFOs run empty and full many times. Every varying word is compared bit-exact
+with the model, and BATCHES is read back once the run stops. The rate has the definition of the
+workload's ``FIGURE vertex_instr_per_cycle``, taken over the whole run: the vertex instructions
+issued (the model's slots), divided by the cycles from the first varying word of the first batch to
+the first word of the last batch.
+
+The report is written to build/handoff/stall_run.txt. runs/reports/stall-run.txt keeps the one of
+the routed netlist of commit 46af2be, whose RTL is that of this branch:
+
+====  =======  =======  ========  =========  ======  ===========  ===============
+Seed  Setting  Batches  Words     Cycles     Rate    RTL (min)    Netlist (min)
+====  =======  =======  ========  =========  ======  ===========  ===============
+1     short    2,000    288,000   2,291,633  0.7676  2.2          7.8
+2     long     2,000    288,000   5,095,635  0.3220  3.0          12.1
+3     bursts   2,000    288,000   2,578,232  0.6823  2.3          9.4
+====  =======  =======  ========  =========  ======  ===========  ===============
+
+Every run passed, and the RTL and the netlist took the same number of cycles in each. The six runs
+took 12.1 minutes on four jobs. With both streams open the rate is 1.0 (``workload``), so the
+figures above measure only the cost of the stalls.
+
+The run fails on a mismatch, a bench error, a missing input, a simulator exit other than 0, a
+time-out (``STALL_TIMEOUT``, 1,500 s a run), a log line that it cannot parse, fewer than 2,000
+batches, or a view left out (``STALL_VIEWS``). It was seen to fail with
+``STALL_VIEWS=rtl STALL_PLUSARGS=+wrong_word=1500 make stall-run``, which flips the lowest bit of the
+first word that the model expects in batch 1500. Each of the three runs reported that word as a
+mismatch (batch 1500, OUT 0, vertex 0, expected and received words), and the report ended in FAIL.
+A netlist path that does not exist and ``STALL_TIMEOUT=2`` failed it as well.
+
 Coverage and mutants
 --------------------
 
@@ -99,4 +153,7 @@ Target                   Checks                                      Seen to fai
 ``handoff-check``        abstract against the DEF, Liberty arcs      a broken LEF; a fast model written
                          falling from slow to fast                   beside the slow corner
 ``power-sources``        feed points against the committed file      a DEF without supply nets
+``stall-run``            every varying word and the batch count of   ``STALL_PLUSARGS=+wrong_word=1500``,
+                         2,000 batches under stalls, three seeds,    a wrong expected word in batch 1500;
+                         RTL and netlist                             a missing netlist; a 2 s time-out
 =======================  ==========================================  ===================================
