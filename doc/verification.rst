@@ -73,7 +73,7 @@ issued (the model's slots), divided by the cycles from the first varying word of
 the first word of the last batch.
 
 The report is written to build/handoff/stall_run.txt. runs/reports/stall-run.txt keeps the one of
-the routed netlist of commit 46af2be, whose RTL is that of this branch:
+the routed netlist built at commit 46af2be, run from commit 9407c81, which has the same RTL:
 
 ====  =======  =======  ========  =========  ======  ===========  ===============
 Seed  Setting  Batches  Words     Cycles     Rate    RTL (min)    Netlist (min)
