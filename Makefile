@@ -16,12 +16,12 @@ place: $(FLOW)/8_detail.odb $(FLOW)/8_detail.png
 
 # STAMPS
 # A stage runs again when the content of one of its inputs changes, not its date. Each stage keeps the
-# checksums of its inputs in a .sums file, which is rewritten only when they differ.
+# checksums of its inputs in a .sums file, which is rewritten only when they differ. Each make writes
+# its own temporary file, so that two makes on one build folder do not mix their sums.
 $(FLOW)/%.sums: FORCE
 	@mkdir -p $(@D)/logs
-	@echo "$(TOOL_VERSION)" > $@.new
-	@sha256sum $(filter-out FORCE,$^) >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@(echo "$(TOOL_VERSION)"; sha256sum $(filter-out FORCE,$^)) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # SYNTHESIS
 $(FLOW)/synth.sums: TOOL_VERSION = $(SYNTH_VERSION)

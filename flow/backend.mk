@@ -58,9 +58,8 @@ handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds $(HA
 $(HANDOFF)/views.sums: TOOL_VERSION = $(PNR_VERSION)
 $(HANDOFF)/views.sums: $(FLOW)/final.odb flow/handoff.tcl flow/settings.tcl constraints/vshader_views.sdc $(SDC_FILES) FORCE
 	@mkdir -p $(@D)/logs
-	@echo "$(TOOL_VERSION)" > $@.new
-	@sha256sum $(filter-out FORCE,$^) >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@(echo "$(TOOL_VERSION)"; sha256sum $(filter-out FORCE,$^)) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(HANDOFF)/vshader_%.lib $(HANDOFF)/vshader_%.spef: $(HANDOFF)/views.sums
 	HANDOFF_CORNER=$* HANDOFF_BUILD=$(HANDOFF) FLOW_BUILD=$(FLOW) $(PNR) flow/handoff.tcl > $(HANDOFF)/logs/$*.log 2>&1 || (tail -30 $(HANDOFF)/logs/$*.log; exit 1)
