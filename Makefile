@@ -142,7 +142,14 @@ ci: tools bench unit gds flow-check check-floorplan early equiv clock-report sca
     handoff-check
 
 # SIGN-OFF
-# Every level from a clean checkout: the flow, the whole sign-off command and the project's own checks.
-signoff: gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
+# Every level from a clean checkout: the flow, the project's own checks and the whole sign-off
+# command. A release run also holds it to the release bars, with nothing open and the figures of
+# runs/signoff.csv.
+OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
     power-sources handoff-check
+.PHONY: release
+signoff: $(OWN_CHECKS)
 	$(SIGNOFF) run signoff/vshader.toml --out build/signoff/vshader
+
+release: $(OWN_CHECKS)
+	$(SIGNOFF) run signoff/vshader.toml --release --out build/signoff/vshader
