@@ -4,7 +4,7 @@ Runs
 One row per layout run, newest last. Setup slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 225 ps of uncertainty; before the clock tree the clocks are ideal. Hold is at the fast corner.
 Area is the standard-cell area without the SRAMs (1.692 mm²). Each run that decided something has a
-record beside this file. Runs 03 to 06 were made while the back-end scripts were still being written;
+record beside this file. From run 08 on, WNS and hold are sign-off's timing of the routed database. Runs 03 to 06 were made while the back-end scripts were still being written;
 their commit is the one the rest of the flow came from, and the scripts as they ended landed with the
 stitching, clock-tree and routing stages.
 
@@ -107,3 +107,27 @@ stitching, clock-tree and routing stages.
      - 1.206
      - 63.7%
      - `07-first-signoff.rst <07-first-signoff.rst>`_
+   * - 08
+     - 4593bec
+     - routed (scratch)
+     - --
+     - +0.109
+     - 0
+     - +0.085
+     - 282 to 0
+     - 0
+     - --
+     - --
+     - `08-fetch-channels.rst <08-fetch-channels.rst>`_
+   * - 09
+     - 46af2be
+     - sign-off
+     - 72,977
+     - +0.177
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 1.199
+     - 63.5%
+     - `09-closure.rst <09-closure.rst>`_
