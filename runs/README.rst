@@ -4,9 +4,10 @@ Runs
 One row per layout run, newest last. Setup slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 225 ps of uncertainty; before the clock tree the clocks are ideal. Hold is at the fast corner.
 Area is the standard-cell area without the SRAMs (1.692 mm²). Each run that decided something has a
-record beside this file. From run 08 on, WNS and hold are sign-off's timing of the routed database. Runs 03 to 06 were made while the back-end scripts were still being written;
-their commit is the one the rest of the flow came from, and the scripts as they ended landed with the
-stitching, clock-tree and routing stages.
+record beside this file. From run 08 on, WNS and hold are sign-off's timing of the routed database.
+Runs 03 to 06 were made while the back-end scripts were still being written; their commit is the one
+the rest of the flow came from, and the scripts as they ended landed with the stitching, clock-tree
+and routing stages.
 
 .. list-table::
    :header-rows: 1
