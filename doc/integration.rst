@@ -4,7 +4,7 @@ Integration notes
 vshader is a flat hard macro of 2453.28 x 1893.78 um on IHP SG13G2. The core is 2433.12 x 1871.10 um,
 10 um inside the die on each side. It uses Metal1 to Metal5 for signals, Metal5 and TopMetal1 for its
 supply grid, and leaves TopMetal2 to the chip. The figures here come from the routed database of run
-07 (runs/).
+09 (runs/), which is release 1.0.
 
 Pins
 ----
@@ -56,8 +56,8 @@ Clocks and timing
 -----------------
 
 ``clk`` enters at the south centre and climbs a trunk up the middle of the die. At the slow corner the
-registers' mean clock arrival is about 2.2 ns and the insertion delay over all sinks at most 2.34 ns,
-under the 3.0 ns cap; skew over all sinks is 0.50 ns, of which the SRAMs' early clock is most. The
+registers' mean clock arrival is about 2.2 ns and the insertion delay over all sinks at most 2.33 ns,
+under the 3.0 ns cap. Skew over all sinks is 0.48 ns, of which the SRAMs' early clock is most. The
 neighbours that exchange data with our port registers balance their own trees to that mean arrival,
 because our port budgets count from it.
 
@@ -111,9 +111,9 @@ Corner                clk to            ``attr_data[0]``    clk tree delay    le
                       ``vary_data[0]``  setup, hold         of the block      of clk
                       (20 fF)
 ====================  ================  ==================  ================  ==============
-slow_1p08V_125C       3.10 ns           -0.87, 1.27 ns      1.78 to 2.26 ns   7.38 ns
-typ_1p20V_25C         1.94 ns           -0.59, 0.84 ns      1.14 to 1.44 ns   4.66 ns
-fast_1p32V_m40C       1.31 ns           -0.44, 0.60 ns      0.80 to 0.99 ns   3.12 ns
+slow_1p08V_125C       3.03 ns           -1.12, 1.48 ns      1.79 to 2.24 ns   7.36 ns
+typ_1p20V_25C         1.88 ns           -0.72, 0.95 ns      1.14 to 1.45 ns   4.65 ns
+fast_1p32V_m40C       1.25 ns           -0.51, 0.65 ns      0.78 to 1.00 ns   3.11 ns
 ====================  ================  ==================  ================  ==============
 
 Setup and hold count from the block's ``clk`` pin. The large hold times are the internal clock
@@ -162,9 +162,10 @@ slack. Its line that no exception applies is written only then.
 Caveats
 ~~~~~~~
 
-- Write one corner per session. A fast model written beside the slow corner kept the right delays
-  but took the slow minimum period (7.38 ns in place of 3.12 ns). ``make handoff-check`` fails
-  unless every arc checked and the minimum period fall from slow to typical to fast.
+- Write one corner per session. On run 07, a fast model written beside the slow corner kept the
+  right delays but took the slow minimum period (7.38 ns in place of 3.12 ns). ``make
+  handoff-check`` fails unless every arc checked and the minimum period fall from slow to typical to
+  fast.
 - The models are written without the ports' driving cell, from constraints/vshader_views.sdc, because
   some model writers count the cell on the clock pin into every arc. Ours gave the same slow model
   with and without it. The chip's own drivers count on its side.
@@ -178,15 +179,11 @@ Caveats
   sign-off uses in their unit line (1.12 slow, 1.0 typical, 0.88 fast), and are otherwise identical.
   Via resistance comes from the technology LEF (20 ohms on Via1 to Via4), because the routed
   database holds the 2 ohms of the platform's wire estimates.
-- The flow's extraction reads about 6% more capacitance than sign-off's on the median net. Worst
-  slack in the view sessions was within 5 ps of sign-off at the checks that bind (slow setup 0.120
-  against 0.119 ns, fast hold 0.061 against 0.065 ns).
 - The SRAMs have no view at -40 C, so the fast corner uses their -55 C view.
-- The flow's own check extracts with nominal capacitance and the database's 2-ohm vias, and gives
-  0.105 ns slow setup and 0.058 ns fast hold. The hand-off netlist, SPEF and SDC, timed alone in
-  OpenSTA, give 0.120 and 0.068 ns, as sign-off does (0.119, 0.065). With a SPEF of the flow's own
-  extraction in their place the same session gives 0.105 and 0.058 ns, so the gap comes from the
-  parasitics alone. ``make handoff-check`` allows 10 ps, and the 15 ps of setup stands in signoff/pending.
+- The flow's own timing after routing extracts in the same way, so the hand-off netlist, SPEF and
+  SDC, timed alone in OpenSTA, give the flow's figures (slow setup +0.143 against +0.141 ns, fast hold
+  +0.094 against +0.094 ns), and ``make handoff-check`` allows 10 ps. Sign-off's own extraction reads
+  less on some datapath wires and gives +0.177 ns setup, so these files are slightly pessimistic.
 - A reference register of the constraints is chosen again at each rebuild, so its name can change
   with the layout.
 - The port B read outputs of the register-file SRAMs (256 pins) are left open, and the SPEF has no
