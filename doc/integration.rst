@@ -31,11 +31,20 @@ x = 40.08 um and VDD at x = 77.88 um, then every 75.6 um. Metal5 straps join the
 and cross every SRAM to reach its Metal4 supply pins. The SRAM array supply ``VDDARRAY!`` is joined
 to ``VDD``.
 
-The chip's TopMetal2 grid must cross these straps with a VDD and a VSS strap at least every 180 um.
-Sign-off feeds the block at those crossings (signoff/vshader_power.toml, written by
+The figures assume that the chip's TopMetal2 grid crosses these straps with a VDD and a VSS strap
+every 180 um. Sign-off feeds the block at those crossings (signoff/vshader_power.toml, written by
 scripts/power_sources.py), so the static drop it reports is the block's own share. The 3% limit
-covers both levels, because their drops add; the chip grid therefore keeps to 3% less the block's
-figure in the README.
+covers both levels, because their drops add, so the chip grid keeps to 3% less the block's figure.
+
+=====================  ===========  ==================  ===================
+TopMetal2 pair pitch   Feed points  Drop, per rail      Run
+=====================  ===========  ==================  ===================
+180 um                 320          0.066% (0.79 mV)    sign-off, run 09
+360 um                 160          0.075% (0.90 mV)    ``make ir-pitch``
+=====================  ===========  ==================  ===================
+
+Both are sign-off's static analysis at the workload's power of 76.1 mW. A pitch twice as wide adds
+about 0.01 points, so the block leaves nearly all of the 3% to the chip at either pitch.
 
 Fill and density
 ----------------

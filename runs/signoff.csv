@@ -4,16 +4,16 @@ vshader,bench_stall_vertex_instr_per_cycle,0.7448
 vshader,bench_vertex_instr_per_cycle,1
 vshader,bench_workload_end_ns,205571
 vshader,bench_workload_start_ns,21331
-vshader,cell_area_um2,1.20647e+06
+vshader,cell_area_um2,1.19924e+06
 vshader,core_area_um2,4.55261e+06
 vshader,die_area_um2,4.64597e+06
 vshader,excepted_endpoints,5298
 vshader,exceptions,10
-vshader,hold_slack_ns,0.064692
+vshader,hold_slack_ns,0.093411
 vshader,max_delays_ns,7.5
 vshader,period_ns,7.5
-vshader,power_mw,78.306
-vshader,setup_slack_ns,0.118926
+vshader,power_mw,76.1442
+vshader,setup_slack_ns,0.177106
 vshader,synth_cells,57330
 vshader,timed_endpoints,41279
-vshader,wire_length_um,4.7063e+06
+vshader,wire_length_um,4.77286e+06
