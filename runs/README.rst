@@ -132,3 +132,15 @@ and routing stages.
      - 1.199
      - 63.5%
      - `09-closure.rst <09-closure.rst>`_
+   * - 10
+     - 5e4f7c6
+     - release sign-off
+     - 72,977
+     - +0.177
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 1.199
+     - 63.5%
+     - `10-release.rst <10-release.rst>`_
