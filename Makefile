@@ -153,3 +153,4 @@ signoff: $(OWN_CHECKS)
 
 release: $(OWN_CHECKS)
 	$(SIGNOFF) run signoff/vshader.toml --release --out build/signoff/vshader
+include eco/eco.mk

@@ -506,6 +506,89 @@ These hold for a core reset of any length. In test mode the core reset comes str
 and can be shorter than a clock cycle. The read requests of the issue stage are reset together with
 the read enables beside the SRAMs, so no read follows such a pulse either.
 
+Gates at idle from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 leaves 56 gates open on every idle advancing edge, and the datapath stage gates follow
+whatever opcode the operand registers last took, so after a batch that ends on an arithmetic
+instruction about 26 of them open on each idle cycle too. Release 1.1 is a functional ECO on the
+routed 1.0 design that closes them. It changes the enables of 57 gates and the opcode register of the
+operand stage, and nothing else. The outputs of the block are the same on every cycle, and so are the
+throughput, the one-cycle predicate-to-next-instruction latency and the 14-cycle read-to-write bound.
+
+A counter beside the write-back pipe, ``drain``, counts the advancing edges since the last slot
+issued and stops at 16, when every stage holds an empty slot. The pipe is busy while a slot issues
+or ``drain`` is below 16. A core reset clears the counter, so the pipe also counts as busy during a
+core reset and for the first 16 advancing edges after it. Those edges flush the datapath's valid
+bits, which have no reset. The operand registers take ``NOP`` as the opcode of an empty slot, so the
+datapath's valid bits follow a valid slot and not the opcode alone.
+
+The core is waiting while the sequencer has the run bit set but no batch running, and idle once the
+run bit is clear and the pipe is no longer busy. Both count as idle in the 1.0 table above. In the
+table below, edge S is the advancing edge at which a batch starts (the current instruction register
+takes its first instruction) and edge I is the issue edge of its first slot, one advancing edge
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 10 14 14 6
+
+   * - Gates
+     - Running
+     - Waiting
+     - Idle
+     - Stalled edge
+     - Core reset, and 16 edges after it
+     - Opens again at
+     - Count
+   * - Pipeline: the stall-only group of 1.0 without the sequencer's control gate
+     - open while the pipe is busy
+     - closed once the pipe is no longer busy
+     - closed
+     - closed
+     - open
+     - edge I
+     - 55
+   * - Sequencer control
+     - open
+     - open, since the slot counter times the fetch and the state watches the run bit and the
+       attribute credit
+     - closed, but open at the first advancing edge after the run bit is set
+     - closed
+     - open
+     - the first advancing edge with the run bit set
+     - 1
+   * - Datapath stages
+     - open for a valid slot in the stage
+     - closed
+     - closed
+     - closed
+     - as the flush gives, closed by its end
+     - edge I+5 for a slot that needs the stage
+     - 33
+   * - Sequencer and fetch
+     - open for their step
+     - target fetch once, batch and current instruction only at edge S
+     - closed, but a ring read of a store loads the fall-through capture registers
+     - closed
+     - closed
+     - edge S, or the fetch step
+     - 8
+   * - Free running
+     - as in 1.0
+     - as in 1.0
+     - as in 1.0
+     - as in 1.0
+     - as in 1.0
+     - a word written
+     - 32
+
+The stall-only rule of 1.0 still holds whenever the pipe is busy: at an advancing edge every pipeline
+gate opens, and at a stalled edge none does. The batch gate of the sequencer now opens exactly when
+the current instruction gate does: at the last slot of an instruction, at edge S, or at the edge at
+which the wait finds an error in the first instruction. In 1.0 it opened at every edge of the wait.
+The datapath's chain rules and the SRAM enables are those of 1.0.
+
 Clocks and scan
 ---------------
 

@@ -1,0 +1,37 @@
+"""Write the ECO's design.json: the project's, with each file that the patches changed taken from
+the patched copy."""
+
+import argparse
+import filecmp
+import json
+import os
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", help="the project's design.json")
+    parser.add_argument("copy", help="the patched copy of rtl/ and tb/")
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    def patched(path):
+        copied = os.path.join(args.copy, path)
+        if not path.startswith(("rtl/", "tb/")):
+            return path
+        if not os.path.exists(copied):
+            sys.exit(f"eco_design: {copied} is missing")
+        if path.startswith("rtl/") or not filecmp.cmp(path, copied, shallow=False):
+            return copied
+        return path
+
+    design["files"] = [patched(path) for path in design["files"]]
+    design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main()
