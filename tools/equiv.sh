@@ -3,6 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${FLOW:-build/flow}
+design=${DESIGN_JSON:-design.json}
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL:-1200}
 scan_enable=scan_en
@@ -48,9 +49,9 @@ fail() {
 }
 
 # DESIGN AND LIBRARIES
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t clocks < <(python3 -c 'import json; print("\n".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+top=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["top"])')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))')
+mapfile -t clocks < <(python3 -c 'import json; print("\n".join(c["port"] for c in json.load(open("'"$design"'"))["clocks"]))')
 mapfile -t liberty < <(tclsh <<'EOF'
 source flow/settings.tcl
 puts [join [concat $cell_libs(slow) $sram_libs(slow)] \n]
