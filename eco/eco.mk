@@ -38,3 +38,32 @@ $(ECO_FLOW)/synth.v: $(ECO)/synth.sums
 .PHONY: eco-src eco-synth
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_FLOW)/synth.v
+
+# PATCH
+# The endpoints that the new netlist changes against the routed one, and the gates of their cones.
+LIBERTY_SLOW = $(shell printf 'source flow/settings.tcl\nputs [concat $$cell_libs(slow) $$sram_libs(slow)]\n' | tclsh)
+
+$(ECO)/patch.sums: $(FLOW)/final.v $(ECO_FLOW)/synth.v scripts/eco_patch.py flow/settings.tcl
+
+$(ECO_FLOW)/eco_patch.tcl: $(ECO)/patch.sums
+	python3 scripts/eco_patch.py $(FLOW)/final.v $(ECO_FLOW)/synth.v $(LIBERTY_SLOW) --hold scan_en=0 \
+	    --inserted 'scan_out*' -o $@ > $(ECO_FLOW)/logs/eco_patch.log
+	@head -1 $(ECO_FLOW)/logs/eco_patch.log
+
+# LAYOUT
+# The ECO reads the routed 1.0 database and writes the ECO's as a stage of its own.
+$(ECO)/final.sums: TOOL_VERSION = $(PNR_VERSION)
+$(ECO)/final.sums: flow/eco.tcl $(ECO_FLOW)/eco_patch.tcl $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt \
+    $(FLOW_COMMON) $(BACKEND_TCL)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/scan_chains.txt &: $(ECO)/final.sums
+	ECO_START=$(FLOW) FLOW_BUILD=$(ECO_FLOW) $(PNR) flow/eco.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/eco.log; exit 1)
+	@grep -E "^(ECO|ROUTER|ANTENNAS)" $(ECO_FLOW)/logs/eco.log
+	@grep -A12 "^STAGE" $(ECO_FLOW)/logs/eco.log
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$< -rd out=$@ > $(ECO_FLOW)/logs/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/gds.log; exit 1)
+	@tail -1 $(ECO_FLOW)/logs/gds.log
+
+.PHONY: eco
+eco: $(ECO_FLOW)/final.gds
