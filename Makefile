@@ -75,9 +75,12 @@ check-floorplan: $(if $(filter $(FLOW)/%,$(CHECK_DEF)),$(CHECK_DEF))
 
 # EQUIVALENCE
 # EQUIV_STAGE is the last stage of the flow, or synth for the netlist of synthesis.
+# DESIGN_JSON and EQUIV_BUILD name the design and folder of another release.
 EQUIV_STAGE ?= final
+DESIGN_JSON ?= design.json
+EQUIV_BUILD ?= build/equiv
 equiv: $(FLOW)/synth.v $(filter-out $(FLOW)/synth.odb,$(FLOW)/$(EQUIV_STAGE).odb)
-	FLOW=$(FLOW) $(EQUIV) $(EQUIV_STAGE)
+	FLOW=$(FLOW) DESIGN_JSON=$(DESIGN_JSON) EQUIV_BUILD=$(EQUIV_BUILD) $(EQUIV) $(EQUIV_STAGE)
 
 # TESTS
 # The testbench, its coverage and mutants run through the sign-off command, each group in a folder of

@@ -27,10 +27,10 @@ $(ECO_SRC)/design.json $(ECO_RTL_FILES) &: $(ECO)/src.sums
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $(ECO_SRC)/design.json
 
 # SYNTHESIS
-$(ECO)/synth.sums: TOOL_VERSION = $(SYNTH_VERSION)
-$(ECO)/synth.sums: $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl
+$(ECO_FLOW)/synth.sums: TOOL_VERSION = $(SYNTH_VERSION)
+$(ECO_FLOW)/synth.sums: $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl
 
-$(ECO_FLOW)/synth.v: $(ECO)/synth.sums
+$(ECO_FLOW)/synth.v: $(ECO_FLOW)/synth.sums
 	@mkdir -p $(ECO_FLOW)/logs
 	$(SYNTH) $@ constraints/vshader.sdc $(ECO_RTL_FILES) > $(ECO_FLOW)/logs/synth.log 2>&1 || (tail -30 $(ECO_FLOW)/logs/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO_FLOW)/logs/synth.log
@@ -67,3 +67,20 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def scripts/merge_gds.py
 
 .PHONY: eco
 eco: $(ECO_FLOW)/final.gds
+
+# CHECKS
+# The project's own checks run on the ECO's database, netlist and sources as on 1.0's, in a second make
+# that takes the ECO's results as they stand.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) STALL_BUILD=$(ECO)/stall_run \
+    DESIGN_JSON=$(ECO_SRC)/design.json EQUIV_BUILD=$(ECO)/equiv \
+    $(foreach file,final.odb final.def final.v final.gds scan_chains.txt synth.v,-o $(ECO_FLOW)/$(file))
+
+.PHONY: eco-checks
+eco-checks: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json
+	$(ECO_MAKE) $(OWN_CHECKS)
+
+# The clock-gate enables that the ECO reconnects, with their setup and hold slack.
+.PHONY: enable-report
+enable-report: $(ECO_FLOW)/final.odb $(ECO_FLOW)/eco_patch.tcl
+	FLOW_BUILD=$(ECO_FLOW) $(PNR) scripts/enable_report.tcl > $(ECO_FLOW)/logs/enable_report.log 2>&1; \
+	status=$$?; grep -E "^(ENABLES|  |PASS|FAIL)" $(ECO_FLOW)/logs/enable_report.log; exit $$status

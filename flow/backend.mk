@@ -36,9 +36,10 @@ reset-check: $(RESET_NETLIST)
 
 # Three seeds of 2,000 batches each under random stalls, on the RTL and on the routed netlist.
 STALL_NETLIST ?= $(FLOW)/final.v
+STALL_BUILD ?= build/stall_run
 .PHONY: stall-run
 stall-run: $(STALL_NETLIST)
-	python3 tools/stall_run.py $(STALL_NETLIST) build/stall_run $(HANDOFF)/stall_run.txt
+	DESIGN_JSON=$(DESIGN_JSON) python3 tools/stall_run.py $(STALL_NETLIST) $(STALL_BUILD) $(HANDOFF)/stall_run.txt
 
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session of their own. The slow session also writes the

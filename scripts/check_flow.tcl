@@ -43,7 +43,9 @@ verdict supplies [expr {$unconnected == 0}] "$unconnected supply pins unconnecte
 
 # LOADS
 # Port B of each register-file SRAM only takes the write, so its read data has no load by design.
+# From release 1.1 the spare gates of the ECO, named spare_*, have open outputs too.
 set unloaded_allowed {RM_IHPSG13_2P_512x32_c2_bm_bist/B_DOUT*}
+set spares_allowed {spare_*}
 set unloaded {}
 set allowed 0
 foreach inst [$block getInsts] {
@@ -71,6 +73,11 @@ foreach inst [$block getInsts] {
                 set matched 1
             }
         }
+        foreach pattern $spares_allowed {
+            if {[string match $pattern [$inst getName]]} {
+                set matched 1
+            }
+        }
         if {$matched} {
             incr allowed
         } else {
@@ -78,8 +85,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-verdict loads [expr {[llength $unloaded] == 0}] [format "%d outputs without a load%s, %d allowed (%s)" \
-    [llength $unloaded] [expr {[llength $unloaded] ? ": [join [lrange $unloaded 0 9] {, }]" : ""}] $allowed $unloaded_allowed]
+verdict loads [expr {[llength $unloaded] == 0}] [format "%d outputs without a load%s, %d allowed (%s, %s)" \
+    [llength $unloaded] [expr {[llength $unloaded] ? ": [join [lrange $unloaded 0 9] {, }]" : ""}] $allowed \
+    $unloaded_allowed $spares_allowed]
 
 # ROUTING
 set unrouted 0
