@@ -89,7 +89,8 @@ def file_lists(netlist, build, views):
     if not pdk:
         fail("PDK_ROOT must name the PDK folder")
     kit = [Path(pdk) / "ihp-sg13g2/libs.ref" / name for name in KIT_FILES]
-    design = json.loads((ROOT / "design.json").read_text())
+    # DESIGN_JSON names the design file of another release, such as a patched copy
+    design = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
     rtl = design["files"]
     bench = [f for f in design["bench"]["files"] if not f.endswith("vshader_tb.sv")]
     wanted = kit + [ROOT / f for f in rtl + bench + STALL_FILES]
