@@ -41,13 +41,15 @@ eco-synth: $(ECO_FLOW)/synth.v
 
 # PATCH
 # The endpoints that the new netlist changes against the routed one, and the gates of their cones.
+# scan_en stays free in the comparison: a routed net that equals a new one only with scan_en low,
+# such as an SRAM enable's stall term, would hold a clock-gate enable low in shift mode.
 LIBERTY_SLOW = $(shell printf 'source flow/settings.tcl\nputs [concat $$cell_libs(slow) $$sram_libs(slow)]\n' | tclsh)
 
 $(ECO)/patch.sums: $(FLOW)/final.v $(ECO_FLOW)/synth.v scripts/eco_patch.py flow/settings.tcl
 
 $(ECO_FLOW)/eco_patch.tcl: $(ECO)/patch.sums
-	python3 scripts/eco_patch.py $(FLOW)/final.v $(ECO_FLOW)/synth.v $(LIBERTY_SLOW) --hold scan_en=0 \
-	    --inserted 'scan_out*' -o $@ > $(ECO_FLOW)/logs/eco_patch.log
+	python3 scripts/eco_patch.py $(FLOW)/final.v $(ECO_FLOW)/synth.v $(LIBERTY_SLOW) --inserted 'scan_out*' \
+	    -o $@ > $(ECO_FLOW)/logs/eco_patch.log
 	@head -1 $(ECO_FLOW)/logs/eco_patch.log
 
 # LAYOUT
@@ -75,9 +77,15 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) 
     DESIGN_JSON=$(ECO_SRC)/design.json EQUIV_BUILD=$(ECO)/equiv \
     $(foreach file,final.odb final.def final.v final.gds scan_chains.txt synth.v,-o $(ECO_FLOW)/$(file))
 
-.PHONY: eco-checks
-eco-checks: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json
+.PHONY: eco-checks eco-ci
+eco-checks: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json enable-report
 	$(ECO_MAKE) $(OWN_CHECKS)
+
+# CI builds the ECO from the flow's routed database, with the sign-off command's bench groups on the
+# patched sources and the checks that take minutes.
+eco-ci: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json enable-report
+	$(SIGNOFF) run signoff/vshader_idle.toml --only lock,design,bench,coverage,mutants --out $(ECO)/signoff-bench
+	$(ECO_MAKE) gds flow-check check-floorplan equiv clock-report scan-flush reset-check
 
 # The clock-gate enables that the ECO reconnects, with their setup and hold slack.
 .PHONY: enable-report
