@@ -45,7 +45,7 @@ eco-synth: $(ECO_FLOW)/synth.v
 # such as an SRAM enable's stall term, would hold a clock-gate enable low in shift mode.
 LIBERTY_SLOW = $(shell printf 'source flow/settings.tcl\nputs [concat $$cell_libs(slow) $$sram_libs(slow)]\n' | tclsh)
 
-$(ECO)/patch.sums: $(FLOW)/final.v $(ECO_FLOW)/synth.v scripts/eco_patch.py flow/settings.tcl
+$(ECO)/patch.sums: $(FLOW)/final.v $(ECO_FLOW)/synth.v scripts/eco_patch.py flow/settings.tcl eco/eco.mk
 
 $(ECO_FLOW)/eco_patch.tcl: $(ECO)/patch.sums
 	python3 scripts/eco_patch.py $(FLOW)/final.v $(ECO_FLOW)/synth.v $(LIBERTY_SLOW) --inserted 'scan_out*' \
