@@ -53,7 +53,7 @@ PASSED_OVER = [
     re.compile(r"Group +Internal +Switching +Leakage +Total$"),
     re.compile(r" +Power +Power +Power +Power \(Watts\)$"),
     re.compile(r"-+$"),
-    re.compile(r"(Sequential|Combinational|Clock|Macro|Pad|Total) +([-0-9.e]+ +){4}[0-9.]+%$"),
+    re.compile(r"(Sequential|Combinational|Clock|Macro|Pad|Total) +([-+0-9.e]+ +){4}[0-9.]+%$"),
     re.compile(r" +[0-9.]+% +[0-9.]+% +[0-9.]+%$"),
     re.compile(r"OpenROAD .*|Features included.*|This program is licensed.*|.*for details\.$"),
     re.compile(r"$"),
