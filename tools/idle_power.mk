@@ -5,8 +5,9 @@
 #   make idle-power IDLE_FLOW=build/eco/flow IDLE_OUT=build/idle/v1.1
 # 1. tools/idle_run.py simulates IDLE_NETLIST with poppy: the idle bench (tb/idle/) and the main
 #    bench's workload, each dumping the DUT's nets to VCD, and counts the clock-gate pulses at idle.
-# 2. laypnr extracts the typical corner's SPEF from IDLE_FLOW/final.odb with scripts/idle_spef.tcl
-#    (extract_as_signoff), unless IDLE_SPEF names one.
+# 2. laypnr writes the DEF of IDLE_ODB and extracts the typical corner's SPEF from it with
+#    scripts/idle_spef.tcl (extract_as_signoff). IDLE_SPEF names a SPEF to take instead, and then
+#    IDLE_DEF (by default IDLE_FLOW/final.def) the DEF it belongs to.
 # 3. scripts/idle_power.py counts the activity of each window and runs an OpenROAD power session on
 #    IDLE_DEF for each, then prints 'IDLE POWER TAG: idle X mW, workload Y mW, Z gates per idle cycle'.
 # IDLE_SIGNOFF names a sign-off report.json whose power_mw the workload must match within 2%. Every
@@ -15,25 +16,26 @@ IDLE_FLOW ?= $(FLOW)
 IDLE_OUT ?= build/idle/v1.0
 IDLE_TAG ?= $(notdir $(IDLE_OUT))
 IDLE_NETLIST ?= $(IDLE_FLOW)/final.v
-IDLE_DEF ?= $(IDLE_FLOW)/final.def
 IDLE_ODB ?= $(IDLE_FLOW)/final.odb
 IDLE_SPEF ?=
+IDLE_DEF ?= $(if $(IDLE_SPEF),$(IDLE_FLOW)/final.def,$(IDLE_OUT)/final.def)
 IDLE_SIGNOFF ?=
 IDLE_TIMEOUT ?= 1800
 IDLE_USED_SPEF = $(or $(IDLE_SPEF),$(IDLE_OUT)/vshader_typ.spef)
 
 .PHONY: idle-power
 idle-power:
-	@for file in $(IDLE_NETLIST) $(IDLE_DEF) $(if $(IDLE_SPEF),$(IDLE_SPEF),$(IDLE_ODB)) $(IDLE_SIGNOFF); do \
+	@for file in $(IDLE_NETLIST) $(if $(IDLE_SPEF),$(IDLE_SPEF) $(IDLE_DEF),$(IDLE_ODB)) $(IDLE_SIGNOFF); do \
 	    test -f $$file || { echo "FAIL idle power $(IDLE_TAG): $$file does not exist"; exit 1; }; \
 	done
 	@mkdir -p $(IDLE_OUT)/logs
 	IDLE_TIMEOUT=$(IDLE_TIMEOUT) python3 tools/idle_run.py $(IDLE_NETLIST) $(IDLE_OUT)/sim
 ifeq ($(IDLE_SPEF),)
-	@rm -f $(IDLE_OUT)/vshader_typ.spef
-	FLOW_BUILD=$(IDLE_FLOW) IDLE_SPEF=$(IDLE_OUT)/vshader_typ.spef timeout -k 30 $(IDLE_TIMEOUT) $(PNR) \
-	    scripts/idle_spef.tcl > $(IDLE_OUT)/logs/spef.log 2>&1 || { tail -20 $(IDLE_OUT)/logs/spef.log; exit 1; }
-	@grep "^IDLE SPEF" $(IDLE_OUT)/logs/spef.log || { echo "FAIL idle power $(IDLE_TAG): no SPEF written"; exit 1; }
+	@rm -f $(IDLE_OUT)/vshader_typ.spef $(IDLE_OUT)/final.def
+	IDLE_ODB=$(IDLE_ODB) IDLE_SPEF=$(IDLE_OUT)/vshader_typ.spef IDLE_DEF=$(IDLE_DEF) timeout -k 30 $(IDLE_TIMEOUT) \
+	    $(PNR) scripts/idle_spef.tcl > $(IDLE_OUT)/logs/spef.log 2>&1 || { tail -20 $(IDLE_OUT)/logs/spef.log; exit 1; }
+	@grep "^IDLE \(DEF\|SPEF\)" $(IDLE_OUT)/logs/spef.log | grep -c . | grep -qx 2 || \
+	    { echo "FAIL idle power $(IDLE_TAG): no SPEF or DEF written"; exit 1; }
 endif
 	python3 scripts/idle_power.py --def $(IDLE_DEF) --spef $(IDLE_USED_SPEF) --sim $(IDLE_OUT)/sim \
 	    --out $(IDLE_OUT) --tag $(IDLE_TAG) --timeout $(IDLE_TIMEOUT) $(if $(IDLE_SIGNOFF),--signoff $(IDLE_SIGNOFF))
