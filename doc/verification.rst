@@ -169,6 +169,85 @@ Verilator evaluated the crossing reset, an OR of both reset pins, only once when
 driven through the bench's virtual interface, so the bench now copies the reset pins at each of
 their edges.
 
+Idle power
+----------
+
+``make idle-power IDLE_FLOW=... IDLE_OUT=...`` (tools/idle_power.mk) measures the power of a routed
+design at idle and on the workload, with what sign-off's power check uses, as its run folder shows
+(build/signoff/vshader/power/ and parasitics/): OpenROAD's timer, the platform's typical Liberty of
+the cells and the kit's typical Liberty of the SRAMs with their clock-to-``DOUT`` arcs made
+combinational (sign-off's power/macroN.lib are those files, byte for byte less spacing), parasitics
+at the typical corner (capacitance factor 1.0), the SDC's port loads and drivers with no clock, and
+every pin's activity set by hand from a simulation of the routed netlist. Glitches are not counted:
+a value counts once simulated time has moved on.
+
+1. tools/idle_run.py simulates the netlist with poppy in four states, with the kit's cell and SRAM
+   models and no timing, as the stall run does, twice in parallel:
+
+   - the idle bench, tb/idle/ with ``+test=idle``: the usual bring-up, then two batches of a
+     program whose start instruction is MAD (two INs and two OUTs a batch, 32 attribute words), the
+     run bit cleared, STATUS read until idle, 32 more cycles, and then 2,000 idle cycles
+     (``IDLE_CYCLES``, at least 1,000) from one falling clk edge to another. From the drain on, the
+     top holds ``attr_data`` and ``ring_in_data`` while their valid is low, since the bench's class
+     drives random words there. Probes bound to ``sg13g2_slgcp_1`` and the SRAM macros count each
+     gate's pulses and each SRAM's enabled edges within the window. The bench fails unless the window
+     has exactly its cycles, no valid on any stream, no input change, no SRAM access, all 129 gates
+     and 12 SRAMs probed, and STATUS still idle after it. It dumps the DUT's own nets (no level
+     below) over the window, to one cycle past its end.
+   - the main bench as it stands, tb/vshader_tb.sv with ``+test=workload``, dumped over the whole
+     run by a second top, tb/idle/vs_dump_window.sv.
+
+2. laypnr writes the DEF of the routed database and extracts the typical SPEF from it with
+   scripts/idle_spef.tcl, through ``extract_as_signoff`` of flow/common.tcl. ``IDLE_SPEF`` (with
+   ``IDLE_DEF``) takes a given SPEF instead, such as sign-off's parasitics/typ_1p20V_25C.spef.
+
+3. scripts/idle_power.py compiles scripts/vcd_activity.cpp, counts each net's toggles and time high
+   over each window, and runs scripts/idle_power.tcl in OpenROAD once per window. Three windows:
+   the idle one; ``workload``, from 0 ns to the end of the main bench's run, which is the window of
+   sign-off's power_mw (its ``workload_ns`` is the whole run, 205,721.25 ns, reset and program
+   loading included); and ``workload_figures``, between the bench's FIGURE lines.
+
+A net that stays unknown through a window (registers that are never written, such as the stack
+entries, and the logic they feed) counts as constant, with a duty of one half. With
+``IDLE_SIGNOFF=build/signoff/vshader/report.json`` the workload figure must agree with power_mw within
+2% over a window of the same length. The run fails on a missing file, a crash, a time-out
+(``IDLE_TIMEOUT``, 1,800 s a step), a log line it cannot parse, or activity on fewer than 95% of the
+pins, and prints its ``IDLE POWER`` line only when all passed. It takes about four minutes and keeps
+to four threads.
+
+Release 1.0, the routed database of the main line (final.def c4ae02e5), sign-off of
+build/signoff/vshader with SIGNOFF PASS:
+
+=================  =================  ========  ========  =========  =====  ======  ==========
+Window             ns                 Total     Internal  Switching  SRAMs  Flops   Pins
+=================  =================  ========  ========  =========  =====  ======  ==========
+idle               21,330 to 36,330   45.62 mW  37.64     7.96       0.004  29.59   100% (2.5%
+                                                                                    unknown)
+workload           0 to 205,721.25    76.32 mW  57.83     18.47      20.51  28.80   100% (0.6%)
+workload_figures   21,331 to 205,571  82.36 mW  62.63     19.70      24.01  29.83   100% (0.6%)
+=================  =================  ========  ========  =========  =====  ======  ==========
+
+At idle 82 of the 129 gates open on every one of the 2,000 cycles (82.0 gates per idle cycle, the
+same list on the RTL): the 56 of the stall-only group and the 26 datapath stage gates that follow
+MAD (the four lanes' ``e5`` to ``e9``, the five held results and the result register). No SRAM is
+enabled. Of the 45.6 mW, 29.6 are the flops, about 14.4 the clock tree's buffers and 0.7 the clock
+gates themselves.
+
+Sign-off gives 76.144 mW. The workload window here gives 76.321 mW (+0.23%) with the SPEF extracted
+from the flow's database, and 76.098 mW (-0.06%) with sign-off's own SPEF, whose wires hold 1.8%
+less capacitance (742.9 against 756.5 pF): switching differs by 1.2% with the flow's SPEF and 0.08%
+with sign-off's, internal power by 0.06%. Between the FIGURE lines the same run gives 82.36 mW
+(+8.2%), because it leaves out the 21.3 us of reset and program loading, which sign-off's average
+keeps. The SRAM arcs matter a little: with the kit's Liberty as it stands the workload gives 76.106
+mW (-0.28% against the same run with sign-off's form). The Python first written to count the VCD gave
+the same counts, row for row, as scripts/vcd_activity.cpp, in eleven minutes instead of one.
+
+Seen to fail: a SPEF that does not exist (``IDLE_SPEF=build/idle/none/vshader_typ.spef``, stopped
+before any run); ``IDLE_TIMEOUT=20``, which ended the workload simulation (time-out, no BENCH PASS,
+no FIGURE line); the RTL's dump given as the idle window's, whose nets are not the netlist's
+("activity of 437 of 257776 pins (0.2%) annotated, below 95%"); ``+idle_cycles=500`` in the bench
+(BENCH FAIL).
+
 Unit tests and own checks
 -------------------------
 
@@ -212,6 +291,10 @@ Target                   Checks                                      Seen to fai
 ``stall-run``            every varying word and the batch count of   ``STALL_PLUSARGS=+wrong_word=1500``,
                          2,000 batches under stalls, three seeds,    a wrong expected word in batch 1500;
                          RTL and netlist                             a missing netlist; a 2 s time-out
+``idle-power``           idle and workload power with sign-off's     a missing SPEF; a 20 s time-out;
+                         engine, corner and parasitics, 95% of the   the RTL's dump for the netlist's
+                         pins annotated; with ``IDLE_SIGNOFF``,      (0.2% annotated)
+                         power_mw within 2%
 =======================  ==========================================  ===================================
 
 The flow check, the clock and net reports and the hand-off SPEF all extract the routed wires as
