@@ -140,20 +140,35 @@ include flow/backend.mk
 
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
-# and its GDS, and every check on them.
+# and its GDS, and every check on them, then the ECO of release 1.1 and its checks.
 ci: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report \
-    handoff-check
+    handoff-check eco-ci
 
 # SIGN-OFF
-# Every level from a clean checkout: the flow, the project's own checks and the whole sign-off
-# command. A release run also holds it to the release bars, with nothing open and the figures of
-# runs/signoff.csv.
+# Every level from a clean checkout, and the ECO of release 1.1 on the routed 1.0 database: the flow,
+# the project's own checks on both databases and the whole sign-off command for each configuration.
+# A release run also holds both to the release bars, with nothing open and the figures of
+# runs/signoff.csv. Both configurations run even when the first fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
     power-sources handoff-check
+SIGNOFF_CONFIGS := vshader vshader_idle
 .PHONY: release
-signoff: $(OWN_CHECKS)
-	$(SIGNOFF) run signoff/vshader.toml --out build/signoff/vshader
+signoff release: $(OWN_CHECKS) eco-checks
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run signoff/$$config.toml $(if $(filter release,$@),--release) --out build/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory idle-compare || status=1; exit $$status
 
-release: $(OWN_CHECKS)
-	$(SIGNOFF) run signoff/vshader.toml --release --out build/signoff/vshader
 include eco/eco.mk
+include tools/idle_power.mk
+
+# IDLE POWER
+# Both releases after a batch that ends on a MAD start instruction, each checked against its sign-off
+# power. The ECO's idle power must be below 1.0's.
+.PHONY: idle-compare
+idle-compare:
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.0 \
+	    IDLE_SIGNOFF=build/signoff/vshader/report.json
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(ECO_FLOW) IDLE_OUT=build/idle/v1.1 \
+	    IDLE_SIGNOFF=build/signoff/vshader_idle/report.json
+	python3 scripts/idle_compare.py build/idle/v1.0/report.txt build/idle/v1.1/report.txt

@@ -1,0 +1,44 @@
+"""Hold the ECO's idle power below 1.0's, from the two reports of make idle-power."""
+
+import argparse
+import re
+import sys
+
+LINE = re.compile(r"^IDLE POWER (\S+): idle ([0-9.]+) mW, workload ([0-9.]+) mW, ([0-9.]+) gates per idle cycle$")
+AGREES = re.compile(r"^sign-off: power_mw ([0-9.]+) .*\(agrees within 2%\)")
+
+
+def read(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL idle compare: {error}")
+    figures = [LINE.match(line) for line in lines if line.startswith("IDLE POWER")]
+    if len(figures) != 1 or figures[0] is None:
+        sys.exit(f"FAIL idle compare: {path} has no single IDLE POWER line")
+    agreed = [AGREES.match(line) for line in lines if line.startswith("sign-off:")]
+    if len(agreed) != 1 or agreed[0] is None:
+        sys.exit(f"FAIL idle compare: {path} does not show agreement with sign-off's power_mw")
+    tag, idle, workload, gates = figures[0].groups()
+    return tag, float(idle), float(workload), float(gates), float(agreed[0].group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("before", help="report.txt of release 1.0")
+    parser.add_argument("after", help="report.txt of the ECO")
+    args = parser.parse_args()
+
+    before = read(args.before)
+    after = read(args.after)
+    for tag, idle, workload, gates, signoff in (before, after):
+        print(f"IDLE {tag}: idle {idle:.1f} mW, workload {workload:.1f} mW (sign-off {signoff:.1f} mW), "
+              f"{gates:.1f} gates per idle cycle")
+    if after[1] >= before[1]:
+        print(f"FAIL idle compare: {after[0]} idles at {after[1]:.1f} mW, not below {before[0]}'s {before[1]:.1f} mW")
+        sys.exit(1)
+    print(f"PASS idle compare: {after[0]} idles {before[1] - after[1]:.1f} mW below {before[0]}")
+
+
+if __name__ == "__main__":
+    main()
