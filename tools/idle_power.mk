@@ -1,17 +1,7 @@
 # IDLE POWER
-# Idle and workload power of a routed design, with the engine, corner, Liberty, parasitics and port
-# loads of sign-off's power check (doc/verification.rst, Idle power):
-#   make idle-power IDLE_FLOW=build/flow IDLE_OUT=build/idle/v1.0
-#   make idle-power IDLE_FLOW=build/eco/flow IDLE_OUT=build/idle/v1.1
-# 1. tools/idle_run.py simulates IDLE_NETLIST with poppy: the idle bench (tb/idle/) and the main
-#    bench's workload, each dumping the DUT's nets to VCD, and counts the clock-gate pulses at idle.
-# 2. laypnr writes the DEF of IDLE_ODB and extracts the typical corner's SPEF from it with
-#    scripts/idle_spef.tcl (extract_as_signoff). IDLE_SPEF names a SPEF to take instead, and then
-#    IDLE_DEF (by default IDLE_FLOW/final.def) the DEF it belongs to.
-# 3. scripts/idle_power.py counts the activity of each window and runs an OpenROAD power session on
-#    IDLE_DEF for each, then prints 'IDLE POWER TAG: idle X mW, workload Y mW, Z gates per idle cycle'.
-# IDLE_SIGNOFF names a sign-off report.json whose power_mw the workload must match within 2%. Every
-# step fails on a missing file, a crash, a time-out, an unparsed log or an annotation below 95%.
+# Idle and workload power of a routed design with the engine, corner, Liberty, parasitics and port
+# loads of sign-off's power check (doc/verification.rst, Idle power). IDLE_SIGNOFF names a sign-off
+# report.json whose power_mw the workload must match within 2%.
 IDLE_FLOW ?= $(FLOW)
 IDLE_OUT ?= build/idle/v1.0
 IDLE_TAG ?= $(notdir $(IDLE_OUT))
