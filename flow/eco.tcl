@@ -99,7 +99,8 @@ proc load_count {net} {
 }
 
 # The copy of a net whose driver lies nearest a point, among the leaves of its buffer tree that still
-# have room under the library's fanout limit of 8.
+# have room under the library's fanout limit of 8. A data net without room keeps its root, which
+# repair then buffers; a clock net without room stops the ECO.
 proc nearest_copy {net x y} {
     set best $net
     set best_distance inf
@@ -118,7 +119,15 @@ proc nearest_copy {net x y} {
             set best_distance $distance
         }
     }
+    if {$best_distance == inf && [is_clock $net]} {
+        error "no leaf of clock net [$net getName] has room for another sink"
+    }
     return $best
+}
+
+proc is_clock {net} {
+    set driver [driver_of $net]
+    expr {$driver ne "NULL" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]}
 }
 
 # PATCH
@@ -500,38 +509,57 @@ proc legalize {} {
 
 legalize
 
-# Scan chains: the new registers go in, in a row, ahead of the nearest flop on a core chain.
-set first [lindex $new_registers 0]
-lassign [$first getLocation] x y
-set best ""
-set best_distance inf
-foreach index $chains {
-    if {$chain_clock($index) ne "clk"} {
-        continue
-    }
-    foreach name $chain_members($index) {
-        set inst [$block findInst $name]
-        lassign [$inst getLocation] member_x member_y
-        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-        if {$distance < $best_distance} {
-            set best [list $index $name]
-            set best_distance $distance
+# Scan chains: each new register goes ahead of the nearest flop on a core chain that has not taken
+# one yet, so the chains stay within one flop of each other. No register goes behind the first stage
+# of a synchronizer, which must feed only its second stage.
+set first_stage_patterns {*_sync.stage* *_reset.stage*}
+set taken {}
+foreach inst $new_registers {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach index $chains {
+        if {$chain_clock($index) ne "clk" || $index in $taken} {
+            continue
+        }
+        set previous ""
+        foreach name $chain_members($index) {
+            set ahead $previous
+            set previous $name
+            set behind_first_stage 0
+            foreach pattern $first_stage_patterns {
+                if {$ahead ne "" && [string match $pattern [string map {\\ ""} $ahead]]} {
+                    set behind_first_stage 1
+                }
+            }
+            if {$behind_first_stage} {
+                continue
+            }
+            set member [$block findInst $name]
+            lassign [$member getLocation] member_x member_y
+            set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+            if {$distance < $best_distance} {
+                set best [list $index $name]
+                set best_distance $distance
+            }
         }
     }
+    if {$best eq ""} {
+        error "no scan chain left for [$inst getName]"
+    }
+    lassign $best chain_index follower
+    lappend taken $chain_index
+    set follower_input [[$block findInst $follower] findITerm SCD]
+    set scan_net [$follower_input getNet]
+    touch $scan_net
+    $follower_input disconnect
+    [$inst findITerm SCD] connect $scan_net
+    $follower_input connect [[$inst findITerm Q] getNet]
+    touch [[$inst findITerm Q] getNet]
+    set position [lsearch -exact $chain_members($chain_index) $follower]
+    set chain_members($chain_index) [linsert $chain_members($chain_index) $position [$inst getName]]
+    puts "ECO SCAN [$inst getName] into chain $chain_index ahead of $follower"
 }
-lassign $best chain_index follower
-set follower_input [[$block findInst $follower] findITerm SCD]
-set previous [$follower_input getNet]
-touch $previous
-$follower_input disconnect
-foreach inst $new_registers {
-    [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
-    touch $previous
-}
-$follower_input connect $previous
-set position [lsearch -exact $chain_members($chain_index) $follower]
-set chain_members($chain_index) [linsert $chain_members($chain_index) $position {*}[lmap inst $new_registers { $inst getName }]]
 set channel [open $build_dir/scan_chains.txt w]
 foreach index $chains {
     puts $channel "chain $index $chain_clock($index) [llength $chain_members($index)]"
@@ -540,7 +568,6 @@ foreach index $chains {
     }
 }
 close $channel
-puts "ECO SCAN [llength $new_registers] registers into chain $chain_index ahead of $follower"
 
 foreach name [array names touched] {
     set net [$block findNet $name]

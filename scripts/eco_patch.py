@@ -165,6 +165,14 @@ def register_key(name):
     return name.split("$")[0]
 
 
+# Each boundary's values follow from its name and the seed alone, so runs repeat exactly.
+SEED = [1]
+
+
+def boundary_values(key):
+    return random.Random(f"{SEED[0]}:{key[0]}:{key[1]}").getrandbits(PATTERN_BITS)
+
+
 class Design:
     def __init__(self, path, library):
         self.ports, self.instances = read_netlist(path)
@@ -242,14 +250,14 @@ class Design:
                 key = self.boundary_key(current)
                 if key is not None:
                     if key not in values:
-                        values[key] = random.getrandbits(PATTERN_BITS)
+                        values[key] = boundary_values(key)
                     nets[current] = values[key]
                     stack.pop()
                     continue
                 inst, out_pin = self.driver[current]
                 master, pins = self.instances[inst]
                 cell = self.library[master]
-                missing = [pins[p] for p in cell["inputs"] if p in pins and pins[p] not in nets]
+                missing = [pins[p] for p in sorted(cell["inputs"]) if p in pins and pins[p] not in nets]
                 if missing:
                     if state.get(current) == "open":
                         sys.exit(f"eco_patch: combinational loop through {current}")
@@ -336,7 +344,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    random.seed(args.seed)
+    SEED[0] = args.seed
     library = read_liberty(args.liberty)
     old = Design(args.old, library)
     new = Design(args.new, library)

@@ -37,11 +37,11 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 # The enable checks bind probes to the kit's clock-gate and SRAM cells, which the main bench may not
 # do, so they run as a second bench of the same top. Only those cells keep their instances in the
 # flattened RTL of the mutant runs. The ECO's copy checks the gate table of release 1.1, and adds the
-# run control and ring tests for the wait and for store reads while idle.
+# run control, ring and error tests for the wait, store reads while idle and the drain after an error.
 [[extra_bench]]
 top = "vshader_tb"
 files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/eco/src/tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/vshader_tb.sv", "build/eco/src/tb/vs_enable_probes.sv"]
-plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables", "+test=runctl +enables", "+test=ring +enables"]
+plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables", "+test=runctl +enables", "+test=ring +enables", "+test=errors +enables"]
 
 # SCAN
 [[inserted]]
