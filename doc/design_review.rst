@@ -228,3 +228,98 @@ margin where a metal-only change would land, and the timing margins.
        ns further out at the SRAM inputs.
      - run 09 (sign-off slack), ``make clock-report`` (insertion and skew)
      - passes
+
+Review of release 1.1
+---------------------
+
+The ECO of release 1.1 (specification, "Gates at idle from release 1.1") was reviewed by a reader
+who had no part in it, with the specification, the RTL patch, the ECO scripts and the locked bench.
+The review ran the 1.0 and patched RTL side by side on every locked test and on directed cases of its
+own, compared every output on every cycle, and checked the table with a second checker bound to the
+patched RTL (tests/cases/idle_gates/). It looked at idle entry and exit, stalls at the batch edges,
+ring loads while idle, resets and scan. No case gave a wrong output on the patched RTL that 1.0 does
+not give, and no gate opened or closed against the table. These were found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - After an error the sequencer leaves HALT two edges later, while 16 slots of the failed batch
+       are still in the pipe. A CTRL write that sets the run bit 3 to 9 edges after the error starts
+       the next batch, and the old compare's predicate writes for vertices 10 to 15 land after the
+       batch start cleared them: an IF then takes stale predicates. 1.0 behaves the same.
+     - major (1.0 and 1.1)
+     - None in 1.1, which must not change an output. The fix, HALT until the pipe has drained, uses
+       the ECO's busy signal and belongs to a functional release. The host waits 16 core cycles
+       after the error before it sets the run bit again (doc/integration.rst).
+     - ``halt_idle`` in tests/cases/idle_gates/, which fails on both releases
+     - open
+   * - E2
+     - A CTRL write that sets the run bit exactly two edges after an error is accepted, but HALT leaves
+       only with the run bit clear, so the shader stays in HALT with the run bit set. 1.0 behaves the
+       same.
+     - major (1.0 and 1.1)
+     - None in 1.1, as E1. The host clears the run bit and sets it again.
+     - ``halt_idle`` (delays 117 to 119)
+     - open
+   * - E3
+     - The ECO's sign-off first ran the 1.0 enable bench, so the 1.1 table was checked nowhere and the
+       1.0 checks failed on the patched RTL.
+     - major
+     - eco/tb.patch gives the ECO's copy of the enable bench the 1.1 table.
+     - enable bench of the ECO, failing on 1.0 and passing on 1.1 (runs/reports/11-enable-bench.txt)
+     - passes
+   * - E4
+     - The drain's length after a batch is seen by almost nothing: every batch that ends on END drains
+       END's own empty slots. With the drain cut to 12 edges the locked bench passed; with no drain
+       at all only ``errors`` failed.
+     - minor
+     - The ECO's enable bench also runs ``errors``, and the review's ``halt_idle`` case catches all
+       three drain mutants tried.
+     - enable bench ``errors``; tests/cases/idle_gates/
+     - passes
+   * - E5
+     - The first ECO took an SRAM enable's stall term, which is ``stall | scan_en``, as the stall of the
+       new clock-gate enables: equal only with ``scan_en`` low. In shift mode the enables of 56 gates
+       were held low and four scan outputs were unconstrained.
+     - major
+     - scripts/eco_patch.py compares nets with ``scan_en`` free.
+     - sign-off ``constrained``, which failed on the first ECO database (runs/11-idle-eco.rst)
+     - passes
+   * - E6
+     - scripts/eco_patch.py decides what changed, and which routed net it may reuse, by simulation
+       over 4,096 random values. A change seen under one 12-bit condition only goes unseen, and its
+       random values depended on Python's string hashing, so two runs could differ.
+     - minor
+     - The values now follow from each boundary's name and a fixed seed. Equivalence of the routed
+       ECO netlist with the patched RTL is proved by the equivalence check and by sign-off's
+       ``equiv``, which the ECO cannot pass without; a decision by proof in the script itself is
+       not done.
+     - tests/cases/eco_patch/ (two netlist pairs that show the miss), ``make eco-checks``
+       (equivalence), sign-off ``equiv``
+     - open (mitigated)
+   * - E7
+     - The ECO put all five drain registers into one chain (577 flops against 572), and its insertion
+       ignored the rule that a synchronizer's first stage feeds only its second stage. A clock attach
+       without a free leaf fell back to the gate's output net without a word.
+     - minor
+     - Each new register goes to a different chain, never behind a first stage, and a clock net
+       without a free leaf stops the ECO.
+     - ``make eco-checks`` (scan flush through all 17 chains), sign-off ``crossings``
+     - passes
+   * - E8
+     - The specification said the ECO changes nothing but enables and the opcode register, and that
+       the control gate opens at the first edge after the run bit is set; it opens at the edge that
+       serves the CTRL write. After an error the wait starts with slots in the pipe, so the datapath
+       is not closed in every wait.
+     - minor
+     - The specification's section and table say so.
+     - review of doc/specification.rst
+     - passes

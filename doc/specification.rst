@@ -512,9 +512,10 @@ Gates at idle from release 1.1
 Release 1.0 leaves 56 gates open on every idle advancing edge, and the datapath stage gates follow
 whatever opcode the operand registers last took, so after a batch that ends on an arithmetic
 instruction about 26 of them open on each idle cycle too. Release 1.1 is a functional ECO on the
-routed 1.0 design that closes them. It changes the enables of 57 gates and the opcode register of the
-operand stage, and nothing else. The outputs of the block are the same on every cycle, and so are the
-throughput, the one-cycle predicate-to-next-instruction latency and the 14-cycle read-to-write bound.
+routed 1.0 design that closes them. It adds a five-bit counter, whose registers join five of the core
+scan chains, and changes the enables of 57 gates and the opcode register of the operand stage. The
+outputs of the block are the same on every cycle, and so are the throughput, the one-cycle
+predicate-to-next-instruction latency and the 14-cycle read-to-write bound.
 
 A counter beside the write-back pipe, ``drain``, counts the advancing edges since the last slot
 issued and stops at 16, when every stage holds an empty slot. The pipe is busy while a slot issues
@@ -524,7 +525,8 @@ bits, which have no reset. The operand registers take ``NOP`` as the opcode of a
 datapath's valid bits follow a valid slot and not the opcode alone.
 
 The core is waiting while the sequencer has the run bit set but no batch running, and idle once the
-run bit is clear and the pipe is no longer busy. Both count as idle in the 1.0 table above. In the
+run bit is clear and the pipe is no longer busy. A wait can start with slots still in the pipe, after
+END with the run bit set or after an error, and the pipe then drains first. Both count as idle in the 1.0 table above. In the
 table below, edge S is the advancing edge at which a batch starts (the current instruction register
 takes its first instruction) and edge I is the issue edge of its first slot, one advancing edge
 later.
@@ -553,14 +555,15 @@ later.
      - open
      - open, since the slot counter times the fetch and the state watches the run bit and the
        attribute credit
-     - closed, but open at the first advancing edge after the run bit is set
+     - closed, but open at the advancing edge that serves a CTRL write setting the run bit, and
+       while the run bit stays set
      - closed
      - open
-     - the first advancing edge with the run bit set
+     - the edge that serves the CTRL write
      - 1
    * - Datapath stages
      - open for a valid slot in the stage
-     - closed
+     - closed once the pipe is no longer busy
      - closed
      - closed
      - as the flush gives, closed by its end

@@ -87,6 +87,42 @@ clock-gate cells, and the gate-level runs use the main bench alone, so the enabl
 on the netlists. With the changed main bench all twelve runs pass on the synthesized and the final
 netlist of the main line's routed design (24 of 24).
 
+Enable checks of release 1.1
+----------------------------
+
+The ECO's copy of the enable bench (eco/tb.patch, applied to the copy under build/eco/src) checks the
+table "Gates at idle from release 1.1" in place of the 1.0 one. Its failures name the group:
+
+- the 55 pipeline gates open all together or none, and the sequencer's control gate opens with them;
+- during a core reset and the 16 advancing edges after it the pipeline and control gates are open,
+  and the fetch and stream FIFO gates closed; after the flush the pipeline stays closed until a batch
+  starts;
+- while idle no gate opens but the free-running ones and a fall-through capture at the edge after a
+  ring read of its store;
+- the batch gate opens exactly when the current-instruction gate does;
+- no datapath stage gate opens while the pipeline is closed, nor before edge I+5 of a batch that
+  starts from a drained pipe;
+- while a slot seen at the register-file read or in lane stage ``e5`` is short of edge I+16, an edge
+  with the pipeline closed is a stalled edge;
+- the 1.0 chain rules of the datapath and the SRAM rules stay.
+
+The ECO's sign-off runs it with ``control``, ``resets``, ``stalls`` (seed 1), ``runctl``, ``ring`` and
+``errors``. Built on the 1.0 RTL the patched bench fails in every run, naming the pipeline gates
+(55 opened while idle), the sequencer control gate, the batch gate and the datapath stages (26 of 33
+opened while idle); on the patched RTL all runs pass (runs/reports/11-enable-bench.txt). Of twelve
+mutants planted in the ECO's RTL, nine were caught in all five runs tried, a constant gate that ignores
+the stall in two, a drain of 17 edges in one (``resets``), and a drain counter on the free clock in
+none. The error test was added because only a batch that ends on an error shows the drain's length:
+a drain cut to 12 edges passed every other locked test.
+
+The monitor sees only the probes and the two flags of the locked environment, so some rules are
+checked loosely. It cannot tell a stalled edge from an idle one unless it has seen a slot in flight,
+it bounds the drain only from below, it cannot see when the run bit reaches the core (so the control
+gate's opening at the CTRL write and the wait's single target fetch are not checked), and it leaves
+one edge of the flush after a reset unchecked. The lane, datapath and scalar unit benches tie
+``busy`` high. A bench of directed cases and a second checker of the table, written for the review of
+the change, stand in tests/cases/idle_gates/ (doc/design_review.rst, Review of release 1.1).
+
 Sustained stall run
 -------------------
 

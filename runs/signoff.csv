@@ -17,3 +17,21 @@ vshader,setup_slack_ns,0.177106
 vshader,synth_cells,57330
 vshader,timed_endpoints,41279
 vshader,wire_length_um,4.77286e+06
+vshader_idle,bench_long_stall_vertex_instr_per_cycle,0.2015
+vshader_idle,bench_stall_vertex_instr_per_cycle,0.7448
+vshader_idle,bench_vertex_instr_per_cycle,1
+vshader_idle,bench_workload_end_ns,205571
+vshader_idle,bench_workload_start_ns,21331
+vshader_idle,cell_area_um2,1.20226e+06
+vshader_idle,core_area_um2,4.55261e+06
+vshader_idle,die_area_um2,4.64597e+06
+vshader_idle,excepted_endpoints,5320
+vshader_idle,exceptions,10
+vshader_idle,hold_slack_ns,0.114873
+vshader_idle,max_delays_ns,7.5
+vshader_idle,period_ns,7.5
+vshader_idle,power_mw,74.806
+vshader_idle,setup_slack_ns,0.177162
+vshader_idle,synth_cells,57471
+vshader_idle,timed_endpoints,41309
+vshader_idle,wire_length_um,4.79018e+06
