@@ -201,8 +201,34 @@ Caveats
 Test
 ----
 
-Scan has seventeen chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` (575 or 576 flops
-each) and ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk`` (542). ``scan_en`` high shifts, opens
+Scan has seventeen chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` (572 flops each in
+release 1.0, and 573 in five chains of release 1.1) and ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk`` (542). ``scan_en`` high shifts, opens
 every clock gate and holds every SRAM enable off. ``scan_out`` is low while ``scan_en`` is low.
 ``test_mode`` high takes both resets straight from their pins. The chain order is written by the flow
 to build/flow/scan_chains.txt.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0 that closes the clock gates
+while the shader is idle (specification, "Gates at idle from release 1.1"). It keeps the outline, the
+pins and their order, the place of every cell it does not remove and the clock tree, as sign-off's
+``frozen`` check confirms against the 1.0 DEF, so the chip takes it in place of 1.0 without a change
+to its floorplan, grid or pin plan. The ECO added 354 cells (the counter, 30 gates of the new enables,
+40 spare gates with their four tie cells, and buffers of the repair), removed 8, resized or moved none,
+and rerouted 734 nets.
+
+``make eco-checks`` writes the hand-off views of 1.1 into build/eco/handoff/, in the same form as
+1.0's, and checks them alone as for 1.0. The stall run and the net report are rebuilt on the ECO's
+netlist there too.
+
+Four groups of ten spare gates (two NAND2, two NOR2, two inverters, AOI21, OAI21, MUX2 and a buffer),
+with their inputs tied low by a tie cell of their own, sit beside the sequencer's control gate, the
+datapath's result control gate and the first entry of each stream FIFO. Their names start with
+``spare_``, so that a metal-only fix can find them.
+
+After an error the host must wait 16 core cycles before it sets the run bit again, and must clear the
+run bit first if it set it within two cycles of the error. Otherwise the next batch can start with
+predicates of the failed one, or the shader can stay halted with the run bit set. Both releases
+behave so (doc/design_review.rst, E1 and E2).
+

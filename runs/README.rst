@@ -144,3 +144,15 @@ and routing stages.
      - 1.199
      - 63.5%
      - `10-release.rst <10-release.rst>`_
+   * - 11
+     - ebeb06c
+     - ECO sign-off (1.1)
+     - 73,323
+     - +0.177
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1.202
+     - 63.6%
+     - `11-idle-eco.rst <11-idle-eco.rst>`_
