@@ -77,13 +77,22 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) 
     DESIGN_JSON=$(ECO_SRC)/design.json EQUIV_BUILD=$(ECO)/equiv \
     $(foreach file,final.odb final.def final.v final.gds scan_chains.txt synth.v,-o $(ECO_FLOW)/$(file))
 
-.PHONY: eco-checks eco-ci
-eco-checks: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json enable-report
+# The unit tests run from the patched copy, with the RTL and benches it holds.
+ECO_UNIT_SCRIPTS := tb/model/run_selftest.sh tb/unit/run_vs_sequencer.sh tb/unit/run_pipe.sh tb/unit/run_ring.sh \
+    tb/unit/run_smoke.sh
+ECO_UNIT_PYTHON := tb/unit/run_vs_scalar.py tb/unit/run_arith.py
+
+.PHONY: eco-checks eco-ci eco-unit
+eco-unit: $(ECO_SRC)/design.json tables
+	for script in $(ECO_UNIT_SCRIPTS); do sh $(ECO_SRC)/$$script || exit 1; done
+	for script in $(ECO_UNIT_PYTHON); do python3 $(ECO_SRC)/$$script || exit 1; done
+
+eco-checks: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json enable-report eco-unit
 	$(ECO_MAKE) $(OWN_CHECKS)
 
 # CI builds the ECO from the flow's routed database, with the sign-off command's bench groups on the
 # patched sources and the checks that take minutes.
-eco-ci: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json enable-report
+eco-ci: $(ECO_FLOW)/final.gds $(ECO_FLOW)/scan_chains.txt $(ECO_SRC)/design.json enable-report eco-unit
 	$(SIGNOFF) run signoff/vshader_idle.toml --only lock,design,bench,coverage,mutants --out $(ECO)/signoff-bench
 	$(ECO_MAKE) gds flow-check check-floorplan equiv clock-report scan-flush reset-check
 
