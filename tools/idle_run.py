@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
 # tools/idle_run.py NETLIST BUILD_DIR
-#
-# Simulates a routed netlist with the kit's cell and SRAM models, without timing, in four states,
-# twice, and dumps the nets of the DUT (its own level only) to VCD:
-#   idle      tb/idle/vs_idle_tb.sv, +test=idle: a batch run from an arithmetic start instruction,
-#             the run bit cleared, then IDLE_CYCLES (2000) idle cycles with quiet streams, dumped
-#             over that window alone, with the clock-gate pulses counted per gate
-#   workload  the locked main bench, tb/vshader_tb.sv with +test=workload, dumped over the whole
-#             run by a second top, tb/idle/vs_dump_window.sv
-# Writes BUILD_DIR/sim.json with the windows, the gate counts and the files, and exits 1 unless both
-# runs passed as planned. IDLE_TIMEOUT (900 s) ends a run, IDLE_JOBS (2) runs at a time.
 import concurrent.futures
 import datetime
 import hashlib
