@@ -1,5 +1,4 @@
-"""Write the ECO's design.json: the project's, with each file that the patches changed taken from
-the patched copy."""
+"""Writes the ECO's design.json, with each file that the patches changed taken from the copy."""
 
 import argparse
 import filecmp

@@ -1,11 +1,4 @@
-"""Find the endpoints whose logic the patched RTL changes, and write the cones that the routed database
-needs to take from its netlist.
-
-The routed netlist and the new one are simulated one cycle from the same random values on every
-register, clock gate, macro output and input port, and each register, clock-gate and macro input and
-each output port is compared. The cone of a changed endpoint is copied from the new netlist back to
-those boundaries, through buffers, which the database has its own of. A net of the cone whose values
-equal those of a gate output in the routed netlist is taken from there instead."""
+"""Finds the endpoints that the patched RTL changes and writes their cones for the routed database."""
 
 import argparse
 import fnmatch

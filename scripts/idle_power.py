@@ -1,24 +1,5 @@
 #!/usr/bin/env python3
-"""Idle and workload power of a routed design from the runs of tools/idle_run.py.
-
-    scripts/idle_power.py --def FINAL.def --spef TYP.spef --sim SIM_DIR --out OUT_DIR --tag TAG
-                          [--signoff REPORT.json] [--jobs 3] [--timeout 1800]
-
-Three windows, each a power session of OpenROAD (scripts/idle_power.tcl) with the typical corner's
-Liberty of the cells and SRAMs, the given typical-corner SPEF and the SDC's port loads and drivers,
-as the sign-off power check has them (its run folder, power/ and parasitics/):
-  idle              the idle bench's window of quiet cycles after the run bit was cleared
-  workload          the main bench's workload run, from 0 ns to its end: the window over which
-                    sign-off's power_mw is averaged (its workload_ns is the whole run)
-  workload_figures  the same run between its FIGURE workload_start_ns and workload_end_ns lines
-The net activity of each window comes from the VCD of its run (scripts/vcd_activity.cpp, compiled
-here). With --signoff, the workload figure must agree with that report's power_mw within 2%, over
-a window as long as its workload_ns.
-
-Writes OUT_DIR/power.json and OUT_DIR/report.txt, and prints the IDLE POWER line only when every
-step ran and parsed: a missing file, a crash, a time-out, an unparsed log or fewer than 95% of the
-pins annotated is a FAIL line and exit 1.
-"""
+"""Idle and workload power of a routed design from the runs of tools/idle_run.py."""
 import argparse
 import concurrent.futures
 import json

@@ -1,14 +1,3 @@
-# Power of a routed design from a table of net activity, as the sign-off power check computes it:
-# OpenROAD's timer, the typical corner's Liberty, extracted parasitics, the SDC's port loads and
-# drivers, and the activity of every pin set by hand from a simulation. Run by scripts/idle_power.py,
-# which names the inputs in the environment:
-#   IDLE_LEFS IDLE_DEF     the routed design (OpenROAD reads the DEF, not the flow's database)
-#   IDLE_LIBS              the typical corner's Liberty files
-#   IDLE_SPEF              parasitics at the typical corner
-#   IDLE_SDC IDLE_ROOT     the mode's constraints, sourced from the project's root
-#   IDLE_ACTIVITY          scripts/vcd_activity.py's table: net, toggles, high_ns, x_ns
-#   IDLE_INSTANCES         written: the power of each instance
-# It prints POWER, PINS and ANNOTATION lines, then IDLE POWER SCRIPT FINISHED.
 fconfigure stdout -buffersize 1000000
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }

@@ -1,9 +1,3 @@
-# Parasitics of a routed database at the typical corner, extracted as sign-off extracts them
-# (flow/common.tcl): the kit's rules, the technology LEF's via resistance, the nominal capacitance
-# written once and again with the typical corner's factor in its unit, as flow/handoff.tcl writes the
-# hand-off SPEF. IDLE_ODB names the routed database, IDLE_SPEF the file to write, and IDLE_DEF,
-# if set, a DEF of the same database for the power session (OpenROAD cannot read this database). The
-# DEF is written ahead of extraction, which drops the router's patches, as flow/route.tcl does.
 source flow/settings.tcl
 source flow/common.tcl
 

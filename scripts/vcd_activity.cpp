@@ -1,18 +1,3 @@
-// Toggle counts and time high of every net of one scope of a VCD file, over windows of time, in one
-// pass over the file.
-//
-//   vcd_activity VCD SCOPE OUT.tsv FROM_NS TO_NS [OUT.tsv FROM_NS TO_NS ...]
-//
-// SCOPE is the dotted path of the module whose own nets are wanted (vs_idle_tb.dut); nets of the
-// levels below it are left out. A value counts once simulated time has moved on, so changes within
-// one instant make no toggle (the sign-off power check counts no glitches either). A toggle is a
-// change between 0 and 1 at a time t with FROM < t <= TO; an unknown or floating value in between
-// is passed over, the next known value being compared with the last known one. The time high and
-// the time unknown are summed within the window.
-//
-// Each OUT.tsv: '#' lines (window, file, counts), then 'net<TAB>toggles<TAB>high_ns<TAB>x_ns' for
-// every bit, vector bits as name[i]. Exit 1, with a FAIL line, when the dump does not cover a window
-// or cannot be read.
 #include <cctype>
 #include <cerrno>
 #include <cstdint>

@@ -1,7 +1,3 @@
-// Dumps the nets of one module, and no level below it, to a VCD file over a window of simulated
-// time, for benches that cannot dump themselves (the locked main bench). A second top:
-//   +dump=FILE +dump_from_ns=T0 [+dump_to_ns=T1]
-// DUMP_SCOPE names the module; by default the main bench's DUT.
 `ifndef DUMP_SCOPE
   `define DUMP_SCOPE vshader_tb.dut
 `endif

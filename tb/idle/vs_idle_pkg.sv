@@ -1,6 +1,3 @@
-// The idle bench: a batch run from an arithmetic start instruction, then the run bit cleared and
-// the shader left idle with quiet streams for a window of clock cycles, over which the clock-gate
-// pulses are counted (probes in vs_idle_probes.sv) and the activity may be dumped (vs_idle_tb.sv).
 package vs_idle_pkg;
 
   timeunit 1ns;

@@ -1,5 +1,3 @@
-// Probes for the idle bench, bound to the kit's cells so that they find the same instances in the
-// RTL and in a netlist. Each counts only while vs_idle_pkg::counting is set.
 module vs_idle_gate_probe (
   input logic GCLK
 );

@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// The idle bench's top: +test=idle. With +dump=FILE it dumps the nets of the DUT, and of no level
-// below it, over the idle window alone.
 module vs_idle_tb;
 
   import vs_idle_pkg::vs_idle_env;

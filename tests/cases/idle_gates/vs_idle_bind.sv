@@ -1,5 +1,3 @@
-// Binds the 1.1 table checker to the patched shader. IDLE_TARGET names the shader module, vshader for the
-// patched RTL, or its renamed copy in a differential build.
 `ifndef IDLE_TARGET
 `define IDLE_TARGET vshader
 `endif

@@ -1,11 +1,3 @@
-// Checks of the release 1.1 table "Gates at idle from release 1.1" (doc/specification.rst), for the
-// patched RTL. The review of the 1.1 ECO wrote it; the locked bench's enable checks still hold the
-// 1.0 table, which closes no gate at idle.
-//
-// Probes bound to the kit's clock-gate and SRAM cells record, at each rising clock edge, whether the
-// cell's enable was high just before it. A checker bound to the shader samples its reference
-// signals at the same edge and judges the edge at the falling edge that follows.
-
 package vs_idle_pkg;
   string names[$];
   bit    enabled[$];

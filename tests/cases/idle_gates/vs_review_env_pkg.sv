@@ -1,4 +1,3 @@
-// Tests of the review of release 1.1, added to the locked environment through run_other_test.
 package vs_review_env_pkg;
 
   timeunit 1ns;

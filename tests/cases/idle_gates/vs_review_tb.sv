@@ -1,8 +1,3 @@
-// Directed cases of the review of release 1.1 (idle clock gating). The top is a copy of the locked
-// tb/vshader_tb.sv with an environment that adds tests, and a few signals of the sequencer and the
-// ring handler copied into a package each core edge, so that the tests can time their requests
-// against the shader's own state. DUT names the shader instance: vs_review_tb.dut for the patched
-// RTL, vs_review_tb.dut.u_new in the differential build against 1.0.
 `timescale 1ns/1ps
 
 `ifndef DUT
