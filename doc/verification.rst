@@ -293,7 +293,8 @@ pipeline with a model datapath, the ring with its resets, and a smoke test of th
 to fail on planted faults in a copy of the RTL or on a wrong expected value.
 
 The checks of the layout that the sign-off command does not make are ours. Each was seen to fail
-once on a bad input:
+once on a bad input. ``make eco-checks`` runs the same checks on the ECO's database, netlist and
+patched sources, in a second make that points them at build/eco/:
 
 =======================  ==========================================  ===================================
 Target                   Checks                                      Seen to fail on
@@ -302,9 +303,11 @@ Target                   Checks                                      Seen to fai
                          orientation, keep-outs, pin edges, scan     tests/cases/settings_bad.tcl (all
                          flops, routing layers                       eight checks)
 ``flow-check``           legal macros, supplies, outputs without a   tests/cases/route_drc_bad.rpt as
-                         load (register-file ``B_DOUT`` allowed),    the router's report; the run 07
-                         routed nets, router markers, constraints,   database, whose ``rebuffer235``
-                         slack at both corners                       drives nothing
+                         load (register-file ``B_DOUT`` and, from    the router's report; the run 07
+                         1.1, ``spare_*`` cells allowed), routed     database, whose ``rebuffer235``
+                         nets, router markers, constraints, slack    drives nothing; the ECO's database
+                         at both corners                             with one spare renamed
+                                                                     ``unused_nand``
 ``clock-report``         insertion and skew over all core sinks      limits of 2.0 and 0.4 ns; a
                                                                      missing database
 ``scan-flush``           a pattern through every chain in shift      two flops swapped in the chain
@@ -331,6 +334,11 @@ Target                   Checks                                      Seen to fai
                          engine, corner and parasitics, 95% of the   the RTL's dump for the netlist's
                          pins annotated; with ``IDLE_SIGNOFF``,      (0.2% annotated)
                          power_mw within 2%
+``idle-compare``         the ECO's idle power below 1.0's, each      the two reports in the other order;
+                         release agreeing with its sign-off          a report without ``IDLE_SIGNOFF``
+``enable-report``        setup and hold slack of every enable the    a patch file that reconnects no
+                         ECO reconnects, none negative               enable
+``eco-unit``             the unit tests from the patched copy        (the unit tests of 1.0, above)
 =======================  ==========================================  ===================================
 
 The flow check, the clock and net reports and the hand-off SPEF all extract the routed wires as
