@@ -259,7 +259,7 @@ not give, and no gate opened or closed against the table. These were found:
      - None in 1.1, which must not change an output. The fix, HALT until the pipe has drained, uses
        the ECO's busy signal and belongs to a functional release. The host waits 16 core cycles
        after the error before it sets the run bit again (doc/integration.rst).
-     - ``halt_idle`` in tests/cases/idle_gates/, which fails on both releases
+     - ``halt_restart`` in tests/cases/idle_gates/, which fails on both releases
      - open
    * - E2
      - A CTRL write that sets the run bit exactly two edges after an error is accepted, but HALT leaves
@@ -267,7 +267,7 @@ not give, and no gate opened or closed against the table. These were found:
        same.
      - major (1.0 and 1.1)
      - None in 1.1, as E1. The host clears the run bit and sets it again.
-     - ``halt_idle`` (delays 117 to 119)
+     - ``halt_restart`` (a write two edges after the error)
      - open
    * - E3
      - The ECO's sign-off first ran the 1.0 enable bench, so the 1.1 table was checked nowhere and the

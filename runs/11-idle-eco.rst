@@ -151,7 +151,9 @@ Total            45.62 mW  7.71 mW   37.91 mW
 
 In 1.0 the same 82 gates open on each of the 2,000 cycles: the 56 stall-only gates and the 26
 datapath stage gates that follow MAD (the four lanes' ``e5`` to ``e9``, the five held results and
-the result register). In 1.1 none opens, so the registers behind them and the tree's branches below
+the result register). The ECO's enable bench, run on the 1.0 RTL, counts the same gates at idle:
+55 pipeline gates, the sequencer's control gate and 26 of the 33 datapath stage gates
+(runs/reports/11-enable-bench.txt). In 1.1 none opens, so the registers behind them and the tree's branches below
 them stop, which is the whole difference. What is left is the free-running tree up to the 129 gates,
 the registers on the free clock (stall, synchronizers, stream pins) and the ring's domain. The
 workload's figure fell by 1.3 mW, which comes from the first 21 us of the run, where the bench
