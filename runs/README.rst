@@ -156,3 +156,15 @@ and routing stages.
      - 1.202
      - 63.6%
      - `11-idle-eco.rst <11-idle-eco.rst>`_
+   * - 12
+     - ee5a721
+     - release sign-off (1.0 and 1.1)
+     - 73,323
+     - +0.177
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1.202
+     - 63.6%
+     - `12-release.rst <12-release.rst>`_
