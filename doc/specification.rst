@@ -347,6 +347,33 @@ before the batch may start. END with the run bit set moves on to the next batch 
 same rule; after the last slot of END has issued, the first slot of the next batch issues in the next
 cycle when the FIFO already holds its word. The status keeps a count of completed batches.
 
+Restart after an error from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a metal-only ECO on the routed 1.1 design that changes what the sequencer does after
+an error. Let edge E be the edge at which the sequencer finds the error and enters HALT. No slot
+issues from edge E on, and the status is written at edge E+1, which also clears the run bit.
+
+- The sequencer stays in HALT while the pipe is busy, whatever the run bit, and goes to IDLE at the
+  first advancing edge at which the pipe is no longer busy. After an error in the middle of a batch
+  that is edge E+17 when no stall intervenes. After an error in the first instruction of a batch,
+  found in the wait with the pipe already drained, it is edge E+1.
+- A CTRL write that sets the run bit and is served at edge E+2 or later is kept. If the sequencer is
+  still in HALT, the next batch waits for the drain and then starts from IDLE by the usual rule, with
+  every predicate clear, the full mask and both stacks empty. A write served at edge E+1 loses to the
+  error, as any CTRL write in the cycle of an error does, so CTRL reads 0 and the error stays shown.
+- STATUS reads idle from edge E and shows the error code and PC from edge E+1. The stores can be
+  read and written during HALT, as in the wait. CTRL reads back the written run bit at once, and a
+  batch counts only when its END completes.
+
+In 1.0 and 1.1 HALT ends when the run bit reads clear, which is edge E+2. A run bit set 3 to 9 edges
+after the error then starts a batch while the failed batch's predicate writes are still in the pipe,
+and a run bit set by a write served at edge E+2 keeps the shader in HALT for good, because HALT never
+sees the run bit clear. In a run without an error every output of 1.2 equals that of 1.1 on every cycle, and
+the gate table of 1.1, the throughput, the one-cycle predicate-to-next-instruction latency and the
+14-cycle read-to-write bound are unchanged. The fix uses the busy signal of 1.1 and two of its spare
+gates, so no register or cell is added.
+
 Pipeline
 --------
 
