@@ -160,6 +160,7 @@ signoff release: $(OWN_CHECKS) eco-checks
 	$(MAKE) --no-print-directory idle-compare || status=1; exit $$status
 
 include eco/eco.mk
+include eco/restart.mk
 include tools/idle_power.mk
 
 # IDLE POWER
