@@ -173,10 +173,19 @@ def parse(view, seed, gaps, batches, log, status, minutes):
 
 
 # REPORT
+# The report names files relative to the project, since build/ is a link to a folder of the machine.
+def project_path(path):
+    path = os.path.normpath(path)
+    if os.path.isabs(path) and path.startswith(os.getcwd() + os.sep):
+        return os.path.relpath(path, os.getcwd())
+    return path
+
+
 def main():
     if len(sys.argv) != 4:
         fail("usage: tools/stall_run.py NETLIST BUILD_DIR REPORT")
     netlist, build, report = sys.argv[1], Path(sys.argv[2]).resolve(), Path(sys.argv[3])
+    shown_netlist, shown_build = project_path(netlist), project_path(sys.argv[2])
     views = os.environ.get("STALL_VIEWS", "netlist rtl").split()
     batches = int(os.environ.get("STALL_BATCHES", BATCHES_MIN))
     plusargs = os.environ.get("STALL_PLUSARGS", "").split()
@@ -214,7 +223,7 @@ def main():
              "and the batch count compared with the reference model.", "",
              f"checkout  {checkout()}"]
     if "netlist" in views:
-        lines += [f"netlist   {source}",
+        lines += [f"netlist   {shown_netlist}",
                   f"          written {written:%Y-%m-%d %H:%M} UTC, sha256 {sha256(copy)[:16]}",
                   f"          {netlist_source(sums, rtl)}",
                   "          scan_en, test_mode and scan_in held at 0, four states, cell and SRAM",
@@ -234,7 +243,7 @@ def main():
                      f"{entry['rate']:>7} {entry['minutes']:>7.1f}  {result}")
     missing = {"rtl", "netlist"} - set(views)
     verdict = all(entry["result"] == "PASS" for entry in entries) and not missing
-    lines += ["", f"{len(entries)} runs in {wall:.1f} minutes on {jobs} jobs, logs in {build}"]
+    lines += ["", f"{len(entries)} runs in {wall:.1f} minutes on {jobs} jobs, logs in {shown_build}"]
     if missing:
         lines.append(f"not run: {', '.join(sorted(missing))}")
     lines.append("PASS" if verdict else "FAIL")
