@@ -78,3 +78,17 @@ restart-checks: $(RESTART_FLOW)/final.gds $(RESTART_FLOW)/synth.v $(RESTART_SRC)
 restart-ci: $(RESTART_FLOW)/final.gds $(RESTART_FLOW)/synth.v $(RESTART_SRC)/design.json restart-report restart-unit
 	$(SIGNOFF) run signoff/vshader_restart.toml --only lock,design,bench,coverage,mutants --out $(RESTART)/signoff-bench
 	$(RESTART_MAKE) gds flow-check check-floorplan equiv clock-report scan-flush reset-check
+
+# RELEASE COMPARISON
+# 1.1 beside 1.2 under the locked bench, every output compared at every core and ring clock edge.
+# COMPARE_FIRST and COMPARE_SECOND name another pair of design files, COMPARE_RUNS a few runs (each
+# quoted, such as '+test=stalls +seed=1'), and COMPARE_PATCH a patch for a scratch copy of the first.
+COMPARE_FIRST ?= $(ECO_SRC)/design.json
+COMPARE_SECOND ?= $(RESTART_SRC)/design.json
+COMPARE_MODELS ?= build/signoff/vshader_idle/bench/models.sv
+COMPARE_OUT ?= $(RESTART)/compare
+
+.PHONY: release-compare
+release-compare: $(ECO_SRC)/design.json $(RESTART_SRC)/design.json
+	python3 scripts/release_compare.py $(COMPARE_FIRST) $(COMPARE_SECOND) $(COMPARE_RUNS) --models $(COMPARE_MODELS) \
+	    --out $(COMPARE_OUT) $(if $(COMPARE_PATCH),--patch $(COMPARE_PATCH))
