@@ -123,6 +123,39 @@ one edge of the flush after a reset unchecked. The lane, datapath and scalar uni
 ``busy`` high. A bench of directed cases and a second checker of the table, written for the review of
 the change, stand in tests/cases/idle_gates/ (doc/design_review.rst, Review of release 1.1).
 
+Comparison of releases
+----------------------
+
+Release 1.2 changes only what the sequencer does after an error, and in a run without an error every
+output of 1.2 must equal that of 1.1 on every cycle. ``make release-compare`` checks this on the RTL
+with the locked environment. The top, tb/compare/vs_compare_tb.sv, is a copy of the locked one with
+a second shader, ``reference``, on the same inputs beside ``dut``:
+
+- scripts/prefix_modules.py gives every module of the first copy (1.1) the prefix ``reference_``,
+  in declarations and instantiations. The packages are shared and must be equal in both copies, and
+  the kit's cells keep their names.
+- The bench drives and checks ``dut`` (1.2) as usual.
+- At every rising edge of ``clk`` and ``ring_clk`` the six output ports of the two are compared. The
+  first difference stops the run, naming the port, the time and both values.
+
+scripts/release_compare.py builds the top with Verilator as sign-off builds the main bench and runs
+the bench's twelve runs. A run passes only with BENCH PASS and COMPARE PASS, and a build error, a
+time-out (300 s a run) or a missing verdict fails it. ``COMPARE_FIRST``, ``COMPARE_SECOND`` and
+``COMPARE_RUNS`` take another pair or other runs. ``COMPARE_MODELS`` names the kit's models for
+Verilator, by default those of a 1.1 sign-off run's bench folder.
+
+All twelve runs pass, with 346,295 core and 130,122 ring edges compared in 35 s
+(runs/reports/13-release-compare.txt), and 1.0 against 1.1 passes too. In the ``errors`` run 1.2 stays
+in HALT 15 edges longer than 1.1 after each of its 21 errors, but the bench sets the run bit again 149
+edges or more after an error, so no output differs. Note that none of the twelve runs reaches the
+window in which the releases are meant to differ.
+
+It was seen to fail on two scratch copies of 1.1 (``COMPARE_PATCH``). With
+tests/cases/release_compare/attr_ready_early.patch, which lowers the reference's ``attr_ready`` one
+FIFO entry early, every run stopped at bring-up with "COMPARE FAIL attr_ready at 13451.37 ns,
+ring_clk edge 673: reference 0, dut 1". With package_differs.patch, a comment added to ``vs_pkg``,
+the renaming refused to share the package.
+
 Sustained stall run
 -------------------
 
@@ -339,6 +372,9 @@ Target                   Checks                                      Seen to fai
 ``enable-report``        setup and hold slack of every enable the    a patch file that reconnects no
                          ECO reconnects, none negative               enable
 ``eco-unit``             the unit tests from the patched copy        (the unit tests of 1.0, above)
+``release-compare``      every output of 1.1 and 1.2 at every core   a 1.1 copy with ``attr_ready``
+                         and ring edge, the bench's twelve runs      falling early; a package that
+                                                                     differs between the copies
 =======================  ==========================================  ===================================
 
 The flow check, the clock and net reports and the hand-off SPEF all extract the routed wires as
