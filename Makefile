@@ -140,36 +140,42 @@ include flow/backend.mk
 
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
-# and its GDS, and every check on them, then the ECO of release 1.1 and its checks.
+# and its GDS, and every check on them, then the ECOs of releases 1.1 and 1.2 and their checks.
 ci: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report \
-    handoff-check eco-ci
+    handoff-check eco-ci restart-ci
 
 # SIGN-OFF
-# Every level from a clean checkout, and the ECO of release 1.1 on the routed 1.0 database: the flow,
+# Every level from a clean checkout, the ECO of release 1.1 on the routed 1.0 database and that of 1.2
+# on the routed 1.1 database: the flow,
 # the project's own checks on both databases and the whole sign-off command for each configuration.
 # A release run also holds both to the release bars, with nothing open and the figures of
 # runs/signoff.csv. Both configurations run even when the first fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
     power-sources handoff-check
-SIGNOFF_CONFIGS := vshader vshader_idle
+SIGNOFF_CONFIGS := vshader vshader_idle vshader_restart
 .PHONY: release
-signoff release: $(OWN_CHECKS) eco-checks
+signoff release: $(OWN_CHECKS) eco-checks restart-checks
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml $(if $(filter release,$@),--release) --out build/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) --no-print-directory idle-compare || status=1; exit $$status
+	$(MAKE) --no-print-directory idle-compare || status=1; \
+	$(MAKE) --no-print-directory release-compare COMPARE_MODELS=build/signoff/vshader_restart/bench/models.sv || status=1; \
+	exit $$status
 
 include eco/eco.mk
 include eco/restart.mk
 include tools/idle_power.mk
 
 # IDLE POWER
-# Both releases after a batch that ends on a MAD start instruction, each checked against its sign-off
-# power. The ECO's idle power must be below 1.0's.
+# The releases after a batch that ends on a MAD start instruction, each checked against its sign-off
+# power. The idle power of 1.1 must be below 1.0's, and that of 1.2 not above 1.1's.
 .PHONY: idle-compare
 idle-compare:
 	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.0 \
 	    IDLE_SIGNOFF=build/signoff/vshader/report.json
 	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(ECO_FLOW) IDLE_OUT=build/idle/v1.1 \
 	    IDLE_SIGNOFF=build/signoff/vshader_idle/report.json
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(RESTART_FLOW) IDLE_OUT=build/idle/v1.2 \
+	    IDLE_SIGNOFF=build/signoff/vshader_restart/report.json
 	python3 scripts/idle_compare.py build/idle/v1.0/report.txt build/idle/v1.1/report.txt
+	python3 scripts/idle_compare.py --not-above build/idle/v1.1/report.txt build/idle/v1.2/report.txt

@@ -77,6 +77,7 @@ restart-checks: $(RESTART_FLOW)/final.gds $(RESTART_FLOW)/synth.v $(RESTART_SRC)
 
 restart-ci: $(RESTART_FLOW)/final.gds $(RESTART_FLOW)/synth.v $(RESTART_SRC)/design.json restart-report restart-unit
 	$(SIGNOFF) run signoff/vshader_restart.toml --only lock,design,bench,coverage,mutants --out $(RESTART)/signoff-bench
+	$(MAKE) --no-print-directory release-compare
 	$(RESTART_MAKE) gds flow-check check-floorplan equiv clock-report scan-flush reset-check
 
 # RELEASE COMPARISON
@@ -85,7 +86,7 @@ restart-ci: $(RESTART_FLOW)/final.gds $(RESTART_FLOW)/synth.v $(RESTART_SRC)/des
 # quoted, such as '+test=stalls +seed=1'), and COMPARE_PATCH a patch for a scratch copy of the first.
 COMPARE_FIRST ?= $(ECO_SRC)/design.json
 COMPARE_SECOND ?= $(RESTART_SRC)/design.json
-COMPARE_MODELS ?= build/signoff/vshader_idle/bench/models.sv
+COMPARE_MODELS ?= $(RESTART)/signoff-bench/bench/models.sv
 COMPARE_OUT ?= $(RESTART)/compare
 
 .PHONY: release-compare

@@ -1,4 +1,4 @@
-"""Hold the ECO's idle power below 1.0's, from the two reports of make idle-power."""
+"""Hold a release's idle power below that of the one before, or not above it, from make idle-power."""
 
 import argparse
 import re
@@ -27,6 +27,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before", help="report.txt of release 1.0")
     parser.add_argument("after", help="report.txt of the ECO")
+    parser.add_argument("--not-above", action="store_true",
+                        help="the ECO may idle at the same power, as one that changes no gate")
     args = parser.parse_args()
 
     before = read(args.before)
@@ -34,6 +36,12 @@ def main():
     for tag, idle, workload, gates, signoff in (before, after):
         print(f"IDLE {tag}: idle {idle:.1f} mW, workload {workload:.1f} mW (sign-off {signoff:.1f} mW), "
               f"{gates:.1f} gates per idle cycle")
+    if args.not_above:
+        if after[1] > before[1]:
+            print(f"FAIL idle compare: {after[0]} idles at {after[1]:.2f} mW, above {before[0]}'s {before[1]:.2f} mW")
+            sys.exit(1)
+        print(f"PASS idle compare: {after[0]} idles at {after[1]:.2f} mW, not above {before[0]}'s {before[1]:.2f} mW")
+        return
     if after[1] >= before[1]:
         print(f"FAIL idle compare: {after[0]} idles at {after[1]:.1f} mW, not below {before[0]}'s {before[1]:.1f} mW")
         sys.exit(1)
