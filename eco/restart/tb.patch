@@ -21,7 +21,7 @@ eco/restart/rtl.patch.
 diff -ruN a/tb/vs_restart_pkg.sv b/tb/vs_restart_pkg.sv
 --- a/tb/vs_restart_pkg.sv
 +++ b/tb/vs_restart_pkg.sv
-@@ -0,0 +1,801 @@
+@@ -0,0 +1,808 @@
 +package vs_restart_pkg;
 +
 +  timeunit 1ns;
@@ -348,7 +348,7 @@ diff -ruN a/tb/vs_restart_pkg.sv b/tb/vs_restart_pkg.sv
 +
 +    // BOOKKEEPING
 +    bit     covered[3][OFFSETS + 1];
-+    string  offsets_of[3][OUTCOMES];
++    bit     outcome_at[3][OUTCOMES][OFFSETS + 1];
 +    string  set_names[3] = '{"plain", "stalls", "wait"};
 +    string  outcome_names[OUTCOMES] = '{"restarted as a fresh batch",
 +                                        "restarted with the predicates of the failed batch",
@@ -361,9 +361,10 @@ diff -ruN a/tb/vs_restart_pkg.sv b/tb/vs_restart_pkg.sv
 +    int     late_words = 0;        // trials whose restarted batch had no word before the drain
 +
 +    function void record(int set, longint k, int outcome);
-+      if (k >= 1 && k <= OFFSETS)
++      if (k >= 1 && k <= OFFSETS) begin
 +        covered[set][k] = 1'b1;
-+      offsets_of[set][outcome] = {offsets_of[set][outcome], $sformatf(" %0d", k)};
++        outcome_at[set][outcome][k] = 1'b1;
++      end
 +    endfunction
 +
 +    function int uncovered(int set);
@@ -805,10 +806,16 @@ diff -ruN a/tb/vs_restart_pkg.sv b/tb/vs_restart_pkg.sv
 +        for (int k = 1; k <= OFFSETS; k++)
 +          if (!covered[set][k])
 +            missing = {missing, $sformatf(" %0d", k)};
-+        for (int outcome = 0; outcome < OUTCOMES; outcome++)
-+          if (offsets_of[set][outcome] != "")
-+            $display("RESTART %s, %s at E +%s", set_names[set], outcome_names[outcome],
-+                     offsets_of[set][outcome]);
++        for (int outcome = 0; outcome < OUTCOMES; outcome++) begin
++          string offsets;
++
++          offsets = "";
++          for (int k = 1; k <= OFFSETS; k++)
++            if (outcome_at[set][outcome][k])
++              offsets = {offsets, $sformatf(" %0d", k)};
++          if (offsets != "")
++            $display("RESTART %s, %s at E +%s", set_names[set], outcome_names[outcome], offsets);
++        end
 +        if (missing != "")
 +          problem($sformatf("%s: no trial served the CTRL write at E +%s", set_names[set], missing));
 +      end
