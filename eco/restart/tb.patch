@@ -833,7 +833,7 @@ diff -ruN a/tb/vs_restart_pkg.sv b/tb/vs_restart_pkg.sv
 diff -ruN a/tb/vs_restart_probes.sv b/tb/vs_restart_probes.sv
 --- a/tb/vs_restart_probes.sv
 +++ b/tb/vs_restart_probes.sv
-@@ -0,0 +1,21 @@
+@@ -0,0 +1,22 @@
 +module vs_restart_gate_probe (
 +  input logic GCLK
 +);
@@ -845,6 +845,7 @@ diff -ruN a/tb/vs_restart_probes.sv b/tb/vs_restart_probes.sv
 +
 +  initial kind = vs_restart_pkg::add_gate($sformatf("%m"));
 +
++  // The time is taken here, because Verilator gives $realtime in a package function in whole ns.
 +  always @(posedge GCLK)
 +    if (kind != vs_restart_pkg::GATE_OTHER)
 +      vs_restart_pkg::gate_opened(kind, $realtime);
