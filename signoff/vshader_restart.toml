@@ -43,6 +43,14 @@ top = "vshader_tb"
 files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/restart/src/tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/vshader_tb.sv", "build/restart/src/tb/vs_enable_probes.sv"]
 plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables", "+test=runctl +enables", "+test=ring +enables", "+test=errors +enables"]
 
+# The restart after an error, with a CTRL write served at each edge from 1 to 20 after the error,
+# with and without stalls and for an error found in the wait. Its probes on the clock-gate cell time
+# the error and calibrate the ring's latency, so nothing inside the design is named.
+[[extra_bench]]
+top = "vs_restart_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/restart/src/tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "build/restart/src/tb/vs_restart_pkg.sv", "build/restart/src/tb/vs_restart_probes.sv", "build/restart/src/tb/vs_restart_tb.sv"]
+plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
