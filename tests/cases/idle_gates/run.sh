@@ -3,7 +3,8 @@
 #
 # Builds the review bench of release 1.1 with Verilator as sign-off builds the main bench, on the
 # patched sources (make eco-src), and runs the given tests (default: all of them). The kit's cell
-# models for Verilator come from a sign-off run's bench folder; MODELS names another copy.
+# models for Verilator come from a sign-off run's bench folder; MODELS names another copy, and SOURCES
+# another patched copy (build/restart/src for release 1.2).
 #
 # Tests: drain_edges drain_resets idle_ring stall_edges first_stall halt_idle halt_restart, and any
 # test of the locked bench (control, resets, stalls, ...), all with the 1.1 table checker bound.
@@ -14,9 +15,10 @@ obj=$1
 shift
 case=$root/tests/cases/idle_gates
 models=${MODELS:-$root/build/signoff/vshader_idle/bench/models.sv}
-[ -f "$root/build/eco/src/design.json" ] || { echo "run make eco-src first"; exit 1; }
+sources=${SOURCES:-build/eco/src}
+[ -f "$root/$sources/design.json" ] || { echo "no $sources/design.json: run make eco-src or restart-src first"; exit 1; }
 [ -f "$models" ] || { echo "no cell models at $models; set MODELS"; exit 1; }
-rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("build/eco/src/design.json"))["files"]))')
+rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("'"$sources"'/design.json"))["files"]))')
 cd "$root"
 timeout 1500 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DREVIEW_V11 --Mdir "$obj" \
