@@ -76,11 +76,46 @@ if {[llength $drained_inverse] != 1} {
     error "expected one inverter on the drain counter's top bit, found [llength $drained_inverse]"
 }
 
+# STATUS reads the sequencer's idle, the inverse of its RUN decode, at the gate that also selects bit 0
+# of BATCHES. The sequencer's error register says when an error is reported.
+set running ""
+foreach iterm [loads_of [net_of $state_high Q]] {
+    if {[string match sg13g2_and2_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend running [net_of [$iterm getInst] X]
+    }
+}
+if {[llength $running] != 1} {
+    error "expected one AND2 on the high state bit, found [llength $running]"
+}
+set idle ""
+foreach iterm [loads_of $running] {
+    if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend idle [net_of [$iterm getInst] Y]
+    }
+}
+if {[llength $idle] != 1} {
+    error "expected one inverter on the RUN decode, found [llength $idle]"
+}
+set batches_low [net_of [find_inst {u_ring.u_handler.batches\[0\]$_DFFE_PP0P_}] Q]
+set status_pin ""
+foreach iterm [loads_of $idle] {
+    foreach other [[$iterm getInst] getITerms] {
+        if {[$other getNet] eq $batches_low} {
+            lappend status_pin $iterm
+        }
+    }
+}
+if {[llength $status_pin] != 1} {
+    error "expected one gate that reads idle and BATCHES bit 0, found [llength $status_pin]"
+}
+set error_valid [net_of [find_inst {u_sequencer.error_valid$_DFF_PP0_}] Q]
+
 # SPARES
 # The sequencer's group of spare gates, inputs tied low by its own tie cell and outputs open.
 proc spare_of {master} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match spare_sequencer_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+        if {![string match spare_sequencer_* [$inst getName]] || [[$inst getMaster] getName] ne $master
+            || $inst in $::taken} {
             continue
         }
         set free 1
@@ -90,17 +125,20 @@ proc spare_of {master} {
             }
         }
         if {$free} {
+            lappend ::taken $inst
             return $inst
         }
     }
     error "no free spare $master beside the sequencer"
 }
 
+set taken {}
 set halt_decode [spare_of sg13g2_nand2_1]
 set low_select [spare_of sg13g2_mux2_1]
 set high_halt [spare_of sg13g2_nor2_1]
 set high_select [spare_of sg13g2_a21oi_1]
 set high_invert [spare_of sg13g2_inv_1]
+set status_idle [spare_of sg13g2_nor2_1]
 
 # EDITS
 # Nets whose pins change lose their wires, and the incremental router routes them again.
@@ -151,10 +189,19 @@ rewire [$high_invert findITerm A] $high_inverse
 rewire [$high_invert findITerm Y] $high_in_halt
 rewire [$state_high findITerm D] $high_in_halt
 
+# STATUS reads busy in the cycle in which the error is reported: idle and no error, as a NOR2 of the
+# RUN decode and the error register.
+set status_idle_net [odb::dbNet_create $block restart_status_idle]
+rewire [$status_idle findITerm A] $running
+rewire [$status_idle findITerm B] $error_valid
+rewire [$status_idle findITerm Y] $status_idle_net
+rewire $status_pin $status_idle_net
+
 # Where each spare sits against the logic it joins: the driver of each input and the loads of the
 # output, by the distance between cell centres
 set functions [list $halt_decode "HALT decode, low in HALT" $low_select "state bit 0, busy in HALT" \
-    $high_halt "HALT and busy" $high_select "state bit 1, inverted" $high_invert "state bit 1, busy in HALT"]
+    $high_halt "HALT and busy" $high_select "state bit 1, inverted" $high_invert "state bit 1, busy in HALT" \
+    $status_idle "STATUS idle, busy while an error is reported"]
 foreach {inst function} $functions {
     lassign [centre_of $inst] x y
     set joins {}
@@ -223,7 +270,13 @@ if {[llength $added] || [llength $removed] || [llength $changed]} {
 
 save_stage final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
-file copy -force $start_dir/scan_chains.txt $build_dir/scan_chains.txt
+# The chains are those of the start. The file is written anew, since a copy keeps the start's date.
+set channel [open $start_dir/scan_chains.txt]
+set chains [read $channel]
+close $channel
+set channel [open $build_dir/scan_chains.txt w]
+puts -nonewline $channel $chains
+close $channel
 
 # TIMING ON EXTRACTED WIRES
 extract_as_signoff $build_dir/final.spef {slow slow fast fast}

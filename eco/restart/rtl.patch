@@ -5,10 +5,29 @@ the failed batch's slots are still in the pipe (doc/design_review.rst, E1 and E2
 three to nine edges after the error then starts a batch whose first IF takes the failed batch's
 predicates, and one set exactly two edges after it leaves the shader in HALT with the run bit set.
 HALT now lasts until the pipe has drained, whatever the run bit, and a run bit set meanwhile starts
-the next batch from IDLE once it has.
+the next batch from IDLE once it has. STATUS also reads busy in the cycle that reports the error,
+where it read idle with the old code (doc/design_review.rst, F1).
 
 Apply with patch -p1 to a copy of the 1.0 sources after the patches of release 1.1.
 
+diff -ruN a/rtl/vs_ring_handler.sv b/rtl/vs_ring_handler.sv
+--- a/rtl/vs_ring_handler.sv
++++ b/rtl/vs_ring_handler.sv
+@@ -115,11 +115,13 @@
+   assign refetch = write & (store_space | addr[0]);
+ 
+   // RESPONSE
++  // STATUS reads busy in the cycle in which the sequencer reports an error, so that the first read
++  // that shows idle after the error also shows its code and PC.
+   always_comb begin
+     case (addr[1:0])
+       2'd0: register_rdata = {31'd0, run_q};
+       2'd1: register_rdata = {23'd0, start_pc};
+-      2'd2: register_rdata = {7'd0, error_pc_q, 8'd0, error_code_q, 3'd0, idle};
++      2'd2: register_rdata = {7'd0, error_pc_q, 8'd0, error_code_q, 3'd0, idle & ~error_valid};
+       default: register_rdata = batches;
+     endcase
+   end
 diff -ruN a/rtl/vs_sequencer.sv b/rtl/vs_sequencer.sv
 --- a/rtl/vs_sequencer.sv
 +++ b/rtl/vs_sequencer.sv
