@@ -323,3 +323,56 @@ not give, and no gate opened or closed against the table. These were found:
      - The specification's section and table say so.
      - review of doc/specification.rst
      - passes
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (specification, "Restart after an error from release 1.2") was reviewed by a reader who
+had no part in it, with the specification, eco/restart/rtl.patch and the patched copy. We ran the 1.1
+and 1.2 copies side by side on directed cases (tests/cases/restart_review/) that place a CTRL write,
+a store access, a stall, a core reset or a ring reset at every edge around an error: mid-batch, at END
+with a bad target, and in the wait with the pipe drained or still draining. On 1.2 every HALT ended at
+the first advancing edge with the pipe drained (E+17 after a mid-batch error or END, E+1 in a drained
+wait), no batch started with a predicate of the failed batch, every write at E+2 or later started the
+next batch after the drain, the next batch ran the store contents accepted during HALT, and the 1.1
+gate-table checker found nothing. The locked tests gave equal outputs on every edge on both copies,
+and the reset check of the 1.2 netlist of synthesis passed. These were found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - A STATUS read served at edge E+1 of an error returns idle with error code 0 and PC 0: HALT
+       already counts as idle, but the error registers are written at that edge. A host that polls
+       STATUS until idle takes the failed batch for a clean stop. The specification's "idle from
+       edge E, the error from E+1" is one edge early in the sense its next item gives a served edge
+       (a read served at E reads busy), so a bench written from it fails at E and E+1. 1.0 and 1.1
+       behave the same.
+     - major (1.0 to 1.2)
+     - Return the idle bit of STATUS as ``idle & ~error_valid``, so that the first read that shows
+       idle also shows the error, and give the edges in the specification as served edges. This is
+       one gate in the ring handler's read path, so it is a metal-only change only if a spare gate
+       can reach it. Without it, the host reads STATUS once more after it first reads idle.
+     - ``status_edges`` in tests/cases/restart_review/, which fails on 1.1 and 1.2
+     - open
+   * - F2
+     - The interface document still says that a CTRL write with the run bit set clears the error and
+       starts an idle shader. A write served at E or E+1 of an error does neither, although STATUS
+       reads idle from E+1 (``restart_mid`` at 7.7 ns: write at E+1, CTRL reads 0, error 6 kept). Its
+       table of meeting requests has no row for a CTRL write against an error, nor for CTRL, START_PC
+       and store accesses during HALT, and the integration notes still require the host to wait 16
+       cycles after an error "in both releases".
+     - minor
+     - Add the rows: a CTRL write served at E or E+1 is lost to the error; one served later is kept
+       and the batch starts after the drain; store accesses during HALT are accepted. The integration
+       notes keep the wait for 1.0 and 1.1 only.
+     - ``restart_mid``, ``wait_drained``, ``halt_ring``; review of doc/interface.rst and
+       doc/integration.rst
+     - open

@@ -36,7 +36,8 @@ timeout 1500 make -s -C "$obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJ
 # A run is TEST or TEST@PERIOD. The ring serves a request only at some core edges, so three core
 # periods are needed before a CTRL write lands at every edge from E-1 to E+3 of an error.
 runs=${*:-restart_mid restart_mid@7.3 restart_mid@7.7 halt_ring wait_drained wait_drained@7.3 \
-  wait_drained@7.7 wait_draining end_target end_target@7.3 end_target@7.7 halt_stalls halt_resets}
+  wait_drained@7.7 wait_draining end_target end_target@7.3 end_target@7.7 halt_stalls halt_resets \
+  status_edges status_edges@7.3 status_edges@7.7}
 status=0
 for run in $runs; do
   test=${run%@*}

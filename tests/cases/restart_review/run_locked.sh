@@ -31,7 +31,7 @@ if [ ! -x "$obj/bench" ]; then
 fi
 
 # RUNS
-tests=${*:-control resets stalls runctl ring errors workload random}
+tests=${*:-isa numbers scalar control resets stalls runctl ring errors workload random}
 for test in $tests; do
   log=$obj/$test.log
   timeout 1200 "$obj/bench" +verilator+seed+1 "+test=$test" +seed=1 +period_ns=7.5 +enables \

@@ -706,6 +706,59 @@ package vs_restart_env_pkg;
       summary("halt_resets");
     endtask
 
+    // STATUS AROUND THE ERROR
+    // STATUS is read at every ring cycle from before the error to after it. A read served at edge
+    // n returns the register values before that edge, as a CTRL write served at edge n takes effect
+    // at it. The specification's edges are taken in that sense: idle from E, the error from E+1.
+    task trial_status(int delay);
+      int code;
+      int unsigned err_pc;
+      logic [127:0] words[$];
+      int first;
+      longint fault;
+      longint n;
+      logic [31:0] data;
+      string line;
+
+      fresh();
+      code = model_words(fail_prog, words, err_pc);
+      idle_from = -1;
+      write_reg(ADDR_START_PC, 32'(fail_prog.base));
+      write_reg(ADDR_CTRL, 32'h1);
+      wait_state(2, 400, "status edges");
+      wait_cycles(delay);
+      first = vs_restart_peek_pkg::status_edges.size();
+      for (int i = 0; i < 12; i++) begin
+        void'(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_OK));
+        @(posedge vif.ring_clk);
+      end
+      ring_sync();
+      wait_cycles(30);
+      fault = vs_restart_peek_pkg::fault_edges[fault_before];
+      line = $sformatf("status delay %0d:", delay);
+      for (int i = first; i < vs_restart_peek_pkg::status_edges.size(); i++) begin
+        n = vs_restart_peek_pkg::status_edges[i] - fault;
+        data = vs_restart_peek_pkg::status_words[i];
+        if (n < -3 || n > 4)
+          continue;
+        line = {line, $sformatf(" E%s%0d idle %0b code %0d;", n >= 0 ? "+" : "", n, data[0], data[7:4])};
+        if (n >= 0 && !data[0])
+          trial_fail($sformatf("status delay %0d: STATUS read served at E+%0d reads busy, the specification has it idle from E",
+                               delay, n));
+        if (n >= 1 && data[7:4] != 4'(code))
+          trial_fail($sformatf("status delay %0d: STATUS read served at E+%0d reads error %0d, the specification has error %0d from E+1",
+                               delay, n, data[7:4], code));
+      end
+      $display("%s", line);
+    endtask
+
+    task test_status_edges();
+      setup();
+      for (int delay = 110; delay < 122; delay++)
+        trial_status(delay);
+      summary("status_edges");
+    endtask
+
     function void summary(string name);
       $display("%s: %0d trials, %0d failed, %0d with HALT not left as specified, %0d starts with a compare in the pipe",
                name, trials, failed_trials, long_halts, vs_restart_peek_pkg::stale_starts);
@@ -723,6 +776,7 @@ package vs_restart_env_pkg;
         "end_target":    test_end_target();
         "halt_stalls":   test_halt_stalls();
         "halt_resets":   test_halt_resets();
+        "status_edges":  test_status_edges();
         default:         fail($sformatf("unknown test '%s'", name));
       endcase
     endtask

@@ -32,6 +32,8 @@ package vs_restart_peek_pkg;
   longint halt_status_edge = -1;
   int     halt_stores = 0;        // store accesses served in HALT
   int     halt_status_reads = 0;
+  longint status_edges[$];        // every STATUS read served, and the word it returned
+  logic [31:0] status_words[$];
 endpackage
 
 module vs_restart_tb;
@@ -150,6 +152,10 @@ module vs_restart_tb;
       vs_restart_peek_pkg::halt_stores++;
       if (!`DUT.u_ring.u_handler.accepted)
         vs_restart_peek_pkg::halt_refusals++;
+    end
+    if (status_read) begin
+      vs_restart_peek_pkg::status_edges.push_back(vs_restart_peek_pkg::edge_count);
+      vs_restart_peek_pkg::status_words.push_back(status_data);
     end
     if (vs_restart_peek_pkg::state == 3 && status_read) begin
       vs_restart_peek_pkg::halt_status_reads++;
