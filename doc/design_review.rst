@@ -256,19 +256,24 @@ not give, and no gate opened or closed against the table. These were found:
        the next batch, and the old compare's predicate writes for vertices 10 to 15 land after the
        batch start cleared them: an IF then takes stale predicates. 1.0 behaves the same.
      - major (1.0 and 1.1)
-     - None in 1.1, which must not change an output. The fix, HALT until the pipe has drained, uses
-       the ECO's busy signal and belongs to a functional release. The host waits 16 core cycles
-       after the error before it sets the run bit again (doc/integration.rst).
-     - ``halt_restart`` in tests/cases/idle_gates/, which fails on both releases
-     - open
+     - None in 1.1, which must not change an output, so the host waits 16 core cycles after the
+       error there (doc/integration.rst). Fixed in 1.2, a metal-only ECO on 1.1: HALT lasts until
+       the pipe has drained, using the busy signal of 1.1, and a run bit set meanwhile starts a
+       fresh batch after the drain.
+     - ``halt_restart`` in tests/cases/idle_gates/, which fails on 1.1 and passes on 1.2, and the
+       restart bench of the 1.2 sign-off (a CTRL write at every edge from E+1 to E+20, with and
+       without stalls and in the wait), which fails on 1.1 (runs/reports/13-restart-bench.txt)
+     - fixed in 1.2
    * - E2
      - A CTRL write that sets the run bit exactly two edges after an error is accepted, but HALT leaves
        only with the run bit clear, so the shader stays in HALT with the run bit set. 1.0 behaves the
        same.
      - major (1.0 and 1.1)
-     - None in 1.1, as E1. The host clears the run bit and sets it again.
-     - ``halt_restart`` (a write two edges after the error)
-     - open
+     - None in 1.1, as E1, so the host clears the run bit and sets it again there. Fixed in 1.2:
+       HALT no longer waits for the run bit to read clear.
+     - ``halt_restart`` (a write two edges after the error), and the restart bench of the 1.2
+       sign-off, which finds the shader in HALT with the run bit set at E+2 on 1.1
+     - fixed in 1.2
    * - E3
      - The ECO's sign-off first ran the 1.0 enable bench, so the 1.1 table was checked nowhere and the
        1.0 checks failed on the patched RTL.
@@ -360,8 +365,11 @@ and the reset check of the 1.2 netlist of synthesis passed. These were found:
        idle also shows the error, and give the edges in the specification as served edges. This is
        one gate in the ring handler's read path, so it is a metal-only change only if a spare gate
        can reach it. Without it, the host reads STATUS once more after it first reads idle.
-     - ``status_edges`` in tests/cases/restart_review/, which fails on 1.1 and 1.2
-     - open
+     - ``status_edges`` in tests/cases/restart_review/, which fails on 1.1 and on 1.2 before the
+       fix. Fixed in 1.2 as proposed, with a sixth spare gate (a NOR2 of the RUN decode and the
+       error register) on the STATUS read path, and the specification now gives served edges
+       (busy up to E+1, idle with the error from E+2). The case checks that rule, and passes on 1.2
+     - fixed in 1.2
    * - F2
      - The interface document still says that a CTRL write with the run bit set clears the error and
        starts an idle shader. A write served at E or E+1 of an error does neither, although STATUS
@@ -374,5 +382,5 @@ and the reset check of the 1.2 netlist of synthesis passed. These were found:
        and the batch starts after the drain; store accesses during HALT are accepted. The integration
        notes keep the wait for 1.0 and 1.1 only.
      - ``restart_mid``, ``wait_drained``, ``halt_ring``; review of doc/interface.rst and
-       doc/integration.rst
-     - open
+       doc/integration.rst. Both documents now carry the rows and the rule for 1.2
+     - fixed in 1.2

@@ -227,8 +227,35 @@ with their inputs tied low by a tie cell of their own, sit beside the sequencer'
 datapath's result control gate and the first entry of each stream FIFO. Their names start with
 ``spare_``, so that a metal-only fix can find them.
 
-After an error the host must wait 16 core cycles before it sets the run bit again, and must clear the
-run bit first if it set it within two cycles of the error. Otherwise the next batch can start with
-predicates of the failed one, or the shader can stay halted with the run bit set. Both releases
-behave so (doc/design_review.rst, E1 and E2).
+With releases 1.0 and 1.1 the host must wait 16 core cycles after an error before it sets the run bit
+again, and must clear the run bit first if it set it within two cycles of the error. Otherwise the
+next batch can start with predicates of the failed one, or the shader can stay halted with the run
+bit set (doc/design_review.rst, E1 and E2).
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO on the routed database of release 1.1 that keeps the sequencer in
+HALT until the failed batch has drained (specification, "Restart after an error from release 1.2").
+Six of the sequencer's spare gates of 1.1 take the new logic, and only wires change: sign-off's
+``frozen`` check confirms against the 1.1 DEF that every cell, fill cell and clock-tree cell stands as
+it was, with the ports, pins, pin order and outline, so the chip takes 1.2 in place of 1.1 with new
+masks for the routing layers alone. The cells added, removed, resized and moved are 0, and the nets
+rerouted are given in runs/13-restart-eco.rst.
+
+``make restart-checks`` writes the hand-off views of 1.2 into build/restart/handoff/, and the stall
+run and the net report are rebuilt on its netlist there too.
+
+With 1.2 the host rule after an error goes. The host may set the run bit at any time after it has
+seen the error. The sequencer leaves HALT once the pipe has drained, 17 core cycles after the error
+when no stall intervenes, and the next batch then starts by the usual rule. One case is left: a CTRL write that reaches the core in the cycle at which
+the error clears the run bit loses to the error, as in every release, so a host that writes CTRL
+without reading STATUS first should read CTRL back and write it again when it reads 0.
+
+Four spare gates are left beside the sequencer (a NAND2, an inverter, the OAI21 and the buffer), and
+the other three groups of ten are untouched.
+
+STATUS now reads busy in the cycle that reports an error, so the first read that shows idle after an
+error also shows its code and PC. In 1.0 and 1.1 one read can show idle with the code of the last
+error before it, or none, so a host of those releases that polls STATUS until idle reads it once more.
 

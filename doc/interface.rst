@@ -107,7 +107,9 @@ response and changes nothing.
 
 Writing CTRL with the run bit set clears the error code and error PC and starts the shader when it is
 idle. Clearing the run bit lets the current batch finish, after which the shader goes idle. START_PC
-takes effect at the next batch start.
+takes effect at the next batch start. An error clears the run bit, and a CTRL write served in the cycle
+that reports the error loses to it. From release 1.2 a run bit set after the error starts the next
+batch once the failed batch has drained (specification, "Restart after an error from release 1.2").
 
 Store access and the shader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,5 +163,12 @@ Varying FIFO push and pop in one cycle        both happen; a full FIFO stalls th
 Requests faster than the core serves them     queued in the request FIFO; one that finds it
                                               full is refused at once with an error
 Write to CTRL and END in one cycle            the write wins; END reads the run bit after it
+Write to CTRL and an error in one cycle       the error wins: the run bit is cleared and the code
+                                              and PC are kept
 Write of START_PC while a batch runs          used at the next batch start
+CTRL write setting the run bit during HALT    kept; from 1.2 the next batch starts after the
+                                              drain (1.0 and 1.1: see doc/design_review.rst, E1
+                                              and E2)
+Store access or START_PC write during HALT    accepted, as while idle; the next batch runs the
+                                              new contents
 ============================================  ==================================================

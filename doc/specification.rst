@@ -362,17 +362,21 @@ issues from edge E on, and the status is written at edge E+1, which also clears 
   still in HALT, the next batch waits for the drain and then starts from IDLE by the usual rule, with
   every predicate clear, the full mask and both stacks empty. A write served at edge E+1 loses to the
   error, as any CTRL write in the cycle of an error does, so CTRL reads 0 and the error stays shown.
-- STATUS reads idle from edge E and shows the error code and PC from edge E+1. The stores can be
-  read and written during HALT, as in the wait. CTRL reads back the written run bit at once, and a
-  batch counts only when its END completes.
+- A register read served at an edge returns what the registers held before it, as a write served
+  at an edge takes effect at it. A STATUS read served at edge E or E+1 reads busy, and one served at
+  E+2 or later reads idle with the error's code and PC, so the first read that shows idle after an
+  error also shows the error. After an error found in the wait, where STATUS already read idle, only
+  the read served at E+1 reads busy. The stores can be read and written during HALT, as in the wait.
+  CTRL reads back the written run bit at once, and a batch counts only when its END completes.
 
 In 1.0 and 1.1 HALT ends when the run bit reads clear, which is edge E+2. A run bit set 3 to 9 edges
 after the error then starts a batch while the failed batch's predicate writes are still in the pipe,
 and a run bit set by a write served at edge E+2 keeps the shader in HALT for good, because HALT never
-sees the run bit clear. In a run without an error every output of 1.2 equals that of 1.1 on every cycle, and
+sees the run bit clear. A STATUS read served at edge E+1 of 1.0 and 1.1 reads idle with the code
+of the last error before, or none. In a run without an error every output of 1.2 equals that of 1.1 on every cycle, and
 the gate table of 1.1, the throughput, the one-cycle predicate-to-next-instruction latency and the
-14-cycle read-to-write bound are unchanged. The fix uses the busy signal of 1.1 and two of its spare
-gates, so no register or cell is added.
+14-cycle read-to-write bound are unchanged. The fix uses the busy signal of 1.1 and six of its
+spare gates, so no register or cell is added.
 
 Pipeline
 --------

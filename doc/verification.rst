@@ -142,7 +142,7 @@ scripts/release_compare.py builds the top with Verilator as sign-off builds the 
 the bench's twelve runs. A run passes only with BENCH PASS and COMPARE PASS, and a build error, a
 time-out (300 s a run) or a missing verdict fails it. ``COMPARE_FIRST``, ``COMPARE_SECOND`` and
 ``COMPARE_RUNS`` take another pair or other runs. ``COMPARE_MODELS`` names the kit's models for
-Verilator, by default those of a 1.1 sign-off run's bench folder.
+Verilator, by default those of the bench folder of the 1.2 sign-off run that CI makes.
 
 All twelve runs pass, with 346,295 core and 130,122 ring edges compared in 35 s
 (runs/reports/13-release-compare.txt), and 1.0 against 1.1 passes too. In the ``errors`` run 1.2 stays
@@ -155,6 +155,39 @@ tests/cases/release_compare/attr_ready_early.patch, which lowers the reference's
 FIFO entry early, every run stopped at bring-up with "COMPARE FAIL attr_ready at 13451.37 ns,
 ring_clk edge 673: reference 0, dut 1". With package_differs.patch, a comment added to ``vs_pkg``,
 the renaming refused to share the package.
+
+Restart checks of release 1.2
+-----------------------------
+
+The 1.2 sign-off runs a restart bench (eco/restart/tb.patch, tb/vs_restart_*.sv in the copy) as an
+extra bench, written from the specification's section "Restart after an error from release 1.2". It
+has its own copy of the locked top and drives the locked environment and model. Each trial runs a
+batch that sets the predicates of vertices 10 to 15 by a compare and then fails on an illegal opcode,
+and serves a CTRL write that sets the run bit at one edge from E+1 to E+20 after the error. The next
+program opens with an IF on those predicates. There are three sets of trials, and each must cover
+every offset or the bench fails:
+
+- plain, with no stall;
+- stalls, with the failed batch's OUTs held on a full varying FIFO and the restarted batch starved of
+  attribute words;
+- wait, with the error found in the first instruction of a batch.
+
+A write served at E+1 must lose to the error (CTRL reads 0, STATUS keeps the error, no batch). A later
+one must start the next batch after the drain, with the varying words that the model gives for a
+fresh batch. The shader must never stay in HALT with the run bit set, and STATUS reads are checked
+outside E and E+1. The bench finds the edges without naming anything inside the design: a probe bound
+to the kit's clock-gate cell sees the sequencer's batch gate open at the error, and its control gate
+open at a CTRL write served while the core is idle, which calibrates the ring-to-core latency of a
+request for each phase of ``ring_clk`` (3 core edges at every phase in the bench).
+
+On 1.1 it fails with seeds 1 and 2, naming the offsets: stale predicates at E+3 to E+8, starts before
+the drain at E+9 to E+11, and HALT kept with the run bit set at E+2. On 1.2 with HALT ending also on
+a clear run bit it fails at E+3 to E+11. On 1.2 it passes (runs/reports/13-restart-bench.txt). A run
+takes about 0.4 s.
+
+The review's cases in tests/cases/restart_review/ and ``halt_restart`` of tests/cases/idle_gates/
+(``SOURCES=build/restart/src``) peek inside the RTL, so they stay out of sign-off. Their results are
+in doc/design_review.rst.
 
 Sustained stall run
 -------------------
@@ -326,8 +359,9 @@ pipeline with a model datapath, the ring with its resets, and a smoke test of th
 to fail on planted faults in a copy of the RTL or on a wrong expected value.
 
 The checks of the layout that the sign-off command does not make are ours. Each was seen to fail
-once on a bad input. ``make eco-checks`` runs the same checks on the ECO's database, netlist and
-patched sources, in a second make that points them at build/eco/:
+once on a bad input. ``make eco-checks`` and ``make restart-checks`` run the same checks on the
+databases, netlists and patched sources of 1.1 and 1.2, in a second make that points them at
+build/eco/ or build/restart/:
 
 =======================  ==========================================  ===================================
 Target                   Checks                                      Seen to fail on
@@ -375,6 +409,11 @@ Target                   Checks                                      Seen to fai
 ``release-compare``      every output of 1.1 and 1.2 at every core   a 1.1 copy with ``attr_ready``
                          and ring edge, the bench's twelve runs      falling early; a package that
                                                                      differs between the copies
+``restart-report``       setup and hold slack through every input    the 1.1 database, where no spare
+                         of a rewired spare gate, none negative      drives a net
+``restart-unit``         the unit tests from the 1.2 copy            (the unit tests of 1.0, above)
+``idle-compare``         1.2's idle power not above 1.1's            1.0's report given as the later
+                         (``--not-above``)                           release
 =======================  ==========================================  ===================================
 
 The flow check, the clock and net reports and the hand-off SPEF all extract the routed wires as

@@ -12,7 +12,7 @@ case $release in
 esac
 case=$root/tests/cases/restart_review
 idle=$root/tests/cases/idle_gates
-models=${MODELS:-/work/main/build/signoff/vshader_idle/bench/models.sv}
+models=${MODELS:-$root/build/signoff/vshader_idle/bench/models.sv}
 [ -f "$root/$src/design.json" ] || { echo "no $src; run make eco-src restart-src first"; exit 1; }
 [ -f "$models" ] || { echo "no cell models at $models; set MODELS"; exit 1; }
 cd "$root"

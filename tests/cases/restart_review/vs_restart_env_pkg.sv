@@ -742,12 +742,15 @@ package vs_restart_env_pkg;
         if (n < -3 || n > 4)
           continue;
         line = {line, $sformatf(" E%s%0d idle %0b code %0d;", n >= 0 ? "+" : "", n, data[0], data[7:4])};
-        if (n >= 0 && !data[0])
-          trial_fail($sformatf("status delay %0d: STATUS read served at E+%0d reads busy, the specification has it idle from E",
-                               delay, n));
-        if (n >= 1 && data[7:4] != 4'(code))
-          trial_fail($sformatf("status delay %0d: STATUS read served at E+%0d reads error %0d, the specification has error %0d from E+1",
+        if (n >= 0 && data[0] && data[7:4] != 4'(code))
+          trial_fail($sformatf("status delay %0d: STATUS read served at E+%0d reads idle with error %0d, not the error %0d",
                                delay, n, data[7:4], code));
+        if (n >= 0 && n <= 1 && data[0])
+          trial_fail($sformatf("status delay %0d: STATUS read served at E+%0d reads idle, the specification has it busy up to E+1",
+                               delay, n));
+        if (n >= 2 && !data[0])
+          trial_fail($sformatf("status delay %0d: STATUS read served at E+%0d reads busy, the specification has it idle from E+2",
+                               delay, n));
       end
       $display("%s", line);
     endtask
