@@ -168,3 +168,15 @@ and routing stages.
      - 1.202
      - 63.6%
      - `12-release.rst <12-release.rst>`_
+   * - 13
+     - 51dd6d0
+     - ECO sign-off (1.2)
+     - 73,323
+     - +0.177
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1.202
+     - 63.6%
+     - `13-restart-eco.rst <13-restart-eco.rst>`_
