@@ -45,6 +45,17 @@ class Failure(Exception):
     pass
 
 
+# Reports name files relative to the project, since build/ is a link to a folder of the machine.
+def shown(path):
+    path = str(path)
+    build = os.path.realpath(ROOT / "build")
+    if path.startswith(build + os.sep):
+        return "build" + path[len(build):]
+    if path.startswith(str(ROOT) + os.sep):
+        return os.path.relpath(path, ROOT)
+    return path
+
+
 def need(path, what):
     path = Path(path)
     if not path.is_file():
@@ -246,11 +257,11 @@ def main():
     # VALIDATION
     verdict = True
     lines = [f"Idle and workload power, {args.tag}", "",
-             f"design    {design['def']}",
-             f"spef      {design['spef']}",
+             f"design    {shown(design['def'])}",
+             f"spef      {shown(design['spef'])}",
              f"liberty   {cell_lib.name} and the kit's SRAM Liberty at {CORNER}, clock-to-DOUT arcs "
              "combinational",
-             f"netlist   {sim['netlist']}, sha256 {sim['sha256'][:16]}",
+             f"netlist   {shown(sim['netlist'])}, sha256 {sim['sha256'][:16]}",
              f"engine    OpenROAD, scripts/idle_power.tcl; the SDC's port loads and drivers, no clocks", "",
              f"{'window':17} {'from_ns':>11} {'to_ns':>11} {'total_mw':>9} {'internal':>9} "
              f"{'switching':>9} {'leakage':>8} {'macro':>8} {'seq':>8} {'pins%':>6} {'min':>5}"]
