@@ -1,5 +1,5 @@
 13: release 1.2, restart after an error as a metal-only ECO
-==========================================================
+===========================================================
 
 Releases 1.0 and 1.1 leave HALT when the run bit reads clear, two edges after an error, while the
 failed batch still has 16 slots in the pipe (doc/design_review.rst, E1 and E2). Release 1.2 keeps

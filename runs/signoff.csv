@@ -35,3 +35,21 @@ vshader_idle,setup_slack_ns,0.177162
 vshader_idle,synth_cells,57471
 vshader_idle,timed_endpoints,41309
 vshader_idle,wire_length_um,4.79018e+06
+vshader_restart,bench_long_stall_vertex_instr_per_cycle,0.2015
+vshader_restart,bench_stall_vertex_instr_per_cycle,0.7448
+vshader_restart,bench_vertex_instr_per_cycle,1
+vshader_restart,bench_workload_end_ns,205571
+vshader_restart,bench_workload_start_ns,21331
+vshader_restart,cell_area_um2,1.20226e+06
+vshader_restart,core_area_um2,4.55261e+06
+vshader_restart,die_area_um2,4.64597e+06
+vshader_restart,excepted_endpoints,5320
+vshader_restart,exceptions,10
+vshader_restart,hold_slack_ns,0.114873
+vshader_restart,max_delays_ns,7.5
+vshader_restart,period_ns,7.5
+vshader_restart,power_mw,74.8067
+vshader_restart,setup_slack_ns,0.177162
+vshader_restart,synth_cells,57683
+vshader_restart,timed_endpoints,41309
+vshader_restart,wire_length_um,4.79159e+06
