@@ -122,6 +122,27 @@ The 21 rerouted nets are the 16 that the ECO rewired and 5 neighbours that the r
 What was checked
 ----------------
 
+On the 1.2 copy, in the sign-off run of vshader_restart and in ``make restart-checks``:
+
+==================================  ============================================================
+Check                               Result
+==================================  ============================================================
+Main bench, twelve runs             pass on the RTL, and on both netlists from four starts
+Enable bench of 1.1, six runs       pass (as an extra bench, in the coverage and mutant runs)
+Restart bench, two seeds            pass; fails on 1.1
+Unit tests (``restart-unit``)       pass
+Scan flush, reset check             pass (17 chains, 9,699 flops)
+Coverage, lines and branches        99.5% and 99.1%; 99.1% and 98.9% by the main bench alone
+Mutants, all and control            30 of 30 and 20 of 20; 28 of 30 and 19 of 20 by the main
+                                    bench alone, as in 1.0 and 1.1
+Equivalence (own and sign-off)      the routed netlist equals the 1.2 RTL; against the 1.1 RTL
+                                    the own check fails, naming the rewired spares
+Stall run on the routed netlist     bit-exact, rates 0.768, 0.322 and 0.682 as before
+Hand-off views, alone               +6 ps setup and +0 ps hold against the flow
+Idle power (``idle-compare``)       7.7 mW, not above 1.1's 7.7 mW
+==================================  ============================================================
+
+
 - The restart bench (eco/restart/tb.patch), an extra bench of the 1.2 sign-off, serves a CTRL write at
   every edge from E+1 to E+20 after an error, with and without stalls and for an error found in the
   wait. It fails on 1.1 (stale predicates at E+3 to E+8, HALT kept with the run bit set at E+2) and on

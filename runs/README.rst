@@ -180,3 +180,15 @@ and routing stages.
      - 1.202
      - 63.6%
      - `13-restart-eco.rst <13-restart-eco.rst>`_
+   * - 14
+     - 5043646
+     - release sign-off (1.0, 1.1 and 1.2)
+     - 73,323
+     - +0.177
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1.202
+     - 63.6%
+     - `14-release.rst <14-release.rst>`_
