@@ -283,7 +283,7 @@ at the typical corner (capacitance factor 1.0), the SDC's port loads and drivers
 every pin's activity set by hand from a simulation of the routed netlist. Glitches are not counted:
 a value counts once simulated time has moved on.
 
-1. tools/idle_run.py simulates the netlist with poppy in four states, with the kit's cell and SRAM
+1. tools/idle_run.py simulates the netlist with the four-state simulator, with the kit's cell and SRAM
    models and no timing, as the stall run does, twice in parallel:
 
    - the idle bench, tb/idle/ with ``+test=idle``: the usual bring-up, then two batches of a
@@ -299,7 +299,7 @@ a value counts once simulated time has moved on.
    - the main bench as it stands, tb/vshader_tb.sv with ``+test=workload``, dumped over the whole
      run by a second top, tb/idle/vs_dump_window.sv.
 
-2. laypnr writes the DEF of the routed database and extracts the typical SPEF from it with
+2. The router writes the DEF of the routed database and extracts the typical SPEF from it with
    scripts/idle_spef.tcl, through ``extract_as_signoff`` of flow/common.tcl. ``IDLE_SPEF`` (with
    ``IDLE_DEF``) takes a given SPEF instead, such as sign-off's parasitics/typ_1p20V_25C.spef.
 
