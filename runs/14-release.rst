@@ -42,4 +42,14 @@ Hand-off check, scan flush, reset      pass                  pass               
 check, equivalence
 =====================================  ====================  ====================  ====================
 
+CI (``.ci/run``) on a clean clone of the record commit f172675, with an empty HOME, passed in 22
+minutes, with both ECOs built and checked, the 1.2 bench groups with the restart bench, and the
+comparison of 1.1 with 1.2. An earlier CI run on b685580, with the same sources as 5043646, passed in
+23 minutes and rebuilt the same three routed netlists.
+
+The restart bench cannot judge 1.0: it calibrates the ring's latency on the sequencer's control gate
+while idle, which in 1.0 opens at every idle edge, so it stops at its calibration there. The failure of
+``halt_restart`` on 1.0 is the one recorded in the review of 1.1; on 1.1 both fail, and on 1.2 both
+pass.
+
 The sign-off lines of the three runs are in runs/reports/14-release.txt.
