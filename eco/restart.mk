@@ -38,7 +38,7 @@ restart-src: $(RESTART_SRC)/design.json
 restart-synth: $(RESTART_FLOW)/synth.v
 
 # LAYOUT
-# flow/restart.tcl rewires two spare gates of 1.1 on its routed database and routes the changed nets.
+# flow/restart.tcl rewires six spare gates of 1.1 on its routed database and routes the changed nets.
 $(RESTART)/final.sums: TOOL_VERSION = $(PNR_VERSION)
 $(RESTART)/final.sums: flow/restart.tcl $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.v $(ECO_FLOW)/scan_chains.txt \
     $(FLOW_COMMON) $(BACKEND_TCL)

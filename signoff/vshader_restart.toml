@@ -92,12 +92,12 @@ extra_rules = false
 power = "signoff/vshader_power.toml"
 
 # FROZEN
-# A metal-only ECO on the routed database of release 1.1: two of its spare gates are rewired, and
+# A metal-only ECO on the routed database of release 1.1: six of its spare gates are rewired, and
 # every cell, fill cell and clock-tree cell stays as it was.
 [frozen]
 start = "build/eco/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-reason = "release 1.2 changes only wires: the sequencer's spare NAND2 and MUX2 of 1.1 take the state decode and the run bit's selection"
+reason = "release 1.2 changes only wires: six spare gates of 1.1 beside the sequencer are rewired, a NAND2 for the HALT decode, a MUX2, NOR2, AOI21 and inverter in front of the state register's D pins, and a NOR2 for the idle bit of STATUS"
 
 [[goal]]
 figure = "power_mw"
