@@ -164,6 +164,7 @@ signoff release: $(OWN_CHECKS) eco-checks restart-checks
 
 include eco/eco.mk
 include eco/restart.mk
+include l2/l2.mk
 include tools/idle_power.mk
 
 # IDLE POWER
