@@ -16,8 +16,9 @@ Parameters
 =========  =======  ==============================================================
 Name       Value    Meaning
 =========  =======  ==============================================================
-LANES      4        FP32 component lanes. 2 to 4 are accepted by the plan; the RTL
-                    is built and tested for 4 only (see `Sizing`_)
+LANES      4        FP32 component lanes. 2 to 4 are accepted by the plan; ``vshader``
+                    is built for 4 (see `Sizing`_) and ``vshader_l2`` for 2 (see
+                    `Derivative vshader_l2 (LANES = 2)`_)
 NODE_ID    1        ring node identifier (6 bits)
 =========  =======  ==============================================================
 
@@ -415,8 +416,8 @@ needs no interlock. A read and a write in one cycle are always for different ver
 whose vertex 15 issues at I writes that predicate at edge I+15, and an IF that follows issues vertex
 15 at I+16 and registers its choice at edge I+16.
 
-With LANES = 2 each vertex would take two cycles, x and y first, and the tree would take the second
-pair's products a cycle later, still within the 14 cycles. That size is not built.
+With LANES = 2 each vertex takes two cycles, x and y first, and the tree takes the second pair's
+products a cycle later, still within the 14 cycles. That size is the derivative ``vshader_l2``.
 
 Stall
 -----
@@ -713,3 +714,164 @@ LG2    3.5 x 2^-27 absolute; 0.72 ulp for inputs outside [0.5, 2)
 
 NaN results are the positive canonical NaN whatever the input's sign. LG2 takes the result's sign
 from e alone, which holds because the generator keeps y within [0, 2^27) for every input.
+
+Derivative vshader_l2 (LANES = 2)
+---------------------------------
+
+``vshader_l2`` is the same shader at LANES = 2, hardened as a second macro for a chip that trades half
+the vertex rate for area. The chip takes one of the two. It has the ports, clocks, modes, budgets,
+instruction set, number formats, ring map and twelve SRAMs of ``vshader``, and the function of
+release 1.2, the idle gates of 1.1 and the restart after an error included. A program gives the same
+varying words on both, and a batch advances every 32 cycles, so with the streams open the block runs
+0.5 vertex instructions per cycle. Everything in this document holds for ``vshader_l2`` except where
+this chapter says otherwise.
+
+Sources
+~~~~~~~
+
+The derivative is built from a copy. Make copies the 1.0 RTL, applies the patches of releases 1.1 and
+1.2, and then the derivative's own patch (l2/rtl.patch), as the releases' ECOs are built. We chose the
+copy over LANES = 2 branches in the shared RTL for two reasons. The 1.0 sources are frozen and rebuilt
+for every release, so a branch added to them would have to be shown to leave the LANES = 4 netlist
+bit-identical at every change. Also, the idle gates and the restart exist only as patches on 1.0, so
+branches in the shared sources would not carry them. The patch lists in one place what the derivative
+changes. The top module is ``vshader_l2`` (rtl/vshader_l2.sv in the copy). Its elaboration check
+accepts LANES = 2 only: 4 is ``vshader``, and 3 would need three-component passes that give the rate
+of 2 with more cells.
+
+Passes
+~~~~~~
+
+Every instruction, control instructions, IN, OUT and END included, takes two issue cycles for each
+vertex. Pass 0 computes components x and y and pass 1 components z and w. Vertex v of an instruction
+issues its pass 0 in slot 2v and its pass 1 in slot 2v + 1, so an instruction takes 32 slots. Lane 0
+computes x in pass 0 and z in pass 1, and lane 1 computes y and w.
+
+The choice of the next instruction is made in the cycle in which pass 1 of vertex 15 issues, from the
+predicates and the mask as they are then, and pass 0 of vertex 0 of the chosen instruction issues in
+the next cycle. The prefetch uses slots 0 to 3 of the 32, as in ``vshader``.
+
+Pipeline
+~~~~~~~~
+
+I is the cycle in which pass 0 of a vertex issues, so its pass 1 issues in cycle I+1.
+
+========  ==================================================  ==================================================
+Edge      Pass 0                                              Pass 1
+========  ==================================================  ==================================================
+I         issue
+I+1       read addresses registered                           issue
+I+2       SRAM read                                           read addresses registered
+I+3       read data captured                                  SRAM read
+I+4       operand registers (x and y of each operand, all     read data captured
+          four components of operand a); attribute pop and
+          varying push
+I+5       lanes, as in ``vshader``                            operand registers (z and w of each operand, the
+                                                              scalar operand)
+I+6..I+8  lanes                                               lanes
+I+9       lanes: products p0 and p1                           lanes
+I+10      dot tree, first adder: alignment                    lanes: products p2 and p3
+I+11      first adder: addition                               first adder: alignment; scalar result
+I+12      first adder: rounding, p0 + p1                      first adder: addition
+I+13      p0 + p1 held                                        first adder: rounding, p2 + p3
+I+14                                                          final adder: alignment and addition
+I+15      result select registered, pass 0's result or the    final adder: normalization and rounding, into
+          dot product                                         pass 0's result select
+I+16      SRAM write, pass 0's slot                           result select registered; predicate written
+I+17                                                          SRAM write, pass 1's slot
+========  ==================================================  ==================================================
+
+Each pass of every opcode but DP3 and DP4 keeps the latency of a ``vshader`` slot, 14 cycles from its
+SRAM read to its SRAM write. Lane, compare and scalar results wait in delay registers for the result
+select, as they do in ``vshader``. The dot-product tree has one first-level adder, which both passes
+use in turn, and a final adder of two stages where ``vshader``'s second level has three, so the pass-1
+half of the dot product, from operand registers at I+5 to result select at I+15, takes one stage fewer
+than a lane result. A read and a write in one cycle are always for different vertices.
+
+Register reads
+~~~~~~~~~~~~~~
+
+A pass reads copy A when one of the operands that the opcode uses selects ``ra``, and copy B when one
+selects ``rb``. It reads all four component SRAMs of that copy, at the address of its vertex, as a
+``vshader`` slot does, so either pass can take any component after the swizzle. Pass 0 of RCP, RSQ,
+EX2 and LG2 and pass 1 of OUT read nothing. Pass 1 reads a cycle after pass 0 and before any write of
+the same instruction, so an instruction that writes a register that it reads, such as MOV r1,
+r1.wzyx, reads the old value in both passes.
+
+Reading all four SRAMs keeps the read enables and the address path of ``vshader``, which hold the
+block's tightest timing. A pass needs at most two of them, so narrowing the enables would save read
+power, and is left for a later release.
+
+Write slots
+~~~~~~~~~~~
+
+Each cycle has one write slot, the pass that issued 16 cycles before, so two results never meet at
+the write port. Component k of ``dst`` is written in the slot below when ``wmask[k]`` is set and the
+vertex is active.
+
+==============================  ===========================  ===========================
+Opcodes                         Pass 0's slot, edge I+16     Pass 1's slot, edge I+17
+==============================  ===========================  ===========================
+MOV to MAD, MIN to FLR, IN      x, y                         z, w
+DP3, DP4                        x, y, z, w                   none
+RCP, RSQ, EX2, LG2              none                         x, y, z, w
+==============================  ===========================  ===========================
+
+Every read-to-write distance is at most 14 cycles. A lane result is written 14 cycles after its own
+pass's read. The dot product is written 14 cycles after pass 0's read and 13 after pass 1's. The
+scalar unit takes component ``comp`` of operand a from pass 1's read, whichever it is, and writes 14
+cycles later. The same vertex of the next instruction reads at I+34 at the earliest, so no interlock
+is needed.
+
+Dot product
+~~~~~~~~~~~
+
+Pass 0 gives p0 and p1 and their rounded sum, pass 1 gives p2 and p3 and theirs, and the final adder
+gives (p0+p1)+(p2+p3), each addition an ADD of its own. DP3 takes p3 = -0, so (p0+p1)+(p2+-0) equals
+(p0+p1)+p2, signed zeros included. The result is bit-identical to that of ``vshader``, whatever
+stalls fall between the two passes.
+
+Predicates
+~~~~~~~~~~
+
+A compare with ``setp`` writes the predicate at pass 1's edge I+16, one cycle before pass 1's
+register write, from the lane that computed component ``comp``. For ``comp`` x or y that is pass 0's
+result, held one cycle. A compare whose vertex 15 issues pass 1 in cycle J writes that predicate at
+edge J+15, and an IF that follows issues pass 1 of vertex 15 in cycle J+32.
+
+Streams and stall
+~~~~~~~~~~~~~~~~~
+
+IN pops one attribute word and OUT pushes one varying word for each vertex, both in pass 0 at edge
+I+4. IN sends x and y of the word through the lanes in pass 0, as MOV does, and holds z and w for pass
+1. OUT pushes operand a, all four components as the operand stage makes them in pass 0. Pass 1 of IN
+and OUT moves no word.
+
+The issue stage keeps the credits of ``vshader``, claimed by pass 0. The stream stall is raised for
+pass 0 of an IN that would find no unclaimed word, or of an OUT that would find no free entry, and
+never for pass 1. So a starved last IN of a batch, once its word arrives, completes both passes, and
+the batch reaches END. Otherwise the stall is that of ``vshader``: one register, which in the next
+cycle disables every pipeline clock gate and every SRAM enable, and a stalled pass 0 moves exactly one
+word when it proceeds. A stall can fall between the two passes of a vertex, or between the two
+halves of a dot product, without changing a result.
+
+Run control, errors and gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run control, the wait for the first attribute word, errors and status are those of ``vshader``
+release 1.2. A batch counts as one when its END completes, and STATUS reads as in 1.2. The last slot
+of an instruction is pass 1 of vertex 15. The ``drain`` counter of 1.1 counts the advancing edges
+since the last slot issued and stops at 16, when every stage holds an empty slot, so the restart
+after an error keeps the edges of 1.2: HALT ends at edge E+17 after an error in the middle of a batch
+with no stall, and at E+1 for an error found in the wait.
+
+The gate table of 1.1 holds, with its groups, rules and opening edges, where a slot is a pass. The
+dot-product tree's gates follow its stages above, and the counts of each group are those of the
+derivative's RTL, given in `Derivative sizing`_.
+
+Derivative sizing
+~~~~~~~~~~~~~~~~~
+
+With two lanes, one first-level adder and a two-stage final adder, the datapath loses about half of
+its 41,000 cells. We expected about 38,000 cells, two thirds of the 57,330 of ``vshader``, and the
+limits allow twice that.
