@@ -781,8 +781,8 @@ I+16      SRAM write, pass 0's slot                           result select regi
 I+17                                                          SRAM write, pass 1's slot
 ========  ==================================================  ==================================================
 
-Each pass of every opcode but DP3 and DP4 keeps the latency of a ``vshader`` slot, 14 cycles from its
-SRAM read to its SRAM write. Lane, compare and scalar results wait in delay registers for the result
+Edges are advancing edges. Each pass of every opcode but DP3 and DP4 keeps the latency of a
+``vshader`` slot, 14 advancing edges from its SRAM read to its SRAM write. Lane, compare and scalar results wait in delay registers for the result
 select, as they do in ``vshader``. The dot-product tree has one first-level adder, which both passes
 use in turn, and a final adder of two stages where ``vshader``'s second level has three, so the pass-1
 half of the dot product, from operand registers at I+5 to result select at I+15, takes one stage fewer
@@ -792,7 +792,9 @@ Register reads
 ~~~~~~~~~~~~~~
 
 A pass reads copy A when one of the operands that the opcode uses selects ``ra``, and copy B when one
-selects ``rb``. It reads all four component SRAMs of that copy, at the address of its vertex, as a
+selects ``rb``. The operands used are those of ``vshader``: a for MOV, FRC, FLR, RCP, RSQ, EX2, LG2 and
+OUT; a and b for MUL, ADD, DP3, DP4, MIN, MAX and the compares; a, b and c for MAD; none for IN, NOP,
+END and the control instructions. It reads all four component SRAMs of that copy, at the address of its vertex, as a
 ``vshader`` slot does, so either pass can take any component after the swizzle. Pass 0 of RCP, RSQ,
 EX2 and LG2 and pass 1 of OUT read nothing. Pass 1 reads a cycle after pass 0 and before any write of
 the same instruction, so an instruction that writes a register that it reads, such as MOV r1,
@@ -805,9 +807,10 @@ power, and is left for a later release.
 Write slots
 ~~~~~~~~~~~
 
-Each cycle has one write slot, the pass that issued 16 cycles before, so two results never meet at
-the write port. Component k of ``dst`` is written in the slot below when ``wmask[k]`` is set and the
-vertex is active.
+Each advancing edge has one write slot, the pass that issued 16 advancing edges before, so two
+results never meet at the write port. Component k of ``dst`` is written in the slot below when
+``wmask[k]`` is set and the vertex is active. The write enable of component k's SRAM in both copies is
+set for exactly those writes, so a slot that writes no component enables no SRAM.
 
 ==============================  ===========================  ===========================
 Opcodes                         Pass 0's slot, edge I+16     Pass 1's slot, edge I+17
@@ -817,7 +820,7 @@ DP3, DP4                        x, y, z, w                   none
 RCP, RSQ, EX2, LG2              none                         x, y, z, w
 ==============================  ===========================  ===========================
 
-Every read-to-write distance is at most 14 cycles. A lane result is written 14 cycles after its own
+Every read-to-write distance is at most 14 advancing edges. A lane result is written 14 cycles after its own
 pass's read. The dot product is written 14 cycles after pass 0's read and 13 after pass 1's. The
 scalar unit takes component ``comp`` of operand a from pass 1's read, whichever it is, and writes 14
 cycles later. The same vertex of the next instruction reads at I+34 at the earliest, so no interlock
@@ -844,7 +847,8 @@ Streams and stall
 
 IN pops one attribute word and OUT pushes one varying word for each vertex, both in pass 0 at edge
 I+4. IN sends x and y of the word through the lanes in pass 0, as MOV does, and holds z and w for pass
-1. OUT pushes operand a, all four components as the operand stage makes them in pass 0. Pass 1 of IN
+1, which sends them through the lanes as MOV in the same way, so every component is flushed and made
+canonical as in ``vshader``. OUT pushes operand a, all four components as the operand stage makes them in pass 0. Pass 1 of IN
 and OUT moves no word.
 
 The issue stage keeps the credits of ``vshader``, claimed by pass 0. The stream stall is raised for
@@ -862,11 +866,44 @@ Run control, the wait for the first attribute word, errors and status are those 
 release 1.2. A batch counts as one when its END completes, and STATUS reads as in 1.2. The last slot
 of an instruction is pass 1 of vertex 15. The ``drain`` counter of 1.1 counts the advancing edges
 since the last slot issued and stops at 16, when every stage holds an empty slot, so the restart
-after an error keeps the edges of 1.2: HALT ends at edge E+17 after an error in the middle of a batch
-with no stall, and at E+1 for an error found in the wait.
+after an error keeps the edges of 1.2. HALT ends at the first advancing edge at which the pipe is not
+busy: E+17 after an error in the middle of a batch with no stall, E+1 for an error found in a wait
+with the pipe already drained, and E+17 for one found in a wait that follows END at once.
 
-The gate table of 1.1 holds, with its groups, rules and opening edges, where a slot is a pass. The
-dot-product tree's gates follow its stages above, and the counts of each group are those of the
+Gates and SRAM enables
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gate tables of 1.0 and 1.1 hold with their groups and opening edges, where a slot is a pass, and
+the stall-only rule holds as it does there. In the datapath a stage's gate opens at an advancing edge
+exactly when a pass that needs the stage moves into it. A pass needs the stages below, and the chain
+rules follow from it.
+
+==============================  ===============================  ===============================
+Stages                          Pass 0                           Pass 1
+==============================  ===============================  ===============================
+Lanes, ``e5`` to ``e9``         MOV to MAD, MIN to FLR, DP3,     MOV to MAD, MIN to FLR, DP3,
+                                DP4, IN                          DP4, IN
+Scalar unit                     none                             RCP, RSQ, EX2, LG2
+First adder, three stages       DP3, DP4                         DP3, DP4
+p0 + p1 hold register           DP3, DP4                         none
+Final adder, two stages         none                             DP3, DP4
+Held results 0 to 4             every result but DP3, DP4 and    every result but DP3 and DP4
+                                the scalar opcodes
+Result register                 every result but the scalar      every result but DP3 and DP4
+                                opcodes
+==============================  ===============================  ===============================
+
+So the first adder's first stage opens at the advancing edge after lane ``e9`` opened for a pass of
+DP3 or DP4, and each later stage at the edge after the one before it. The hold register opens at the
+edge after the first adder's last stage took pass 0, and the final adder's first stage at the edge
+after that stage took pass 1. The result register opens at the edge after held result 4 or the
+final adder's second stage opened. Pass 1 of DP3 and DP4 and pass 0 of the scalar opcodes leave the
+result register closed.
+
+The register-file SRAMs are enabled as in ``vshader``, for each pass: the read port of a copy at edge
+I+2 of a pass that reads it (`Register reads`_), and the write port of component k at the write edge
+of a pass that writes component k (`Write slots`_). The instruction and constant stores are enabled
+as in ``vshader``, in slots 0 to 3 of the 32. The counts of each gate group are those of the
 derivative's RTL, given in `Derivative sizing`_.
 
 Derivative sizing
@@ -874,4 +911,8 @@ Derivative sizing
 
 With two lanes, one first-level adder and a two-stage final adder, the datapath loses about half of
 its 41,000 cells. We expected about 38,000 cells, two thirds of the 57,330 of ``vshader``, and the
-limits allow twice that.
+cell limit is 77,000.
+
+The final adder's first stage, alignment and addition of p0+p1 and p2+p3 in one cycle, is the stage
+that the derivative adds to the datapath's timing. It is timed like every other path, with no
+exception, and its slack at synthesis and placement is recorded in runs/.
