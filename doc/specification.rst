@@ -763,9 +763,9 @@ I         issue
 I+1       read addresses registered                           issue
 I+2       SRAM read                                           read addresses registered
 I+3       read data captured                                  SRAM read
-I+4       operand registers (x and y of each operand, all     read data captured
-          four components of operand a); attribute pop and
-          varying push
+I+4       operand registers (x and y of each operand);        read data captured
+          attribute pop, and varying push of operand a's
+          four components
 I+5       lanes, as in ``vshader``                            operand registers (z and w of each operand, the
                                                               scalar operand)
 I+6..I+8  lanes                                               lanes
@@ -774,9 +774,10 @@ I+10      dot tree, first adder: alignment                    lanes: products p2
 I+11      first adder: addition                               first adder: alignment; scalar result
 I+12      first adder: rounding, p0 + p1                      first adder: addition
 I+13      p0 + p1 held                                        first adder: rounding, p2 + p3
-I+14                                                          final adder: alignment and addition
+I+14                                                          final adder: alignment, addition and leading-zero
+                                                              count registered
 I+15      result select registered, pass 0's result or the    final adder: normalization and rounding, into
-          dot product                                         pass 0's result select
+          dot product                                         pass 0's result register
 I+16      SRAM write, pass 0's slot                           result select registered; predicate written
 I+17                                                          SRAM write, pass 1's slot
 ========  ==================================================  ==================================================
@@ -784,7 +785,8 @@ I+17                                                          SRAM write, pass 1
 Edges are advancing edges. Each pass of every opcode but DP3 and DP4 keeps the latency of a
 ``vshader`` slot, 14 advancing edges from its SRAM read to its SRAM write. Lane, compare and scalar results wait in delay registers for the result
 select, as they do in ``vshader``. The dot-product tree has one first-level adder, which both passes
-use in turn, and a final adder of two stages where ``vshader``'s second level has three, so the pass-1
+use in turn, and a final adder of two stages where ``vshader``'s second level has three (the second
+stage ends in the result register), so the pass-1
 half of the dot product, from operand registers at I+5 to result select at I+15, takes one stage fewer
 than a lane result. A read and a write in one cycle are always for different vertices.
 
@@ -801,8 +803,8 @@ the same instruction, so an instruction that writes a register that it reads, su
 r1.wzyx, reads the old value in both passes.
 
 Reading all four SRAMs keeps the read enables and the address path of ``vshader``, which hold the
-block's tightest timing. A pass needs at most two of them, so narrowing the enables would save read
-power, and is left for a later release.
+block's tightest timing. Narrowing the enables to the components that a pass's operands name would
+save read power in most instructions, and is left for a later release.
 
 Write slots
 ~~~~~~~~~~~
@@ -883,10 +885,9 @@ Stages                          Pass 0                           Pass 1
 ==============================  ===============================  ===============================
 Lanes, ``e5`` to ``e9``         MOV to MAD, MIN to FLR, DP3,     MOV to MAD, MIN to FLR, DP3,
                                 DP4, IN                          DP4, IN
-Scalar unit                     none                             RCP, RSQ, EX2, LG2
 First adder, three stages       DP3, DP4                         DP3, DP4
 p0 + p1 hold register           DP3, DP4                         none
-Final adder, two stages         none                             DP3, DP4
+Final adder's register          none                             DP3, DP4
 Held results 0 to 4             every result but DP3, DP4 and    every result but DP3 and DP4
                                 the scalar opcodes
 Result register                 every result but the scalar      every result but DP3 and DP4
@@ -895,10 +896,10 @@ Result register                 every result but the scalar      every result bu
 
 So the first adder's first stage opens at the advancing edge after lane ``e9`` opened for a pass of
 DP3 or DP4, and each later stage at the edge after the one before it. The hold register opens at the
-edge after the first adder's last stage took pass 0, and the final adder's first stage at the edge
+edge after the first adder's last stage took pass 0, and the final adder's register at the edge
 after that stage took pass 1. The result register opens at the edge after held result 4 or the
-final adder's second stage opened. Pass 1 of DP3 and DP4 and pass 0 of the scalar opcodes leave the
-result register closed.
+final adder's register opened. Pass 1 of DP3 and DP4 and pass 0 of the scalar opcodes leave the
+result register closed. The scalar unit's gates stay in the pipeline group, as in 1.1.
 
 The register-file SRAMs are enabled as in ``vshader``, for each pass: the read port of a copy at edge
 I+2 of a pass that reads it (`Register reads`_), and the write port of component k at the write edge
@@ -911,7 +912,27 @@ Derivative sizing
 
 With two lanes, one first-level adder and a two-stage final adder, the datapath loses about half of
 its 41,000 cells. We expected about 38,000 cells, two thirds of the 57,330 of ``vshader``, and the
-cell limit is 77,000.
+cell limit is 77,000. The first synthesis of the derivative gave 41,037 cells and 7,767 registers,
+8% over the estimate (``vshader`` 1.2 with the same script: 57,695 and 9,699). runs/ keeps the
+counts. At that synthesis the dot product's pass-1 half took 10 register stages from its operand
+registers at I+5 to the result register at I+15, against 11 for a lane result, and the final adder's
+merged stage read -1.02 ns before repair, within the lane stages' -0.88 to -1.35 ns.
+
+The derivative has 107 clock gates, against 129 in ``vshader``.
+
+=======================  ===========  ===========
+Group of the 1.1 table   vshader_l2   vshader
+=======================  ===========  ===========
+Pipeline                 45           55
+Sequencer control        1            1
+Datapath stages          21           33
+Sequencer and fetch      8            8
+Free running             32           32
+=======================  ===========  ===========
+
+The 21 datapath gates are five for each lane, three for the first adder, one for the p0+p1 hold
+register, one for the final adder's register, five for the held results and one for the result
+register.
 
 The final adder's first stage, alignment and addition of p0+p1 and p2+p3 in one cycle, is the stage
 that the derivative adds to the datapath's timing. It is timed like every other path, with no
