@@ -30,7 +30,8 @@ set scan_flops {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-set threads 8
+# FLOW_THREADS lowers the thread count where other jobs share the machine.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # PATHS
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -95,3 +96,10 @@ set place_density 0.60
 set capacitance_scale(slow) 1.12
 set capacitance_scale(typical) 1.0
 set capacitance_scale(fast) 0.88
+
+# DERIVATIVE
+# FLOW_VARIANT names a derivative, such as l2 for vshader_l2, whose settings in flow/VARIANT/ follow
+# and override these.
+if {[info exists ::env(FLOW_VARIANT)]} {
+    source flow/$::env(FLOW_VARIANT)/settings.tcl
+}
