@@ -11,6 +11,13 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 [ -f "$netlist" ] || { echo "FAIL reset check: $netlist does not exist"; exit 1; }
 mkdir -p "$build"
 
+# BENCH
+# The bench instantiates vshader. A derivative's netlist, whose top DESIGN_JSON names, takes its place
+# in a copy of the bench.
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "${DESIGN_JSON:-$root/design.json}")
+sed "s/^  vshader dut /  $top dut /" "$root/tb/scan/vs_reset_x_tb.sv" > "$build/vs_reset_x_tb.sv"
+grep -q "^  $top dut " "$build/vs_reset_x_tb.sv" || { echo "FAIL reset check: no instance of $top in the bench"; exit 1; }
+
 # Four states from power-up: every register and SRAM word starts unknown.
 cat > "$build/files.f" <<FILES
 -nospecify
@@ -22,7 +29,7 @@ $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $netlist
-$root/tb/scan/vs_reset_x_tb.sv
+$build/vs_reset_x_tb.sv
 FILES
 
 status=0

@@ -14,6 +14,13 @@ for file in "$netlist" "$chains"; do
 done
 mkdir -p "$build"
 
+# BENCH
+# The bench instantiates vshader. A derivative's netlist, whose top DESIGN_JSON names, takes its place
+# in a copy of the bench.
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "${DESIGN_JSON:-$root/design.json}")
+sed "s/^  vshader dut /  $top dut /" "$root/tb/scan/vs_scan_flush_tb.sv" > "$build/vs_scan_flush_tb.sv"
+grep -q "^  $top dut " "$build/vs_scan_flush_tb.sv" || { echo "FAIL scan flush: no instance of $top in the bench"; exit 1; }
+
 python3 "$root/tb/scan/scan_chains.py" "$chains" "$build/scan_chains.svh"
 
 # The netlist runs from X in four states with the kit's cell models, their zero delays off.
@@ -28,7 +35,7 @@ $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $netlist
-$root/tb/scan/vs_scan_flush_tb.sv
+$build/vs_scan_flush_tb.sv
 FILES
 
 status=0
