@@ -12,10 +12,10 @@ set pin_edges {
     north {ring_in_ ring_out_}
     south {clk rst_n ring_clk ring_rst_n scan_ test_mode}
 }
-set limits_file signoff/vshader.limits.toml
 
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/8_detail.def"}]
 set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/vshader.limits.toml"}]
 set failures 0
 
 proc verdict {name passed text} {
