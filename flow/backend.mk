@@ -45,15 +45,16 @@ stall-run: $(STALL_NETLIST)
 # Each corner's Liberty and SPEF come from a session of their own. The slow session also writes the
 # abstract and the netlist.
 HANDOFF := build/handoff
+HANDOFF_TOP ?= vshader
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SDC := constraints/vshader.sdc constraints/vshader_shift.sdc
-HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).spef)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).spef)
 STA ?= sta
 
 .PHONY: handoff handoff-check
 
-handoff: $(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v $(HANDOFF)/vshader.gds $(HANDOFF_SPEF) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vshader_$(corner).lib) \
+handoff: $(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/$(HANDOFF_TOP).v $(HANDOFF)/$(HANDOFF_TOP).gds $(HANDOFF_SPEF) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib) \
     $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC))) net-report
 
 $(HANDOFF)/views.sums: TOOL_VERSION = $(PNR_VERSION)
@@ -62,13 +63,13 @@ $(HANDOFF)/views.sums: $(FLOW)/final.odb flow/handoff.tcl flow/settings.tcl cons
 	@(echo "$(TOOL_VERSION)"; sha256sum $(filter-out FORCE,$^)) > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-$(HANDOFF)/vshader_%.lib $(HANDOFF)/vshader_%.spef: $(HANDOFF)/views.sums
+$(HANDOFF)/$(HANDOFF_TOP)_%.lib $(HANDOFF)/$(HANDOFF_TOP)_%.spef: $(HANDOFF)/views.sums
 	HANDOFF_CORNER=$* HANDOFF_BUILD=$(HANDOFF) FLOW_BUILD=$(FLOW) $(PNR) flow/handoff.tcl > $(HANDOFF)/logs/$*.log 2>&1 || (tail -30 $(HANDOFF)/logs/$*.log; exit 1)
 	@grep -A2 "^VIEWS" $(HANDOFF)/logs/$*.log
 
-$(HANDOFF)/vshader.lef $(HANDOFF)/vshader.v: $(HANDOFF)/vshader_slow_1p08V_125C.lib
+$(HANDOFF)/$(HANDOFF_TOP).lef $(HANDOFF)/$(HANDOFF_TOP).v: $(HANDOFF)/$(HANDOFF_TOP)_slow_1p08V_125C.lib
 
-$(HANDOFF)/vshader.gds: $(FLOW)/final.gds
+$(HANDOFF)/$(HANDOFF_TOP).gds: $(FLOW)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -82,7 +83,7 @@ $(HANDOFF)/%.sdc: constraints/%.sdc constraints/vshader_common.sdc flow/handoff_
 # of views to check.
 HANDOFF_CHECKED ?= $(HANDOFF)
 handoff-check: handoff flow-check $(FLOW)/final.def
-	CHECK_DEF=$(FLOW)/final.def CHECK_LEF=$(HANDOFF)/vshader.lef $(OPENROAD) -no_init -exit scripts/check_abstract.tcl
-	HANDOFF_BUILD=$(HANDOFF) $(STA) -no_init -exit scripts/check_timing_views.tcl
-	STA=$(STA) scripts/check_handoff.sh $(HANDOFF_CHECKED) $(FLOW)/logs/check_flow.log > $(HANDOFF)/logs/check.log 2>&1; \
+	CHECK_DEF=$(FLOW)/final.def CHECK_LEF=$(HANDOFF)/$(HANDOFF_TOP).lef $(OPENROAD) -no_init -exit scripts/check_abstract.tcl
+	HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_BUILD=$(HANDOFF) $(STA) -no_init -exit scripts/check_timing_views.tcl
+	HANDOFF_TOP=$(HANDOFF_TOP) STA=$(STA) scripts/check_handoff.sh $(HANDOFF_CHECKED) $(FLOW)/logs/check_flow.log > $(HANDOFF)/logs/check.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|HANDOFF)" $(HANDOFF)/logs/check.log; exit $$status

@@ -25,12 +25,12 @@ read_db $build_dir/final.odb
 # Neither depends on the corner, and only the slow session writes them. Every layer that the block
 # uses is closed over the whole die, because the chip crosses it on TopMetal2 alone.
 if {$corner eq $slow_corner} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/vshader.lef
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff_dir/vshader.v
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff_dir/$top.v
 }
 
 # PARASITICS
-set spef $handoff_dir/vshader_$corner.spef
+set spef $handoff_dir/${top}_$corner.spef
 restore_via_resistance
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -46,4 +46,4 @@ set_propagated_clock [all_clocks]
 puts "VIEWS $corner"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name vshader_$corner $handoff_dir/vshader_$corner.lib
+write_timing_model -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib

@@ -18,7 +18,7 @@ foreach corner $corners {
 }
 read_db $build_dir/final.odb
 foreach corner $corners {
-    read_spef -corner $corner $handoff_dir/vshader_$corner.spef
+    read_spef -corner $corner $handoff_dir/${top}_$corner.spef
 }
 
 # PROJECT CONSTRAINTS

@@ -95,7 +95,7 @@ l2: $(L2_FLOW)/final.gds
 # CHECKS
 # The project's own checks run on the derivative's database, netlist and sources as on those of 1.0,
 # in a second make that takes its results as they stand. The stall run belongs to the bench work.
-L2_MAKE = $(L2_ENV) $(MAKE) --no-print-directory FLOW=$(L2_FLOW) HANDOFF=$(L2_HANDOFF) \
+L2_MAKE = $(L2_ENV) $(MAKE) --no-print-directory FLOW=$(L2_FLOW) HANDOFF=$(L2_HANDOFF) HANDOFF_TOP=vshader_l2 \
     DESIGN_JSON=$(L2_SRC)/design.json EQUIV_BUILD=$(L2)/equiv CHECK_LIMITS=signoff/vshader_l2.limits.toml \
     $(foreach file,final.odb final.def final.v final.gds scan_chains.txt synth.v,-o $(L2_FLOW)/$(file))
 L2_CHECKS := flow-check check-floorplan equiv clock-report scan-flush reset-check net-report handoff-check

@@ -1,6 +1,6 @@
 set mode $::env(HANDOFF_MODE)
 set sdc $mode.sdc
-set top vshader
+set top [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "vshader"}]
 set corners {slow_1p08V_125C fast_1p32V_m40C}
 set tolerance 0.010                            ;# ns, against the flow's own figures
 set failures 0

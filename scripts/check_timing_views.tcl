@@ -1,6 +1,6 @@
 set handoff_dir [expr {[info exists ::env(HANDOFF_BUILD)] ? $::env(HANDOFF_BUILD) : "build/handoff"}]
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
-set top vshader
+set top [expr {[info exists ::env(HANDOFF_TOP)] ? $::env(HANDOFF_TOP) : "vshader"}]
 set output_load 0.020                          ;# pF, as on the varying stream
 set failures 0
 
