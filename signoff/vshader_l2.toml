@@ -1,0 +1,74 @@
+include = ["signoff/vshader_l2.limits.toml", "$power"]
+design = "build/l2/src/design.json"
+# A flat block with twelve SRAMs takes several times the default tool time-outs.
+patience = 3
+
+[files]
+synth = "build/l2/flow/synth.v"
+def = "build/l2/flow/final.def"
+gds = "build/l2/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vshader.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vshader_shift.sdc"]
+
+# MACROS
+# The platform's single-port Liberty files give A_DOUT a capacitance limit of 6.4e-14 pF, so those two
+# take the kit's views, whose limit is 0.064 pF.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan, and the chains are stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_request_wr.wr_gray", "u_ring.u_request_rd.rd_gray", "u_ring.u_response_wr.wr_gray", "u_ring.u_response_rd.rd_gray"]
+reason = "Gray-coded pointers of the request and response FIFOs between ring_clk and clk, one bit changing per push or pop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_request_wr.g_entry*", "u_ring.u_response_wr.g_entry*"]
+reason = "FIFO words, read only once the write pointer that covers them has passed the reader's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through two-flop synchronizers on the clock of every domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the registers take the resets straight from the pins, which the tester holds inactive while shifting"
+
+# DECKS
+# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out; they took 87
+# minutes on one core here.
+[decks]
+extra_rules = false
+
+# The chip's feed points on the derivative's own straps.
+[vars]
+power = "signoff/vshader_l2_power.toml"
