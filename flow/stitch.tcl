@@ -82,7 +82,8 @@ if {![llength $first_stages]} {
 }
 
 # SYNCHRONIZER PAIRS
-# A first stage must drive the D pin of exactly one flop, its second stage, and nothing else.
+# A first stage must drive the D pin of exactly one scan flop, its second stage, and nothing else.
+# Repair may have sized the two stages apart.
 foreach inst $first_stages {
     set loads {}
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -91,7 +92,8 @@ foreach inst $first_stages {
         }
     }
     set load [lindex $loads 0]
-    if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D" || [[$load getInst] getMaster] ne [$inst getMaster]} {
+    if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D"
+        || [[[$load getInst] getMaster] findMTerm SCD] eq "NULL"} {
         error "synchronizer stage [$inst getName] does not feed a single second stage"
     }
     set second [$load getInst]
@@ -391,7 +393,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
             lassign [centre_of $inst] x1 y1
             set hop [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             set scan_wire [expr {$scan_wire + $hop}]
-            if {$hop > $hop_limit} {
+            # A first stage's Q feeds its second stage alone, so that hop is never buffered.
+            if {$hop > $hop_limit && ![info exists follower([$previous_inst getName])]} {
                 set previous [hop_buffer $previous $previous_inst]
             }
         }
