@@ -118,5 +118,29 @@ foreach copy {a b} {
     odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
 }
 
+# CHANNEL MOUTHS
+# Where a register-file channel opens into the centre, a partial blockage thins the logic, so that the
+# read and write wires of both rows have room to leave the channel. Only a design that sets
+# mouth_depth gets one.
+if {[info exists mouth_depth]} {
+    foreach copy {a b} {
+        foreach {lower upper} {x y z w} {
+            set below [$bank($copy,$lower) getBBox]
+            set above [$bank($copy,$upper) getBBox]
+            set margin [expr {round($mouth_margin * $micron)}]
+            set depth [expr {round($mouth_depth * $micron)}]
+            if {$copy eq "a"} {
+                set x0 [$below xMax]
+                set x1 [expr {$x0 + $depth}]
+            } else {
+                set x1 [$below xMin]
+                set x0 [expr {$x1 - $depth}]
+            }
+            set mouth [odb::dbBlockage_create $block $x0 [expr {[$below yMax] - $margin}] $x1 [expr {[$above yMin] + $margin}]]
+            $mouth setMaxDensity $mouth_density
+        }
+    }
+}
+
 report_stage 2_macros
 save_stage 2_macros
