@@ -192,3 +192,39 @@ and routing stages.
      - 1.202
      - 63.6%
      - `14-release.rst <14-release.rst>`_
+   * - 15
+     - 55a78ab
+     - vshader_l2 (RTL 2daa6fc), detailed placement on the estimated core
+     - 41,037 synth.
+     - -0.075
+     - -0.075
+     - --
+     - --
+     - --
+     - 0.869
+     - 65.2%
+     - `15-l2-first-pass.rst <15-l2-first-pass.rst>`_
+   * - 15
+     - 3054956
+     - vshader_l2 (RTL 2daa6fc), sign-off, bench not adapted
+     - 54,312
+     - +0.147
+     - 0
+     - +0.112
+     - 4 to 0
+     - 0
+     - 0.925
+     - 63.5%
+     - `15-l2-first-pass.rst <15-l2-first-pass.rst>`_
+   * - 15
+     - 3054956
+     - vshader_l2 (RTL 421016c), sign-off, bench not adapted
+     - 54,264
+     - +0.207
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 0.921
+     - 63.4%
+     - `15-l2-first-pass.rst <15-l2-first-pass.rst>`_
