@@ -33,7 +33,6 @@ l2-src: $(L2_SRC)/design.json
 # would repeat those of the 1.0 flow, so they stand only in the first.
 L2_ENV := FLOW_VARIANT=l2 FLOW_BUILD=$(L2_FLOW)
 L2_COMMON := $(FLOW_COMMON) flow/l2/settings.tcl
-L2_MACROS := $(firstword $(wildcard flow/l2/macros.tcl) flow/macros.tcl)
 L2_HANDOFF := $(L2)/handoff
 
 ifneq ($(FLOW),$(L2_FLOW))
@@ -57,7 +56,7 @@ $(L2_FLOW)/$(1).odb $(L2_FLOW)/$(1).def $(4) &: $(L2_FLOW)/$(1).sums
 endef
 
 $(eval $(call l2_stage,1_floorplan,flow/floorplan.tcl,$(L2_FLOW)/synth.v))
-$(eval $(call l2_stage,2_macros,$(L2_MACROS),$(L2_FLOW)/1_floorplan.odb))
+$(eval $(call l2_stage,2_macros,flow/macros.tcl,$(L2_FLOW)/1_floorplan.odb))
 $(eval $(call l2_stage,3_pins,flow/pins.tcl,$(L2_FLOW)/2_macros.odb))
 $(eval $(call l2_stage,4_scan,flow/scan.tcl,$(L2_FLOW)/3_pins.odb))
 $(eval $(call l2_stage,5_grid,flow/grid.tcl,$(L2_FLOW)/4_scan.odb))
@@ -94,7 +93,8 @@ l2: $(L2_FLOW)/final.gds
 
 # CHECKS
 # The project's own checks run on the derivative's database, netlist and sources as on those of 1.0,
-# in a second make that takes its results as they stand. The stall run belongs to the bench work.
+# in a second make that takes its results as they stand. The stall run is not among them, since it
+# needs the derivative's bench.
 L2_MAKE = $(L2_ENV) $(MAKE) --no-print-directory FLOW=$(L2_FLOW) HANDOFF=$(L2_HANDOFF) HANDOFF_TOP=vshader_l2 \
     DESIGN_JSON=$(L2_SRC)/design.json EQUIV_BUILD=$(L2)/equiv CHECK_LIMITS=signoff/vshader_l2.limits.toml \
     $(foreach file,final.odb final.def final.v final.gds scan_chains.txt synth.v,-o $(L2_FLOW)/$(file))
