@@ -259,3 +259,49 @@ STATUS now reads busy in the cycle that reports an error, so the first read that
 error also shows its code and PC. In 1.0 and 1.1 one read can show idle with the code of the last
 error before it, or none, so a host of those releases that polls STATUS until idle reads it once more.
 
+
+Derivative vshader_l2
+---------------------
+
+``vshader_l2`` is the shader at LANES = 2 (specification, "Derivative vshader_l2 (LANES = 2)"). The
+chip takes it in place of ``vshader`` when half the vertex rate is enough, and the program, the ring
+map, the stream protocol and every port stay as they are. A batch takes 32 core cycles for each
+instruction, so with the streams open the block runs 0.5 vertex instructions per cycle, and vertex
+fetch and primitive assembly see a word every second cycle at most in steady flow. It carries the
+function of release 1.2.
+
+It is a flat hard macro of 2334.72 x 1803.06 um (4.210 mm²), with the core 2314.56 x 1780.38 um, 10
+um inside the die on each side. The layers, the supply straps' width and pitch, and the clock and
+port budgets are those of ``vshader``. The figures below come from the routed database of run 15.
+
+=================================  =====  ========  ================================================
+Ports                              Edge   Layer     Position, um from the die's lower left corner
+=================================  =====  ========  ================================================
+``attr_data``, ``attr_ready``,     west   Metal3    y = 1087.38 to 1354.50 for the data at a 2.1 um
+``attr_valid``                                      pitch, then ``attr_ready`` at 1356.6 and
+                                                    ``attr_valid`` at 1358.7
+``vary_*``                         east   Metal3    the same y positions as the attribute pins
+``ring_in_*``, ``ring_out_*``      north  Metal2    x = 817.44 to 1517.28 at a 5.42 um pitch,
+                                                    ``ring_in_data`` first and ``ring_out_valid``
+                                                    last
+``scan_in``, resets, clocks,       south  Metal2    x = 967.2 to 1357.0 at a 10 um pitch, ``clk``
+``scan_en``, ``test_mode``,                         at 1167.36
+``scan_out``
+=================================  =====  ========  ================================================
+
+Every pin keeps its edge and layer, but all move along their edges, so the chip's routes to the block
+are drawn again for the derivative.
+
+``VDD`` and ``VSS`` are TopMetal1 straps 3 um wide, VSS at x = 40.08 um and VDD at x = 77.88 um, then
+every 75.6 um, 31 VSS and 30 VDD straps. Sign-off feeds them where a TopMetal2 pair every 180 um would
+cross them (signoff/vshader_l2_power.toml, written by scripts/power_sources.py).
+
+The clock enters at the south centre as in ``vshader``. At the slow corner the registers' mean clock
+arrival is 2.19 ns, the insertion delay over all sinks at most 2.32 ns, and the skew over all sinks
+0.56 ns, the SRAM clocks leading the mean by 0.24 to 0.43 ns (``make clock-report`` on run 15). The
+neighbours balance their trees to that mean arrival, as for ``vshader``.
+
+Scan has the seventeen chains of ``vshader``, 447 or 448 flops on each ``clk`` chain and 542 on the
+``ring_clk`` chain. ``make l2-checks`` writes the hand-off views into build/l2/handoff/ under the
+name ``vshader_l2`` (LEF, Liberty and SPEF for each corner, netlist, GDS, the two constraint files and
+the net report) and checks them alone, as for ``vshader``.

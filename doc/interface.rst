@@ -172,3 +172,24 @@ CTRL write setting the run bit during HALT    kept; from 1.2 the next batch star
 Store access or START_PC write during HALT    accepted, as while idle; the next batch runs the
                                               new contents
 ============================================  ==================================================
+
+Derivative vshader_l2
+---------------------
+
+``vshader_l2`` has the ports, clocks, budgets, resets, stream protocol, ring flits, address map and
+meeting rules of ``vshader`` release 1.2, as given above. Only these differ:
+
+===================================  ===============================================================
+Item                                 vshader_l2
+===================================  ===============================================================
+Module and cell name                 ``vshader_l2``
+Rate                                 32 core cycles for each instruction of a batch, 0.5 vertex
+                                     instructions per cycle with the streams open; IN takes and OUT
+                                     gives at most one word every two cycles in steady flow
+Pin positions                        the same edges and layers, at positions along each edge that
+                                     the integration notes give
+===================================  ===============================================================
+
+The order of the stream words, the outcome of every request and the values written are those of
+``vshader``. A program gives the same varying words on both, and the cycles at which they appear
+follow from the rate.

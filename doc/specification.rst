@@ -907,6 +907,29 @@ of a pass that writes component k (`Write slots`_). The instruction and constant
 as in ``vshader``, in slots 0 to 3 of the 32. The counts of each gate group are those of the
 derivative's RTL, given in `Derivative sizing`_.
 
+Derivative floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of ``vshader``: a core at 62% utilization and 1.3:1 from the placed
+area. The first core came from the estimate, 2260 x 1740 um. Its placement held 2.561 mm² of cells
+and SRAM, so 62% gives 4.13 mm² of core, 2317 x 1782.5 um at 1.3:1, which we take as 471 rows and
+4822 sites: a core of 2314.56 x 1780.38 um (1.3000:1) with 10 um to the die edge on each side.
+
+The twelve SRAMs keep their places relative to the edges. Copy A stands on the west edge and copy B
+on the east, one row for each component from the south edge up (x and z mirrored), with 82.63 um
+channels between x and y and between z and w, and y and z 10.81 um apart. The constant and
+instruction stores stand in the north corners with the 100.46 um fetch channel between them. The
+SRAMs then take 41% of the core, against 37% in ``vshader``, and the register-file columns leave a
+centre 943 um wide for the two lanes, against 1,062 um. The band between the register file and the
+stores is 313 um high and holds the stream FIFOs, and the store stacks leave 745 um between them for
+the sequencer, the ring node and the clock trunk.
+
+With half the lanes, the placer packed the operand logic against the mouths of the register-file
+channels, where the capture registers' wires leave them, and the first global route overflowed
+there (run 15). The placement density is held to 30% for 140 um in front of each channel mouth, 20
+um above and below it. The pins stand on the edges of ``vshader``, at positions that the integration
+notes give.
+
 Derivative sizing
 ~~~~~~~~~~~~~~~~~
 
