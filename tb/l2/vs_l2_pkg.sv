@@ -1,0 +1,887 @@
+package vs_l2_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vs_asm_pkg::*;
+  import vs_bench_pkg::*;
+  import vs_env_pkg::*;
+  import vs_model_pkg::vs_writes_result;
+
+  // PROBE REGISTRY
+  // Filled by the probes on the kit's register-file macros and on the clock-gate cell of the
+  // copy-A read address registers, which opens at every advancing edge while a slot is in flight.
+  string       sram_paths[$];
+  string       unparsed[$];
+  int          advance_gates = 0;
+  int unsigned advance_pulses = 0;
+
+  // accesses since the last falling clk edge
+  bit          access_write[$];
+  int          access_sram[$];
+  logic [8:0]  access_addr[$];
+
+  function automatic bit has_text(string name, string part);
+    for (int i = 0; i + part.len() <= name.len(); i++)
+      if (name.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // copy * 4 + component, or -1 for a path that names neither
+  function automatic int add_sram(string path);
+    int component;
+
+    component = -1;
+    for (int k = 0; k < 4; k++)
+      if (has_text(path, $sformatf("g_component[%0d]", k)))
+        component = k;
+    if (component < 0 || !(has_text(path, "u_copy_a") || has_text(path, "u_copy_b"))) begin
+      unparsed.push_back(path);
+      return -1;
+    end
+    sram_paths.push_back(path);
+    return (has_text(path, "u_copy_b") ? 4 : 0) + component;
+  endfunction
+
+  function automatic bit add_gate(string path);
+    if (!has_text(path, "u_regfile.u_gate_addr_a."))
+      return 1'b0;
+    advance_gates++;
+    return 1'b1;
+  endfunction
+
+  function automatic void sram_access(int id, bit write, logic [8:0] addr);
+    if (id < 0)
+      return;
+    access_write.push_back(write);
+    access_sram.push_back(id);
+    access_addr.push_back(addr);
+  endfunction
+
+  // READ-TO-WRITE DISTANCE
+  // Every register write of vertex v is paired with the reads of vertex v in the 31 advancing
+  // edges before it, which are those of the same instruction: the same vertex of the previous
+  // instruction reads 32 edges earlier. Pass 0 reads at edge I+2 and pass 1 at I+3; x and y of a
+  // lane result are written at I+16, z and w at I+17, a dot product at I+16 and a scalar result at
+  // I+17. So a write of x or y is at most 14 advancing edges after the first read, a write of z or
+  // w at most 14 after the last, a dot product at most 14 after the first, and a scalar result
+  // at most 14 after its single read. Where the destination register names one opcode in the
+  // programs that the bench has announced, the opcode's own rule applies; elsewhere the rule of
+  // the component.
+  localparam int LIMIT  = 14;
+  localparam int WINDOW = 31;
+
+  localparam int KIND_LANE   = 0;
+  localparam int KIND_DOT    = 1;
+  localparam int KIND_SCALAR = 2;
+
+  function automatic int kind_of(logic [5:0] op);
+    if (op == OP_DP3 || op == OP_DP4)
+      return KIND_DOT;
+    if (op >= OP_RCP && op <= OP_LG2)
+      return KIND_SCALAR;
+    return KIND_LANE;
+  endfunction
+
+  class vs_distance_monitor;
+    string       problems[$];
+    int          shown;
+    longint      edges;              // advancing edges since the last core reset
+    int unsigned seen_pulses;
+    longint      reads[16][$];       // advancing edge of each read, by vertex
+    int          op_of[int];         // destination register: opcode, or -1 for several
+    longint      judged;
+    longint      unread;             // writes with no read in their instruction
+    longint      stalled;            // edges without advance, with an access at most 16 back
+    longint      last_access;
+    int          checked_op[int];
+    int          worst_op[int];
+    bit          started;
+
+    function new();
+      last_access = -100;
+    endfunction
+
+    function void note(string message);
+      if (shown < 10)
+        problems.push_back({"read-to-write distance: ", message});
+      shown++;
+    endfunction
+
+    // The opcode of every instruction that writes a register, by destination
+    function void announce(vs_program p);
+      op_of.delete();
+      foreach (p.code[i]) begin
+        logic [5:0] op;
+        int dst;
+
+        op = p.code[i][127:122];
+        dst = int'(p.code[i][121:117]);
+        if (!vs_writes_result(op) || op == OP_IN || p.code[i][116:113] == 4'd0)
+          continue;
+        if (op_of.exists(dst) && op_of[dst] != int'(op))
+          op_of[dst] = -1;
+        else
+          op_of[dst] = int'(op);
+      end
+    endfunction
+
+    function void judge(int component, logic [8:0] addr);
+      int vertex;
+      int reg_number;
+      longint first;
+      longint last;
+      longint distance;
+      int op;
+      int kind;
+      string what;
+
+      vertex = int'(addr[8:5]);
+      reg_number = int'(addr[4:0]);
+      first = -1;
+      last = -1;
+      foreach (reads[vertex][i])
+        if (reads[vertex][i] < edges && edges - reads[vertex][i] <= WINDOW) begin
+          if (first < 0)
+            first = reads[vertex][i];
+          last = reads[vertex][i];
+        end
+      if (first < 0) begin
+        unread++;
+        return;
+      end
+      op = op_of.exists(reg_number) ? op_of[reg_number] : -1;
+      kind = op >= 0 ? kind_of(6'(op)) : KIND_LANE;
+      if (kind == KIND_DOT || (kind == KIND_LANE && component < 2))
+        distance = edges - first;
+      else
+        distance = edges - last;
+      what = op >= 0 ? $sformatf("opcode %02h", op) : "an instruction";
+      if (kind == KIND_SCALAR && first != last)
+        note($sformatf("%s writing r%0d of vertex %0d read the register file in both passes (edges %0d and %0d), where pass 0 of a scalar operation reads nothing",
+                       what, reg_number, vertex, first, last));
+      if (distance > LIMIT)
+        note($sformatf("%s writes component %0d of r%0d for vertex %0d %0d advancing edges after the read it depends on (reads %0d and %0d edges back), more than %0d",
+                       what, component, reg_number, vertex, distance, edges - first, edges - last,
+                       LIMIT));
+      judged++;
+      if (op >= 0) begin
+        if (!checked_op.exists(op)) begin
+          checked_op[op] = 0;
+          worst_op[op] = 0;
+        end
+        checked_op[op]++;
+        if (distance > worst_op[op])
+          worst_op[op] = int'(distance);
+      end
+    endfunction
+
+    // Called at every falling clk edge for the rising edge before it.
+    function void core_edge(bit quiet);
+      bit advanced;
+
+      advanced = advance_pulses != seen_pulses;
+      seen_pulses = advance_pulses;
+      if (!started) begin
+        started = 1'b1;
+        if (advance_gates != 1)
+          note($sformatf("%0d clock gates of the copy-A read addresses bound, one expected",
+                         advance_gates));
+        if (sram_paths.size() != 8 || unparsed.size() > 0)
+          note($sformatf("%0d register-file macros bound, 8 expected%s", sram_paths.size(),
+                         unparsed.size() > 0 ? {", not placed: ", unparsed[0]} : ""));
+      end
+      if (quiet) begin
+        foreach (reads[v])
+          reads[v].delete();
+        access_write.delete();
+        access_sram.delete();
+        access_addr.delete();
+        last_access = -100;
+        return;
+      end
+      if (advanced)
+        edges++;
+      else if (edges - last_access <= 16)
+        stalled++;
+
+      // writes first: a read at this edge belongs to another vertex or a later instruction
+      foreach (access_write[i])
+        if (access_write[i]) begin
+          judge(access_sram[i] % 4, access_addr[i]);
+          last_access = edges;
+        end
+      foreach (access_write[i])
+        if (!access_write[i]) begin
+          int vertex;
+
+          vertex = int'(access_addr[i][8:5]);
+          if (reads[vertex].size() == 0 || reads[vertex][$] != edges)
+            reads[vertex].push_back(edges);
+          last_access = edges;
+        end
+      access_write.delete();
+      access_sram.delete();
+      access_addr.delete();
+      foreach (reads[v])
+        while (reads[v].size() > 0 && edges - reads[v][0] > WINDOW)
+          void'(reads[v].pop_front());
+    endfunction
+
+    function string summary();
+      string text;
+
+      text = $sformatf("%0d register writes judged, %0d with no read, %0d stalled edges with a slot in flight",
+                       judged, unread, stalled);
+      foreach (checked_op[op])
+        text = {text, $sformatf("; %02h: %0d writes, at most %0d", op, checked_op[op],
+                                worst_op[op])};
+      return text;
+    endfunction
+  endclass
+
+  // DIRECTED CASES OF THE DERIVATIVE
+  class vs_l2_env extends vs_env;
+
+    vs_distance_monitor distance = new();
+
+    function new(virtual vs_bench_if vif);
+      super.new(vif);
+    endfunction
+
+    function void distance_edge();
+      if (!checks_on)
+        return;
+      distance.core_edge(core_quiet);
+      while (distance.problems.size() > 0)
+        fail(distance.problems.pop_front());
+    endfunction
+
+    // Loads a program and tells the distance check its opcodes.
+    task load_watched(vs_program p);
+      load_program(p);
+      distance.announce(p);
+    endtask
+
+    task run_watched(vs_program p, int n);
+      distance.announce(p);
+      run_program(p, n);
+    endtask
+
+    virtual task run_other_test(string name);
+      case (name)
+        "distance": test_distance();
+        "swizzle":  test_swizzle();
+        "dot":      test_dot();
+        "branch":   test_branch();
+        "starve":   test_starve();
+        "streams":  test_streams();
+        "drain":    test_drain();
+        default:    fail($sformatf("unknown test '%s'", name));
+      endcase
+      $display("distance check: %s", distance.summary());
+    endtask
+
+    // READ-TO-WRITE DISTANCE
+    // Straight-line programs in which every instruction writes a register of its own, so that
+    // the check knows the opcode of every write. Each opcode from MOV to LG2 appears at least
+    // twice, with random sources, swizzles and masks, under random stalls.
+    function vs_program distance_program(int index);
+      vs_program p;
+      logic [5:0] ops[$];
+
+      p = new($sformatf("distance %0d", index), 0);
+      p.in_(0);
+      p.in_(1);
+      foreach (ALU_OPS[i])
+        ops.push_back(ALU_OPS[i]);
+      foreach (ALU_OPS[i])
+        if (i % 3 == index % 3 || ALU_OPS[i] == OP_DP3 || ALU_OPS[i] == OP_DP4
+            || ALU_OPS[i] == OP_RCP || ALU_OPS[i] == OP_MAD)
+          ops.push_back(ALU_OPS[i]);
+      for (int i = ops.size() - 1; i > 0; i--) begin
+        int j;
+        logic [5:0] swap;
+
+        j = rng.range(0, i);
+        swap = ops[i];
+        ops[i] = ops[j];
+        ops[j] = swap;
+      end
+      while (ops.size() > 29)
+        void'(ops.pop_back());
+      foreach (ops[i]) begin
+        int dst;
+        logic [127:0] word;
+
+        dst = 2 + i;
+        word = alu(ops[i], 5'(dst), random_wmask(rng), 5'(rng.range(0, dst - 1)),
+                   5'(rng.range(0, dst - 1)), 8'(rng.range(21, 127)), random_src(rng),
+                   random_src(rng), random_src(rng), 1'b0, 2'(rng.range(0, 3)));
+        // the scalar and dot-product rules need a register source
+        if (kind_of(ops[i]) != KIND_LANE && word[91:90] >= SEL_C)
+          word[91:90] = 2'(rng.range(0, 1));
+        p.add(word);
+        if (rng.chance(25))
+          p.out_reg(rng.range(0, dst));
+      end
+      p.out_reg(30);
+      p.finish();
+      return p;
+    endfunction
+
+    task test_distance();
+      logic [5:0] needed[$];
+
+      bring_up();
+      attr_special_percent = 10;
+      attr_on_percent = 70;
+      attr_gap_percent = 2;
+      attr_gap_max = 40;
+      vary_on_percent = 60;
+      vary_gap_percent = 2;
+      vary_gap_max = 40;
+      for (int k = 0; k < 6; k++) begin
+        vs_program p;
+
+        p = distance_program(k);
+        load_watched(p);
+        run_program(p, 3);
+      end
+      foreach (ALU_OPS[i])
+        if (!distance.checked_op.exists(int'(ALU_OPS[i])) || distance.checked_op[int'(ALU_OPS[i])] < 16)
+          fail($sformatf("distance check: opcode %02h was judged on %0d writes, 16 at least wanted",
+                         ALU_OPS[i], distance.checked_op.exists(int'(ALU_OPS[i]))
+                                     ? distance.checked_op[int'(ALU_OPS[i])] : 0));
+      if (distance.stalled < 50)
+        fail($sformatf("distance check: only %0d stalled edges with a slot in flight",
+                       distance.stalled));
+    endtask
+
+    // SWIZZLES THAT READ THE DESTINATION
+    // Each instruction reads the register that it writes, through either copy and with a swizzle
+    // that takes pass 1's components from pass 0's and the other way round. Pass 1 must read the
+    // old value, so a write of pass 0 that came first would change z and w.
+    task test_swizzle();
+      vs_program p;
+
+      bring_up();
+      attr_special_percent = 5;
+      p = new("swizzle", 0);
+      for (int r = 1; r <= 4; r++)
+        p.in_(r);
+      for (int r = 5; r <= 12; r++)
+        p.mov_reg(r, (r - 1) % 4 + 1);
+      p.add(alu(OP_MOV, 5'd1, ALL, 5'd1, 5'd0, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0))));
+      p.add(alu(OP_MOV, 5'd2, ALL, 5'd0, 5'd2, 8'd0, src(SEL_B, swizzle(2, 3, 0, 1))));
+      p.add(alu(OP_MAD, 5'd3, ALL, 5'd3, 5'd3, 8'd17, src(SEL_A, swizzle(1, 0, 3, 2)),
+                src(SEL_B, swizzle(2, 3, 0, 1), 1'b1), src(SEL_C)));
+      p.add(alu(OP_ADD, 5'd4, 4'b1100, 5'd4, 5'd4, 8'd0, src(SEL_A, swizzle(0, 1, 0, 1)),
+                src(SEL_B, swizzle(2, 2, 3, 3))));
+      p.add(alu(OP_DP4, 5'd5, ALL, 5'd5, 5'd5, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0)),
+                src(SEL_B)));
+      p.add(alu(OP_DP3, 5'd6, 4'b0110, 5'd6, 5'd0, 8'd18, src(SEL_A, swizzle(3, 3, 2, 0)),
+                src(SEL_C)));
+      p.add(alu(OP_RCP, 5'd7, ALL, 5'd7, 5'd0, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0)),
+                src(SEL_ZERO), src(SEL_ZERO), 1'b0, 2'd0));
+      p.add(alu(OP_RSQ, 5'd8, 4'b0011, 5'd0, 5'd8, 8'd0, src(SEL_B, XYZW, 1'b0, 1'b1),
+                src(SEL_ZERO), src(SEL_ZERO), 1'b0, 2'd3));
+      p.add(alu(OP_MIN, 5'd9, 4'b0001, 5'd9, 5'd9, 8'd0, src(SEL_A, splat(3)), src(SEL_B, splat(2))));
+      p.add(alu(OP_FRC, 5'd10, ALL, 5'd10, 5'd0, 8'd0, src(SEL_A, swizzle(2, 3, 0, 1), 1'b1)));
+      p.add(alu(OP_MOV, 5'd11, 4'b1010, 5'd11, 5'd0, 8'd0, src(SEL_A, swizzle(0, 0, 2, 2))));
+      p.add(alu(OP_SLT, 5'd12, ALL, 5'd12, 5'd12, 8'd0, src(SEL_A, swizzle(1, 0, 3, 2)),
+                src(SEL_B), src(SEL_ZERO), 1'b1, 2'd2));
+      // back to back on one register, each reading what the last one wrote
+      p.add(alu(OP_MOV, 5'd13, ALL, 5'd1, 5'd0, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0))));
+      p.add(alu(OP_MOV, 5'd13, ALL, 5'd13, 5'd0, 8'd0, src(SEL_A, swizzle(1, 0, 3, 2))));
+      p.add(alu(OP_MAD, 5'd13, ALL, 5'd13, 5'd13, 8'd16, src(SEL_B, swizzle(2, 3, 0, 1)),
+                src(SEL_C), src(SEL_A, swizzle(3, 3, 0, 0))));
+      p.add(alu(OP_DP4, 5'd13, 4'b1001, 5'd13, 5'd13, 8'd0, src(SEL_A), src(SEL_B, splat(3))));
+      p.add(alu(OP_EX2, 5'd13, 4'b0110, 5'd13, 5'd0, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0)),
+                src(SEL_ZERO), src(SEL_ZERO), 1'b0, 2'd0));
+      p.if_begin();
+      p.add(alu(OP_MOV, 5'd14, ALL, 5'd13, 5'd0, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0))));
+      p.else_begin();
+      p.add(alu(OP_MOV, 5'd14, ALL, 5'd12, 5'd0, 8'd0, src(SEL_A, swizzle(2, 3, 0, 1))));
+      p.if_end();
+      for (int r = 1; r <= 14; r++)
+        p.out_reg(r);
+      p.finish();
+      load_program(p);
+      run_program(p, 4);
+    endtask
+
+    // DOT PRODUCTS
+    // Signed zeros through both halves of DP3 and DP4, against results worked out from the
+    // number rules, then the same products with stalls that fall between the two passes.
+    function vs_program dot_program();
+      vs_program p;
+
+      p = new("dot products", 0);
+      p.in_(1);
+      p.in_(2);
+      p.add(alu(OP_DP4, 5'd3, ALL, 5'd1, 5'd2, 8'd0, src(SEL_A), src(SEL_B)));
+      p.in_(5);
+      p.add(alu(OP_DP3, 5'd4, ALL, 5'd1, 5'd2, 8'd0, src(SEL_A), src(SEL_B)));
+      p.out_reg(3);
+      p.add(alu(OP_DP4, 5'd6, ALL, 5'd2, 5'd1, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0)),
+                src(SEL_B, swizzle(3, 2, 1, 0), 1'b1)));
+      p.out_reg(4);
+      p.add(alu(OP_DP3, 5'd7, ALL, 5'd5, 5'd1, 8'd0, src(SEL_A), src(SEL_B, XYZW, 1'b1)));
+      p.out_reg(6);
+      p.out_reg(7);
+      p.finish();
+      return p;
+    endfunction
+
+    // a, b and the DP4 and DP3 of them by the number rules
+    logic [127:0] dot_a[$];
+    logic [127:0] dot_b[$];
+    logic [31:0]  dot4[$];
+    logic [31:0]  dot3[$];
+
+    function void dot_case(logic [127:0] a, logic [127:0] b, logic [31:0] d4, logic [31:0] d3);
+      dot_a.push_back(a);
+      dot_b.push_back(b);
+      dot4.push_back(d4);
+      dot3.push_back(d3);
+    endfunction
+
+    function void dot_cases();
+      localparam logic [31:0] PZ = 32'h0000_0000;
+      localparam logic [31:0] NZ = 32'h8000_0000;
+
+      // every product -0: -0 from both passes
+      dot_case(vec(-1.0, -1.0, -1.0, -1.0), '0, NZ, NZ);
+      dot_case({NZ, NZ, NZ, NZ}, vec(1.0, 2.0, 3.0, 4.0), NZ, NZ);
+      // pass 0 gives -0 and pass 1 +0, or the other way round: +0
+      dot_case(vec(-0.0, 0.0, -0.0, 5.0), vec(1.0, -1.0, 1.0, 0.0), PZ, NZ);
+      dot_case(vec(1.0, -1.0, 0.0, -1.0), vec(0.0, 0.0, -1.0, 0.0), PZ, PZ);
+      dot_case(vec(-1.0, 1.0, 1.0, 1.0), vec(0.0, -0.0, 0.0, 0.0), PZ, PZ);
+      // an exact cancellation in one pass is +0, which a -0 of the other pass keeps
+      dot_case(vec(2.0, -2.0, -1.0, 1.0), vec(3.0, 3.0, 0.0, 0.0), PZ, PZ);
+      dot_case(vec(-1.0, -1.0, 2.0, -2.0), vec(0.0, 0.0, 3.0, 3.0), PZ, 32'h40C0_0000);
+      // denormal products flush to zero of their own sign
+      dot_case({32'h0080_0000, 32'h8080_0000, 32'h8000_0001, 32'h0000_0001},
+               vec(-1.0, 1.0, 0.5, 0.5), PZ, NZ);
+      // each half is rounded on its own, so 2^30 + 1 loses the 1 before the final add
+      dot_case(vec(1073741824.0, 1.0, -1073741824.0, 0.0), vec(1.0, 1.0, 1.0, 1.0), PZ, PZ);
+      dot_case(vec(1.0, 1073741824.0, 1.0, -1073741824.0), vec(1.0, 1.0, 1.0, 1.0), PZ,
+               32'h4E80_0000);
+    endfunction
+
+    task test_dot();
+      vs_program p;
+      int code;
+      int unsigned err_pc;
+      int first;
+
+      bring_up();
+      attr_special_percent = 30;
+      p = dot_program();
+      load_watched(p);
+
+      // signed zeros: one case per vertex, the rest random
+      dot_cases();
+      for (int b = 0; b < 2; b++) begin
+        for (int operand = 0; operand < 3; operand++)
+          for (int v = 0; v < 16; v++) begin
+            int n;
+
+            n = b * 16 + v;
+            if (operand < 2 && n < dot_a.size())
+              attr_pool.push_back(operand == 0 ? dot_a[n] : dot_b[n]);
+            else
+              attr_pool.push_back(random_vec(rng, 30));
+          end
+      end
+      first = batch_number;
+      model_batches(p, p.base, 2, code, err_pc);
+      foreach (dot_a[n]) begin
+        bit found;
+
+        // OUT r3 is the first OUT and OUT r4 the second
+        found = 1'b0;
+        foreach (exp_q[j])
+          if (exp_q[j].batch == first + n / 16 && exp_q[j].index == n % 16) begin
+            found = 1'b1;
+            if (exp_q[j].word[31:0] !== dot4[n])
+              fail($sformatf("model: DP4 of dot case %0d gives %08h, the number rules give %08h",
+                             n, exp_q[j].word[31:0], dot4[n]));
+          end else if (exp_q[j].batch == first + n / 16 && exp_q[j].index == 16 + n % 16) begin
+            if (exp_q[j].word[31:0] !== dot3[n])
+              fail($sformatf("model: DP3 of dot case %0d gives %08h, the number rules give %08h",
+                             n, exp_q[j].word[31:0], dot3[n]));
+          end
+        if (!found)
+          fail($sformatf("bench: no model word for dot case %0d", n));
+      end
+      start(p.base);
+      wait_outputs(20000, p.name);
+      stop(p.name);
+      check_batches(p.name);
+
+      // Stalls between the passes: IN r5 and the OUTs stall at every vertex in turn while the
+      // dot products before them are in flight.
+      for (int v = 0; v < 16; v++) begin
+        logic [127:0] held[$];
+        int stalled_before;
+
+        stalled_before = int'(distance.stalled);
+        model_batches(p, p.base, 1, code, err_pc);
+        for (int i = 0; i < 16 - v; i++)
+          held.push_front(attr_send_q.pop_back());
+        vary_on_percent = 100;
+        start(p.base);
+        wait_cycles(200 + v);
+        vary_on_percent = 0;
+        while (held.size() > 0)
+          attr_send_q.push_back(held.pop_front());
+        wait_cycles(40 + 3 * v);
+        vary_on_percent = 100;
+        wait_outputs(20000, p.name);
+        stop(p.name);
+        if (int'(distance.stalled) - stalled_before < 20)
+          fail($sformatf("dot products: starving IN r5 at vertex %0d stalled only %0d edges", v,
+                         int'(distance.stalled) - stalled_before));
+      end
+
+      // random starvation and back-pressure
+      attr_on_percent = 50;
+      attr_gap_percent = 3;
+      attr_gap_max = 30;
+      vary_on_percent = 40;
+      vary_gap_percent = 3;
+      vary_gap_max = 30;
+      run_program(p, 12);
+      check_batches(p.name);
+    endtask
+
+    // A COMPARE TRUE ONLY FOR VERTEX 15
+    // The locked bench's program for this, and the same with the predicate taken from each
+    // component, since x and y come from pass 0's result held one cycle and z and w from pass 1.
+    // Every batch must take exactly two cycles per vertex slot, with no idle cycle at a branch.
+    function vs_program branch_program(int base);
+      vs_program p;
+
+      p = control_start("last vertex by component", base);
+      p.add(alu(OP_MOV, 5'd5, ALL, 5'd0, 5'd0, 8'd0, src(SEL_A, splat(0))));
+      for (int comp = 0; comp < 4; comp++) begin
+        p.set_not_less(5, 14, comp);
+        p.if_begin();
+        mark(p);
+        p.else_begin();
+        mark(p);
+        p.if_end();
+
+        p.set_less(5, 14, comp);
+        p.if_begin();
+        p.set_not_less(5, 13, comp);
+        p.if_begin();
+        mark(p);
+        p.else_begin();
+        mark(p);
+        p.if_end();
+        p.else_begin();
+        mark(p);
+        p.if_end();
+
+        p.loop_begin(3);
+        mark(p);
+        p.set_not_less(5, 14, comp);
+        p.break_here();
+        mark(p);
+        p.set_not_less(5, 14, comp);
+        p.loop_end();
+        mark(p);
+
+        p.loop_begin(2);
+        p.set_less(5, 14, comp);
+        p.break_here();
+        mark(p);
+        p.set_not_less(5, 14, comp);
+        p.loop_end();
+        mark(p);
+      end
+      control_finish(p);
+      return p;
+    endfunction
+
+    task test_branch();
+      vs_program programs[$];
+
+      bring_up();
+      attr_vertex_words = 1'b1;
+      attr_special_percent = 3;
+      programs.push_back(control_last_vertex(0));
+      programs.push_back(branch_program(programs[$].pc()));
+      foreach (programs[i])
+        load_program(programs[i]);
+      foreach (programs[i])
+        run_control(programs[i], 3);
+    endtask
+
+    // A STARVED LAST IN
+    // The last IN of the last batch waits for its words, the batch must still reach END, and the
+    // shader then waits for the first word of the next batch, idle for store access. The run bit
+    // is cleared, both stores are loaded again, and the shader restarts on the new program.
+    function vs_program starve_program(string name, int variant);
+      vs_program p;
+
+      p = new(name, 0);
+      p.in_(0);
+      p.add(alu(OP_MAD, 5'd4, ALL, 5'd0, 5'd0, 8'(21 + variant), src(SEL_A), src(SEL_C),
+                src(SEL_A, swizzle(3, 2, 1, 0))));
+      p.add(alu(OP_DP4, 5'd6, 4'b0101, 5'd4, 5'd0, 8'(30 + variant), src(SEL_A), src(SEL_C)));
+      p.in_(1, variant == 0 ? ALL : 4'b1101);
+      p.add(alu(OP_RCP, 5'd5, ALL, 5'd1, 5'd0, 8'd0, src(SEL_A), src(SEL_ZERO), src(SEL_ZERO),
+                1'b0, 2'(variant + 1)));
+      p.out_reg(4);
+      p.out_reg(1);
+      p.out_reg(5);
+      p.out_reg(6);
+      p.finish();
+      return p;
+    endfunction
+
+    task test_starve();
+      vs_program p;
+      vs_program q;
+      int code;
+      int unsigned err_pc;
+      logic [31:0] data;
+      logic [1:0] kind;
+
+      bring_up();
+      attr_special_percent = 3;
+      p = starve_program("starved last IN", 0);
+      load_watched(p);
+
+      for (int round = 0; round < 3; round++) begin
+        logic [127:0] held[$];
+        int keep;
+
+        // the last IN's word for vertex 15, 8 or 0 and those after it come late
+        keep = round == 0 ? 1 : round == 1 ? 8 : 16;
+        model_batches(p, p.base, 2, code, err_pc);
+        for (int i = 0; i < keep; i++)
+          held.push_front(attr_send_q.pop_back());
+        start(p.base);
+        wait_cycles(600);
+        if (attr_send_q.size() != 0)
+          fail($sformatf("starved last IN: %0d words not taken before the starve",
+                         attr_send_q.size()));
+        read_reg(ADDR_STATUS, data);
+        if (data !== 32'h0)
+          fail($sformatf("starved last IN: STATUS %08h while the last IN waits, expected 00000000",
+                         data));
+        while (held.size() > 0)
+          attr_send_q.push_back(held.pop_front());
+        wait_outputs(5000, p.name);
+
+        // waiting for the next batch's first word: idle for store access
+        wait_cycles(100);
+        expect_reg(ADDR_STATUS, 32'h1, "starved last IN: STATUS while waiting");
+        expect_reg(ADDR_CTRL, 32'h1, "starved last IN: CTRL while waiting");
+        check_batches(p.name);
+        ring_write(14'(SCRATCH_INSTR), 32'(round), EXPECT_OK, kind);
+        read_reg(14'(SCRATCH_INSTR), data);
+        if (data !== 32'(round))
+          fail($sformatf("starved last IN: store word reads %08h while waiting, expected %08h",
+                         data, round));
+        stop(p.name);
+        check_status(0, 0, p.name);
+        if (attr_taken != model_attr_words())
+          fail($sformatf("starved last IN: %0d attribute words taken at the port, the model used %0d",
+                         attr_taken, model_attr_words()));
+      end
+
+      // both stores loaded again, then a restart on the new program
+      load_constants();
+      q = starve_program("after the reload", 1);
+      q.code[2][121:117] = 5'd7;
+      load_watched(q);
+      run_program(q, 3);
+      check_batches(q.name);
+    endtask
+
+    // words that the model has taken from the attribute stream since the last reset
+    function longint model_attr_words();
+      return attr_generated - longint'(model_attr_q.size());
+    endfunction
+
+    // STREAMS UNDER BACK-PRESSURE
+    // INs and OUTs back to back under random starvation and back-pressure. Every word that the
+    // model sends must arrive once and in order, and the port must take exactly the words that
+    // the model used.
+    function vs_program streams_program();
+      vs_program p;
+
+      p = new("streams", 0);
+      for (int r = 0; r < 4; r++)
+        p.in_(r);
+      p.out_reg(3);
+      p.out_reg(0);
+      p.add(alu(OP_ADD, 5'd5, ALL, 5'd0, 5'd1, 8'd0, src(SEL_A), src(SEL_B)));
+      p.out_reg(1);
+      p.out_reg(2);
+      p.in_(4);
+      p.out_reg(4, swizzle(3, 2, 1, 0));
+      p.out_reg(5);
+      p.in_(6, 4'b0011);
+      p.in_(7);
+      p.out_reg(7);
+      p.out_reg(6, XYZW, 1'b1);
+      p.finish();
+      return p;
+    endfunction
+
+    task test_streams();
+      vs_program p;
+      int batches;
+
+      bring_up();
+      attr_special_percent = 5;
+      p = streams_program();
+      load_watched(p);
+      batches = 0;
+      for (int round = 0; round < 4; round++) begin
+        attr_on_percent = rng.range(20, 90);
+        attr_gap_percent = rng.range(0, 4);
+        attr_gap_max = rng.range(1, 60);
+        vary_on_percent = rng.range(10, 90);
+        vary_gap_percent = rng.range(0, 4);
+        vary_gap_max = rng.range(1, 60);
+        $display("streams round %0d: attr %0d%% on, gaps to %0d; vary %0d%% ready, gaps to %0d",
+                 round, attr_on_percent, attr_gap_max, vary_on_percent, vary_gap_max);
+        run_program(p, 6);
+        batches += 6;
+      end
+      if (attr_taken != model_attr_words())
+        fail($sformatf("streams: %0d attribute words taken at the port, the model used %0d",
+                       attr_taken, model_attr_words()));
+    endtask
+
+    // AN ERROR AND A RESTART IN THE DRAIN WINDOW
+    // The failed batch writes a dot product and a scalar result and sets the predicates of
+    // vertices 10 to 15 from component w, which pass 1 computes, just before an illegal opcode.
+    // STATUS reads and CTRL writes setting the run bit go out back to back from before the error
+    // until after the restart, so that some are served while the pipe drains. The restart must
+    // wait for the drain and run as a fresh batch, with every predicate clear.
+    localparam int FAIL_BASE  = 100;
+    localparam int FRESH_BASE = 200;
+
+    task test_drain();
+      vs_program failing;
+      vs_program fresh;
+      int code;
+      int unsigned err_pc;
+      int ids[$];
+      bit is_ctrl[$];
+      int in_window;
+      int errors_shown;
+      bit halted;
+      bit restarted;
+      logic [31:0] error_status;
+
+      bring_up();
+      attr_vertex_words = 1'b1;
+      attr_special_percent = 0;
+
+      failing = new("drain failing", FAIL_BASE);
+      failing.in_(0);
+      failing.mov_const(2, 20);
+      failing.add(alu(OP_MOV, 5'd6, ALL, 5'd0, 5'd0, 8'd0, src(SEL_A, splat(0))));
+      failing.out_reg(2);
+      failing.add(alu(OP_DP4, 5'd3, ALL, 5'd0, 5'd0, 8'd22, src(SEL_A), src(SEL_C)));
+      failing.add(alu(OP_RCP, 5'd4, ALL, 5'd0, 5'd0, 8'd0, src(SEL_A), src(SEL_ZERO),
+                      src(SEL_ZERO), 1'b0, 2'd1));
+      failing.set_not_less(6, 9, 3);
+      failing.add(alu(6'h3E, 5'd5, ALL, 5'd0, 5'd0, 8'd0, src(SEL_A)));
+
+      fresh = new("drain fresh", FRESH_BASE);
+      fresh.if_begin();
+      fresh.mov_const(2, 16);
+      fresh.if_end();
+      fresh.in_(7);
+      fresh.out_reg(2);
+      fresh.out_reg(7);
+      fresh.finish();
+      load_program(failing);
+      load_program(fresh);
+      error_status = {7'b0, 9'(FAIL_BASE + 7), 8'b0, 4'd6, 4'b0001};
+      errors_shown = 0;
+
+      for (int round = 0; round < 3; round++) begin
+        int unsigned ignored_pc;
+
+        model_batches(failing, FAIL_BASE, 1, code, err_pc);
+        if (code != 6 || err_pc != FAIL_BASE + 7)
+          fail($sformatf("bench: the failing program gives error %0d at %0d in the model", code,
+                         err_pc));
+        model_batches(fresh, FRESH_BASE, 1, code, ignored_pc);
+        start(FAIL_BASE);
+        write_reg(ADDR_START_PC, 32'(FRESH_BASE));
+        wait_cycles(30 + 7 * round);
+
+        // requests back to back across the error, the drain and the restart
+        ids.delete();
+        is_ctrl.delete();
+        for (int i = 0; i < 90; i++) begin
+          ids.push_back(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_OK));
+          is_ctrl.push_back(1'b0);
+          if (i % 2 == round % 2) begin
+            ids.push_back(post(KIND_WRITE, ADDR_CTRL, 32'h1, EXPECT_OK));
+            is_ctrl.push_back(1'b1);
+          end
+        end
+        // STATUS reads busy while the failed batch runs, idle from edge E+2 (with the error
+        // until a CTRL write clears it), and busy again once the restarted batch runs.
+        in_window = 0;
+        halted = 1'b0;
+        restarted = 1'b0;
+        foreach (ids[i]) begin
+          logic [1:0] kind;
+          logic [31:0] data;
+
+          ring_wait(ids[i], kind, data);
+          if (is_ctrl[i]) begin
+            if (halted && !restarted)
+              in_window++;
+          end else if (!halted) begin
+            if (data === error_status) begin
+              errors_shown++;
+              halted = 1'b1;
+            end else if (data === 32'h1) begin
+              halted = 1'b1;
+            end else if (data !== 32'h0) begin
+              fail($sformatf("drain round %0d: STATUS %08h before the error", round, data));
+            end
+          end else if (!restarted) begin
+            if (data === 32'h0)
+              restarted = 1'b1;
+            else if (data === error_status)
+              errors_shown++;
+            else if (data !== 32'h1)
+              fail($sformatf("drain round %0d: STATUS %08h after the error", round, data));
+          end else if (data !== 32'h0 && data !== 32'h1) begin
+            fail($sformatf("drain round %0d: STATUS %08h after the restart", round, data));
+          end
+        end
+        if (!halted || !restarted || in_window == 0)
+          fail($sformatf("drain round %0d: halt %0sseen, restart %0sseen, %0d CTRL writes served between them",
+                         round, halted ? "" : "not ", restarted ? "" : "not ", in_window));
+        else
+          $display("drain round %0d: %0d CTRL writes served between the error and the restart",
+                   round, in_window);
+        wait_outputs(4000, fresh.name);
+        stop(fresh.name);
+        check_batches(fresh.name);
+      end
+      if (errors_shown == 0)
+        fail("drain: no STATUS read showed the error");
+    endtask
+  endclass
+
+endpackage
