@@ -90,10 +90,20 @@ def file_lists(netlist, build, views):
         fail("PDK_ROOT must name the PDK folder")
     kit = [Path(pdk) / "ihp-sg13g2/libs.ref" / name for name in KIT_FILES]
     # DESIGN_JSON names the design file of another release, such as a patched copy
-    design = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
+    design_file = ROOT / os.environ.get("DESIGN_JSON", "design.json")
+    design = json.loads(design_file.read_text())
     rtl = design["files"]
     bench = [f for f in design["bench"]["files"] if not f.endswith("vshader_tb.sv")]
-    wanted = kit + [ROOT / f for f in rtl + bench + STALL_FILES]
+    # A patched copy beside that design file may hold its own stall top, such as one that names
+    # another top module; the checkout's files stand wherever the copy's are the same.
+    stall = []
+    for name in STALL_FILES:
+        copied = design_file.parent / name
+        if copied.is_file() and copied.read_bytes() != (ROOT / name).read_bytes():
+            stall.append(os.path.relpath(copied, ROOT))
+        else:
+            stall.append(name)
+    wanted = kit + [ROOT / f for f in rtl + bench + stall]
     if "netlist" in views:
         wanted.append(Path(netlist))
     missing = [str(f) for f in wanted if not Path(f).is_file()]
@@ -110,7 +120,7 @@ def file_lists(netlist, build, views):
     for view in views:
         path = build / f"{view}.f"
         lines = ["-nospecify"] + [str(f) for f in kit + sources[view]]
-        lines += [str(ROOT / f) for f in bench + STALL_FILES]
+        lines += [str(ROOT / f) for f in bench + stall]
         path.write_text("\n".join(lines) + "\n")
         lists[view] = path
     return lists, rtl
