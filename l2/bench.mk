@@ -1,0 +1,22 @@
+# DERIVATIVE TESTBENCH
+# The unit tests that hold at LANES = 2 run from the patched copy, as those of the releases do. The
+# sequencer, pipe, smoke and datapath benches are written for four lanes and one cycle a slot, so
+# they run only once l2/unit.patch adapts them; L2_UNIT_SCRIPTS and L2_UNIT_PYTHON then name them.
+L2_UNIT_SCRIPTS ?= tb/model/run_selftest.sh tb/unit/run_ring.sh
+L2_UNIT_PYTHON ?= tb/unit/run_vs_scalar.py
+
+.PHONY: l2-bench l2-unit l2-stall-run
+l2-unit: $(L2_SRC)/design.json tables
+	for script in $(L2_UNIT_SCRIPTS); do BUILD_DIR=$(L2)/unit sh $(L2_SRC)/$$script || exit 1; done
+	for script in $(L2_UNIT_PYTHON); do python3 $(L2_SRC)/$$script || exit 1; done
+
+# The directed cases of the derivative, two seeds each, on the copy's RTL and benches.
+l2-bench: l2-unit
+	DESIGN_JSON=$(L2_SRC)/design.json BUILD_DIR=$(L2)/bench sh tb/l2/run_l2.sh
+
+# The stall run on the derivative's RTL, and on its routed netlist once the flow has written one.
+# Without the netlist the report lists it as not run and the run fails.
+L2_STALL_VIEWS = $(if $(wildcard $(L2_FLOW)/final.v),netlist rtl,rtl)
+l2-stall-run: $(L2_SRC)/design.json
+	STALL_VIEWS="$(L2_STALL_VIEWS)" DESIGN_JSON=$(L2_SRC)/design.json \
+	    python3 tools/stall_run.py $(L2_FLOW)/final.v $(L2)/stall_run $(L2)/handoff/stall_run.txt
