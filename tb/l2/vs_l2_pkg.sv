@@ -264,11 +264,6 @@ package vs_l2_pkg;
       distance.announce(p);
     endtask
 
-    task run_watched(vs_program p, int n);
-      distance.announce(p);
-      run_program(p, n);
-    endtask
-
     virtual task run_other_test(string name);
       case (name)
         "distance": test_distance();
@@ -285,8 +280,9 @@ package vs_l2_pkg;
 
     // READ-TO-WRITE DISTANCE
     // Straight-line programs in which every instruction writes a register of its own, so that
-    // the check knows the opcode of every write. Each opcode from MOV to LG2 appears at least
-    // twice, with random sources, swizzles and masks, under random stalls.
+    // the check knows the opcode of every write. Every opcode from MOV to LG2 appears in each
+    // program, DP3, DP4, RCP and MAD at least twice, with random sources, swizzles and masks,
+    // under random stalls.
     function vs_program distance_program(int index);
       vs_program p;
       logic [5:0] ops[$];
