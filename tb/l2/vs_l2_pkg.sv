@@ -16,6 +16,10 @@ package vs_l2_pkg;
   int          advance_gates = 0;
   int unsigned advance_pulses = 0;
 
+  // reads of the instruction and constant stores, both halves together
+  longint      instr_reads = 0;
+  longint      const_reads = 0;
+
   // accesses since the last falling clk edge
   bit          access_write[$];
   int          access_sram[$];
@@ -57,6 +61,13 @@ package vs_l2_pkg;
     access_write.push_back(write);
     access_sram.push_back(id);
     access_addr.push_back(addr);
+  endfunction
+
+  function automatic void store_read(bit instr);
+    if (instr)
+      instr_reads++;
+    else
+      const_reads++;
   endfunction
 
   // READ-TO-WRITE DISTANCE
@@ -273,6 +284,7 @@ package vs_l2_pkg;
         "starve":   test_starve();
         "streams":  test_streams();
         "drain":    test_drain();
+        "fetch":    test_fetch();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -465,6 +477,11 @@ package vs_l2_pkg;
       dot_case(vec(1073741824.0, 1.0, -1073741824.0, 0.0), vec(1.0, 1.0, 1.0, 1.0), PZ, PZ);
       dot_case(vec(1.0, 1073741824.0, 1.0, -1073741824.0), vec(1.0, 1.0, 1.0, 1.0), PZ,
                32'h4E80_0000);
+      // the final add overflows to infinity of its sign
+      dot_case(vec(3.0e38, 0.0, 3.0e38, 0.0), vec(1.0, 1.0, 1.0, 1.0), 32'h7F80_0000,
+               32'h7F80_0000);
+      dot_case(vec(-3.0e38, 1.0, -3.0e38, 5.0), vec(1.0, 0.0, 1.0, 0.0), 32'hFF80_0000,
+               32'hFF80_0000);
     endfunction
 
     task test_dot();
@@ -757,6 +774,71 @@ package vs_l2_pkg;
       if (attr_taken != model_attr_words())
         fail($sformatf("streams: %0d attribute words taken at the port, the model used %0d",
                        attr_taken, model_attr_words()));
+    endtask
+
+    // STORE READS
+    // Each instruction fetches its fall-through in one slot, with its constant, and only those
+    // with a branch target (IF, ELSE, ENDIF, LOOP, BREAK, ENDLOOP and END, whose target is the
+    // start PC) fetch it in another. Both halves of each store are read together, and the run
+    // starts with one fetch of the start PC.
+    function vs_program fetch_program(bit branches);
+      vs_program p;
+
+      p = new(branches ? "fetch branches" : "fetch straight", branches ? 100 : 0);
+      p.in_(0);
+      if (branches) begin
+        for (int i = 0; i < 6; i++) begin
+          p.set_less(0, 7 + i);
+          p.if_begin();
+          p.else_begin();
+          p.if_end();
+        end
+      end else begin
+        for (int i = 0; i < 24; i++)
+          p.add(alu(OP_ADD, 5'(1 + i % 8), ALL, 5'(i % 8), 5'd0, 8'(21 + i), src(SEL_A),
+                    src(SEL_C)));
+      end
+      p.out_reg(3);
+      p.finish();
+      return p;
+    endfunction
+
+    task test_fetch();
+      attr_vertex_words = 1'b1;
+      bring_up();
+      for (int kind = 0; kind < 2; kind++) begin
+        vs_program p;
+        int branches;
+        int batches;
+        longint instr_before;
+        longint const_before;
+        longint low;
+        longint high;
+
+        p = fetch_program(kind == 1);
+        load_program(p);
+        branches = 0;
+        foreach (p.code[i])
+          if ((p.code[i][127:122] >= OP_IF && p.code[i][127:122] <= OP_ENDLOOP)
+              || p.code[i][127:122] == OP_END)
+            branches++;
+        batches = 4;
+        instr_before = instr_reads;
+        const_before = const_reads;
+        run_program(p, batches);
+        // two halves a fetch, and one fetch again for each wait for a first word
+        low = 2 * (batches * (p.size() + branches) + 1);
+        high = low + 2 * batches;
+        $display("%s: %0d instruction and %0d constant store reads in %0d batches of %0d instructions, %0d with a target",
+                 p.name, instr_reads - instr_before, const_reads - const_before, batches,
+                 p.size(), branches);
+        if (instr_reads - instr_before < low || instr_reads - instr_before > high)
+          fail($sformatf("%s: %0d instruction store reads, %0d to %0d expected", p.name,
+                         instr_reads - instr_before, low, high));
+        if (const_reads - const_before < low || const_reads - const_before > high)
+          fail($sformatf("%s: %0d constant store reads, %0d to %0d expected", p.name,
+                         const_reads - const_before, low, high));
+      end
     endtask
 
     // AN ERROR AND A RESTART IN THE DRAIN WINDOW
