@@ -1,9 +1,8 @@
 # DERIVATIVE TESTBENCH
-# The unit tests that hold at LANES = 2 run from the patched copy, as those of the releases do. The
-# sequencer, pipe, smoke and datapath benches are written for four lanes and one cycle a slot, so
-# they run only once l2/unit.patch adapts them; L2_UNIT_SCRIPTS and L2_UNIT_PYTHON then name them.
-L2_UNIT_SCRIPTS ?= tb/model/run_selftest.sh tb/unit/run_ring.sh
-L2_UNIT_PYTHON ?= tb/unit/run_vs_scalar.py
+# The unit tests run from the patched copy, as those of the releases do. The sequencer, pipe,
+# datapath and smoke benches hold at two lanes as l2/unit.patch adapts them.
+L2_UNIT_SCRIPTS ?= $(ECO_UNIT_SCRIPTS)
+L2_UNIT_PYTHON ?= $(ECO_UNIT_PYTHON)
 
 .PHONY: l2-bench l2-unit l2-stall-run
 l2-unit: $(L2_SRC)/design.json tables
