@@ -20,6 +20,10 @@ package vs_l2_pkg;
   longint      instr_reads = 0;
   longint      const_reads = 0;
 
+  // register-file accesses by macro: copy * 4 + component
+  longint      file_reads[8];
+  longint      file_writes[8];
+
   // accesses since the last falling clk edge
   bit          access_write[$];
   int          access_sram[$];
@@ -61,6 +65,10 @@ package vs_l2_pkg;
     access_write.push_back(write);
     access_sram.push_back(id);
     access_addr.push_back(addr);
+    if (write)
+      file_writes[id]++;
+    else
+      file_reads[id]++;
   endfunction
 
   function automatic void store_read(bit instr);
@@ -285,6 +293,7 @@ package vs_l2_pkg;
         "streams":  test_streams();
         "drain":    test_drain();
         "fetch":    test_fetch();
+        "reads":    test_reads();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -839,6 +848,115 @@ package vs_l2_pkg;
           fail($sformatf("%s: %0d constant store reads, %0d to %0d expected", p.name,
                          const_reads - const_before, low, high));
       end
+    endtask
+
+    // REGISTER-FILE ENABLES
+    // A pass reads a copy when an operand that the opcode uses selects its register, all four
+    // macros of the copy at once; pass 0 of a scalar opcode and pass 1 of OUT read nothing. A
+    // component's macros are written once for each vertex of an instruction whose write mask has
+    // it. Operands that an opcode does not use name registers here, which must not be read.
+    function int operands_used(logic [5:0] op);
+      if (op == OP_MAD)
+        return 3;
+      if (op == OP_MUL || op == OP_ADD || op == OP_DP3 || op == OP_DP4 || op == OP_MIN
+          || op == OP_MAX || (op >= OP_SLT && op <= OP_SNE))
+        return 2;
+      if (op == OP_MOV || op == OP_FRC || op == OP_FLR || (op >= OP_RCP && op <= OP_LG2)
+          || op == OP_OUT)
+        return 1;
+      return 0;
+    endfunction
+
+    function int reading_passes(logic [5:0] op);
+      if ((op >= OP_RCP && op <= OP_LG2) || op == OP_OUT)
+        return 1;
+      return 2;
+    endfunction
+
+    function vs_program reads_program();
+      vs_program p;
+
+      p = new("register-file enables", 0);
+      p.in_(1);
+      p.in_(2, 4'b0110);
+      p.add(alu(OP_MOV, 5'd3, ALL, 5'd1, 5'd2, 8'd0, src(SEL_A), src(SEL_B), src(SEL_B)));
+      p.add(alu(OP_MOV, 5'd4, 4'b1000, 5'd1, 5'd2, 8'd17, src(SEL_C), src(SEL_A), src(SEL_B)));
+      p.add(alu(OP_MUL, 5'd5, 4'b0011, 5'd1, 5'd2, 8'd0, src(SEL_B), src(SEL_B), src(SEL_A)));
+      p.add(alu(OP_ADD, 5'd6, ALL, 5'd3, 5'd4, 8'd18, src(SEL_A), src(SEL_C), src(SEL_B)));
+      p.add(alu(OP_MAD, 5'd7, 4'b0100, 5'd1, 5'd2, 8'd19, src(SEL_C), src(SEL_ZERO), src(SEL_B)));
+      p.add(alu(OP_DP4, 5'd8, 4'b1001, 5'd5, 5'd6, 8'd0, src(SEL_A), src(SEL_B), src(SEL_A)));
+      p.add(alu(OP_DP3, 5'd9, ALL, 5'd5, 5'd6, 8'd20, src(SEL_C), src(SEL_C), src(SEL_B)));
+      p.add(alu(OP_RCP, 5'd10, ALL, 5'd1, 5'd2, 8'd0, src(SEL_A), src(SEL_B), src(SEL_B), 1'b0,
+                2'd2));
+      p.add(alu(OP_LG2, 5'd11, 4'b0010, 5'd1, 5'd2, 8'd0, src(SEL_B, XYZW, 1'b0, 1'b1), src(SEL_A),
+                src(SEL_A), 1'b0, 2'd1));
+      p.add(alu(OP_SGE, 5'd12, ALL, 5'd7, 5'd8, 8'd0, src(SEL_B), src(SEL_ZERO), src(SEL_A),
+                1'b1, 2'd3));
+      p.add(alu(OP_FLR, 5'd13, ALL, 5'd9, 5'd1, 8'd0, src(SEL_ZERO), src(SEL_A), src(SEL_B)));
+      p.add(control(OP_NOP));
+      p.add(alu(OP_NOP, 5'd14, ALL, 5'd1, 5'd2, 8'd0, src(SEL_A), src(SEL_B), src(SEL_A)));
+      p.add(alu(OP_OUT, 5'd15, ALL, 5'd3, 5'd4, 8'd0, src(SEL_B), src(SEL_A), src(SEL_A)));
+      p.add(alu(OP_OUT, 5'd15, ALL, 5'd10, 5'd11, 8'd0, src(SEL_A, swizzle(3, 2, 1, 0))));
+      p.add(alu(OP_IN, 5'd16, 4'b1001, 5'd1, 5'd2, 8'd0, src(SEL_A), src(SEL_B), src(SEL_B)));
+      p.add(alu(OP_MIN, 5'd17, ALL, 5'd12, 5'd13, 8'd0, src(SEL_A), src(SEL_A), src(SEL_B)));
+      p.out_reg(17);
+      p.finish();
+      return p;
+    endfunction
+
+    task test_reads();
+      vs_program p;
+      int batches;
+      longint expect_reads[2];
+      longint expect_writes[4];
+      longint reads_before[8];
+      longint writes_before[8];
+
+      bring_up();
+      p = reads_program();
+      load_program(p);
+      batches = 3;
+      expect_reads = '{0, 0};
+      expect_writes = '{0, 0, 0, 0};
+      foreach (p.code[i]) begin
+        logic [5:0] op;
+        bit uses[2];
+
+        op = p.code[i][127:122];
+        uses = '{1'b0, 1'b0};
+        for (int k = 0; k < operands_used(op); k++) begin
+          logic [1:0] sel;
+
+          sel = p.code[i][91 - 12 * k -: 2];
+          if (sel == SEL_A || sel == SEL_B)
+            uses[sel] = 1'b1;
+        end
+        for (int copy = 0; copy < 2; copy++)
+          if (uses[copy])
+            expect_reads[copy] += 16 * reading_passes(op);
+        if (vs_model_pkg::vs_writes_result(op))
+          for (int k = 0; k < 4; k++)
+            if (p.code[i][113 + k])
+              expect_writes[k] += 16;
+      end
+      reads_before = file_reads;
+      writes_before = file_writes;
+      run_program(p, batches);
+      for (int m = 0; m < 8; m++) begin
+        longint reads;
+        longint writes;
+
+        reads = file_reads[m] - reads_before[m];
+        writes = file_writes[m] - writes_before[m];
+        if (reads != batches * expect_reads[m / 4])
+          fail($sformatf("register file copy %s component %0d: %0d reads in %0d batches, %0d expected",
+                         m < 4 ? "A" : "B", m % 4, reads, batches, batches * expect_reads[m / 4]));
+        if (writes != batches * expect_writes[m % 4])
+          fail($sformatf("register file copy %s component %0d: %0d writes in %0d batches, %0d expected",
+                         m < 4 ? "A" : "B", m % 4, writes, batches, batches * expect_writes[m % 4]));
+      end
+      $display("register-file enables: %0d reads of copy A, %0d of copy B and %0d writes of x a batch",
+               expect_reads[0], expect_reads[1], expect_writes[0]);
     endtask
 
     // AN ERROR AND A RESTART IN THE DRAIN WINDOW
