@@ -5,7 +5,7 @@ set -eu
 root=$(pwd)
 design=${DESIGN_JSON:-build/l2/src/design.json}
 build=${BUILD_DIR:-$root/build/l2/bench}
-tests=${TESTS:-"distance swizzle dot branch starve streams drain fetch reads"}
+tests=${TESTS:-"distance swizzle dot branch starve streams drain fetch reads startpc"}
 seeds=${SEEDS:-"1 2"}
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -294,6 +294,7 @@ package vs_l2_pkg;
         "drain":    test_drain();
         "fetch":    test_fetch();
         "reads":    test_reads();
+        "startpc":  test_startpc();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -957,6 +958,118 @@ package vs_l2_pkg;
       end
       $display("register-file enables: %0d reads of copy A, %0d of copy B and %0d writes of x a batch",
                expect_reads[0], expect_reads[1], expect_writes[0]);
+    endtask
+
+    // START_PC WRITTEN WHILE BATCHES RUN
+    // Batches run back to back while START_PC is written to another program, at a point that
+    // moves across the batch from trial to trial, so that it also falls after END has fetched
+    // its target. Each batch must be wholly one program or the other, the old one until the
+    // switch and the new one from the batch after the one that the write was served in, or the
+    // one after that.
+    localparam int SWITCH_BASE = 200;
+
+    function vs_program switch_program(int base, bit second);
+      vs_program p;
+
+      p = new(second ? "START_PC new" : "START_PC old", base);
+      p.in_(0);
+      if (second)
+        p.out_reg(0, swizzle(3, 2, 1, 0), 1'b1);
+      else
+        p.out_reg(0);
+      for (int i = 0; i < 3; i++)
+        p.add(control(OP_NOP));
+      p.finish();
+      return p;
+    endfunction
+
+    task test_startpc();
+      vs_program first;
+      vs_program second;
+      longint counter;
+      int switched_late;
+
+      bring_up();
+      first = switch_program(0, 1'b0);
+      second = switch_program(SWITCH_BASE, 1'b1);
+      load_program(first);
+      load_program(second);
+      counter = 0;
+      switched_late = 0;
+      for (int offset = 0; offset < 192; offset += 7) begin
+        logic [127:0] sent[$];
+        int seen_at_write;
+        int old_batches;
+        bit wrong;
+        logic [1:0] kind;
+
+        write_reg(ADDR_START_PC, 32'h0);
+        for (int i = 0; i < 16 * 6; i++) begin
+          logic [127:0] word;
+
+          word = {f32(real'(counter + 3)), f32(real'(counter + 2)), f32(real'(counter + 1)),
+                  f32(real'(counter))};
+          counter++;
+          sent.push_back(word);
+          attr_send_q.push_back(word);
+        end
+        idle_from = -1;
+        write_reg(ADDR_CTRL, 32'h1);
+        while (got_q.size() < 17)
+          @(posedge vif.clk);
+        wait_cycles(offset);
+        ring_write(ADDR_START_PC, 32'(SWITCH_BASE), EXPECT_OK, kind);
+        seen_at_write = (got_q.size() + 15) / 16;
+        for (int i = 0; i < 20000 && got_q.size() < 16 * 6; i++)
+          @(posedge vif.clk);
+        write_reg(ADDR_CTRL, 32'h0);
+        wait_idle("START_PC written while batches run");
+        if (got_q.size() != 16 * 6) begin
+          fail($sformatf("START_PC trial %0d: %0d varying words, 96 expected", offset,
+                         got_q.size()));
+          got_q.delete();
+          got_cycle_q.delete();
+          continue;
+        end
+
+        // batch by batch: the old program's words, then the new one's
+        old_batches = 0;
+        wrong = 1'b0;
+        for (int b = 0; b < 6; b++) begin
+          bit is_old;
+          bit is_new;
+
+          is_old = 1'b1;
+          is_new = 1'b1;
+          for (int v = 0; v < 16; v++) begin
+            logic [127:0] word;
+            logic [127:0] got;
+
+            word = sent[16 * b + v];
+            got = got_q[16 * b + v];
+            is_old &= got === word;
+            is_new &= got === {~word[31], word[30:0], ~word[63], word[62:32], ~word[95], word[94:64],
+                               ~word[127], word[126:96]};
+          end
+          if (is_old && old_batches == b)
+            old_batches++;
+          else if (!is_new)
+            wrong = 1'b1;
+        end
+        got_q.delete();
+        got_cycle_q.delete();
+        batches_since_reset += 6;
+        if (wrong || old_batches < seen_at_write || old_batches > seen_at_write + 1
+            || old_batches == 6)
+          fail($sformatf("START_PC trial %0d: %0d batches of the old program, the write served with %0d batches begun%s",
+                         offset, old_batches, seen_at_write,
+                         wrong ? ", and a batch that is neither program" : ""));
+        if (old_batches == seen_at_write + 1)
+          switched_late++;
+      end
+      check_batches("START_PC written while batches run");
+      $display("START_PC written while batches run: %0d of %0d trials switched a batch later",
+               switched_late, (192 + 6) / 7);
     endtask
 
     // AN ERROR AND A RESTART IN THE DRAIN WINDOW
