@@ -295,6 +295,8 @@ package vs_l2_pkg;
         "fetch":    test_fetch();
         "reads":    test_reads();
         "startpc":  test_startpc();
+        "branchstream": test_branch_stream();
+        "loopreset": test_loop_reset();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -958,6 +960,124 @@ package vs_l2_pkg;
       end
       $display("register-file enables: %0d reads of copy A, %0d of copy B and %0d writes of x a batch",
                expect_reads[0], expect_reads[1], expect_writes[0]);
+    endtask
+
+    // STREAMS RIGHT AFTER A BRANCH
+    // The stall for pass 0 of an IN or OUT is registered a cycle ahead, from the instruction
+    // that the branch chooses. Each IN and OUT here is chosen by a LOOP that jumps over its body,
+    // an ENDLOOP that leaves its loop, or an ENDIF, and follows another IN or OUT that leaves the
+    // attribute FIFO empty or the varying FIFO full.
+    function vs_program branch_stream_program();
+      vs_program p;
+
+      p = new("streams after branches", 0);
+      p.in_(0);
+      p.out_reg(0);
+      p.loop_begin(0);
+      p.add(alu(OP_ADD, 5'd5, ALL, 5'd5, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+      p.loop_end();
+      p.out_reg(0, swizzle(3, 2, 1, 0));
+      p.loop_begin(2);
+      p.add(alu(OP_ADD, 5'd6, ALL, 5'd0, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+      p.loop_end();
+      p.out_reg(6);
+      p.in_(1);
+      p.loop_begin(0);
+      p.add(alu(OP_ADD, 5'd7, ALL, 5'd7, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+      p.loop_end();
+      p.in_(2);
+      p.loop_begin(1);
+      p.add(alu(OP_ADD, 5'd8, ALL, 5'd1, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+      p.loop_end();
+      p.in_(3);
+      p.set_less(0, 7);
+      p.if_begin();
+      p.add(alu(OP_MOV, 5'd9, ALL, 5'd2, 5'd0, 8'd0, src(SEL_A)));
+      p.if_end();
+      p.out_reg(1);
+      p.set_less(0, 20);
+      p.if_begin();
+      p.add(alu(OP_MOV, 5'd9, ALL, 5'd3, 5'd0, 8'd0, src(SEL_A)));
+      p.if_end();
+      p.in_(4);
+      p.out_reg(2);
+      p.out_reg(3);
+      p.out_reg(4);
+      p.out_reg(8);
+      p.out_reg(9);
+      p.finish();
+      return p;
+    endfunction
+
+    task test_branch_stream();
+      vs_program p;
+      int attr_on[4] = '{100, 3, 3, 15};
+      int vary_on[4] = '{3, 100, 3, 60};
+
+      bring_up();
+      attr_vertex_words = 1'b1;
+      attr_special_percent = 3;
+      p = branch_stream_program();
+      load_program(p);
+      // A slow stream leaves the FIFO as the last IN or OUT left it through the branch.
+      foreach (attr_on[round]) begin
+        attr_on_percent = attr_on[round];
+        vary_on_percent = vary_on[round];
+        run_program(p, 6);
+      end
+    endtask
+
+    // A CORE RESET INSIDE A LOOP
+    // A core reset in the middle of a loop and of an IF stops the sequencer, and the next batch
+    // starts with both stacks empty, so an ENDLOOP, BREAK, ELSE or ENDIF at its start is an error.
+    task test_loop_reset();
+      vs_program p;
+      vs_program q;
+      int code;
+      int unsigned err_pc;
+
+      bring_up();
+      attr_vertex_words = 1'b1;
+      p = control_start("reset inside a loop", 0);
+      p.set_less(0, 15);
+      p.if_begin();
+      p.loop_begin(200);
+      p.set_less(0, 15);
+      p.if_begin();
+      p.loop_begin(200);
+      mark(p);
+      p.loop_end();
+      p.if_end();
+      p.loop_end();
+      p.if_end();
+      control_finish(p);
+      load_program(p);
+      for (int round = 0; round < 4; round++) begin
+        logic [5:0] first_op;
+        int expected;
+
+        model_batches(p, p.base, 1, code, err_pc);
+        start(p.base);
+        wait_cycles(400 + 50 * round);
+        at_phase(1'b0, 0.4 * period_ns);
+        vif.rst_n = 1'b0;
+        forget_core_state();
+        wait_cycles(4);
+        vif.rst_n = 1'b1;
+        wait_cycles(8);
+        drain_for_reset();
+        after_core_reset("after a reset inside a loop");
+
+        // the first batch after the reset
+        first_op = round == 0 ? OP_ENDLOOP : round == 1 ? OP_BREAK : round == 2 ? OP_ENDIF : OP_ELSE;
+        expected = first_op == OP_ENDIF || first_op == OP_ELSE ? 2 : 4;
+        q = new($sformatf("opcode %02h first after the reset", first_op), 300);
+        q.add(control(first_op, 301));
+        q.in_(0);
+        q.finish();
+        run_error(q, expected);
+        init_registers();
+      end
     endtask
 
     // START_PC WRITTEN WHILE BATCHES RUN
