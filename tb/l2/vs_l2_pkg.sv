@@ -722,6 +722,35 @@ package vs_l2_pkg;
                          attr_taken, model_attr_words()));
       end
 
+      // an IN chosen by a LOOP that jumps over its body, with no word for it yet
+      begin
+        vs_program r;
+        logic [127:0] held[$];
+
+        r = new("starved IN after a branch", 0);
+        r.mov_const(5, 16);
+        r.in_(0);
+        r.loop_begin(0);
+        r.add(alu(OP_ADD, 5'd5, ALL, 5'd5, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+        r.loop_end();
+        r.in_(1);
+        r.out_reg(0);
+        r.out_reg(1);
+        r.out_reg(5);
+        r.finish();
+        load_watched(r);
+        model_batches(r, r.base, 1, code, err_pc);
+        for (int i = 0; i < 16; i++)
+          held.push_front(attr_send_q.pop_back());
+        start(r.base);
+        wait_cycles(400);
+        while (held.size() > 0)
+          attr_send_q.push_back(held.pop_front());
+        wait_outputs(5000, r.name);
+        stop(r.name);
+        check_batches(r.name);
+      end
+
       // both stores loaded again, then a restart on the new program
       load_constants();
       q = starve_program("after the reload", 1);
