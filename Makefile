@@ -140,22 +140,26 @@ include flow/backend.mk
 
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
-# and its GDS, and every check on them, then the ECOs of releases 1.1 and 1.2 and their checks.
+# and its GDS, and every check on them, then the ECOs of releases 1.1 and 1.2 and their checks, and
+# the derivative vshader_l2 through detailed routing with its bench.
 ci: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report \
-    handoff-check eco-ci restart-ci
+    handoff-check eco-ci restart-ci l2-ci
 
 # SIGN-OFF
-# Every level from a clean checkout, the ECO of release 1.1 on the routed 1.0 database and that of 1.2
-# on the routed 1.1 database: the flow,
-# the project's own checks on both databases and the whole sign-off command for each configuration.
-# A release run also holds both to the release bars, with nothing open and the figures of
-# runs/signoff.csv. Both configurations run even when the first fails.
+# Every level from a clean checkout: the flow of 1.0, the ECO of release 1.1 on the routed 1.0
+# database, that of 1.2 on the routed 1.1 database and the flow of the derivative vshader_l2, the
+# project's own checks on each database and the whole sign-off command for each configuration. A
+# release run holds the three releases to the release bars, with nothing open and the figures of
+# runs/signoff.csv; the derivative is not released yet, so it runs only under make signoff. Every
+# configuration runs even when one before it fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
     power-sources handoff-check
-SIGNOFF_CONFIGS := vshader vshader_idle vshader_restart
+RELEASE_CONFIGS := vshader vshader_idle vshader_restart
+SIGNOFF_CONFIGS := $(RELEASE_CONFIGS) vshader_l2
 .PHONY: release
+signoff: l2-checks
 signoff release: $(OWN_CHECKS) eco-checks restart-checks
-	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	status=0; for config in $(if $(filter release,$@),$(RELEASE_CONFIGS),$(SIGNOFF_CONFIGS)); do \
 	    $(SIGNOFF) run signoff/$$config.toml $(if $(filter release,$@),--release) --out build/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory idle-compare || status=1; \

@@ -13,9 +13,7 @@ l2-unit: $(L2_SRC)/design.json tables
 l2-bench: l2-unit
 	DESIGN_JSON=$(L2_SRC)/design.json BUILD_DIR=$(L2)/bench sh tb/l2/run_l2.sh
 
-# The stall run on the derivative's RTL, and on its routed netlist once the flow has written one.
-# Without the netlist the report lists it as not run and the run fails.
-L2_STALL_VIEWS = $(if $(wildcard $(L2_FLOW)/final.v),netlist rtl,rtl)
-l2-stall-run: $(L2_SRC)/design.json
-	STALL_VIEWS="$(L2_STALL_VIEWS)" DESIGN_JSON=$(L2_SRC)/design.json \
+# The stall run on the derivative's RTL and on its routed netlist.
+l2-stall-run: $(L2_SRC)/design.json $(L2_FLOW)/final.v
+	STALL_VIEWS="netlist rtl" DESIGN_JSON=$(L2_SRC)/design.json \
 	    python3 tools/stall_run.py $(L2_FLOW)/final.v $(L2)/stall_run $(L2)/handoff/stall_run.txt

@@ -91,24 +91,29 @@ l2-place: $(L2_FLOW)/8_detail.odb $(L2_FLOW)/8_detail.png
 l2-route: $(L2_FLOW)/final.odb
 l2: $(L2_FLOW)/final.gds
 
+include l2/bench.mk
+
 # CHECKS
 # The project's own checks run on the derivative's database, netlist and sources as on those of 1.0,
-# in a second make that takes its results as they stand. The stall run is not among them, since it
-# needs the derivative's bench.
+# in a second make that takes its results as they stand, with the unit tests, the stall run and the
+# feed points of the derivative.
 L2_MAKE = $(L2_ENV) $(MAKE) --no-print-directory FLOW=$(L2_FLOW) HANDOFF=$(L2_HANDOFF) HANDOFF_TOP=vshader_l2 \
     DESIGN_JSON=$(L2_SRC)/design.json EQUIV_BUILD=$(L2)/equiv CHECK_LIMITS=signoff/vshader_l2.limits.toml \
     $(foreach file,final.odb final.def final.v final.gds scan_chains.txt synth.v,-o $(L2_FLOW)/$(file))
 L2_CHECKS := flow-check check-floorplan equiv clock-report scan-flush reset-check net-report handoff-check
 
 .PHONY: l2-checks l2-early l2-ci l2-power-sources
-l2-checks: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json
+l2-checks: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json l2-unit l2-stall-run l2-power-sources
 	$(L2_MAKE) $(L2_CHECKS)
 
 l2-early: $(L2_FLOW)/8_detail.def $(L2_SRC)/design.json
 	$(SIGNOFF) run signoff/vshader_l2.toml --early $< --out $(L2)/early -j 6
 
-# CI takes the derivative through detailed routing and GDS, with the checks that take minutes.
-l2-ci: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json l2-early
+# CI takes the derivative through detailed routing and GDS, with the checks that take minutes, the
+# unit tests, and the sign-off command's bench groups on the derivative's sources, whose extra benches
+# hold the directed cases.
+l2-ci: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json l2-early l2-unit
+	$(SIGNOFF) run signoff/vshader_l2.toml --only lock,design,bench,coverage,mutants --out $(L2)/signoff-bench
 	$(L2_MAKE) flow-check check-floorplan equiv
 
 # The chip's feed points on the derivative's own straps.

@@ -33,6 +33,30 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# BENCHES
+# The enable checks bind probes to the kit's clock-gate and SRAM cells, which the main bench may not
+# do, so they run as a second bench of the same top, from the derivative's copy of the enable bench.
+[[extra_bench]]
+top = "vshader_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/l2/src/tb/vs_enable_pkg.sv", "build/l2/src/tb/vs_env_pkg.sv", "build/l2/src/tb/vshader_tb.sv", "build/l2/src/tb/vs_enable_probes.sv"]
+plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables", "+test=runctl +enables", "+test=ring +enables", "+test=errors +enables"]
+
+# The restart after an error, with a CTRL write served at each edge from 1 to 20 after the error,
+# with and without stalls and for an error found in the wait. Its probes on the clock-gate cell time
+# the error and calibrate the ring's latency, so nothing inside the design is named.
+[[extra_bench]]
+top = "vs_restart_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/l2/src/tb/vs_enable_pkg.sv", "build/l2/src/tb/vs_env_pkg.sv", "build/l2/src/tb/vs_restart_pkg.sv", "build/l2/src/tb/vs_restart_probes.sv", "build/l2/src/tb/vs_restart_tb.sv"]
+plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
+
+# The derivative's directed cases: read-to-write distances on the register-file SRAMs, swizzles that
+# read the destination, the dot product across its passes, branches after a compare of vertex 15,
+# streams by pass, the drain window, fetch and read counts, and START_PC between batches.
+[[extra_bench]]
+top = "vs_l2_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/l2/src/tb/vs_enable_pkg.sv", "build/l2/src/tb/vs_env_pkg.sv", "tb/l2/vs_l2_pkg.sv", "tb/l2/vs_l2_probes.sv", "tb/l2/vs_l2_tb.sv", "build/l2/src/tb/vs_enable_probes.sv"]
+plusargs = ["+test=distance", "+test=swizzle", "+test=dot", "+test=branch", "+test=starve", "+test=streams", "+test=drain", "+test=fetch", "+test=reads", "+test=startpc", "+test=branchstream", "+test=loopreset", "+test=dot +enables", "+test=streams +enables", "+test=workload", "+test=random +seed=3"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
