@@ -140,10 +140,13 @@ include flow/backend.mk
 
 # CONTINUOUS INTEGRATION
 # The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
-# and its GDS, and every check on them, then the ECOs of releases 1.1 and 1.2 and their checks, and
-# the derivative vshader_l2 through detailed routing with its bench.
-ci: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check net-report \
-    handoff-check eco-ci restart-ci l2-ci
+# and its GDS, and every check on them, then the ECOs of releases 1.1 and 1.2 and their checks. The
+# derivative vshader_l2 goes through detailed routing with its bench in l2-ci, which shares no build
+# folder with these, so .ci/run runs the two side by side.
+.PHONY: ci-releases
+ci: ci-releases l2-ci
+ci-releases: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check \
+    net-report handoff-check eco-ci restart-ci
 
 # SIGN-OFF
 # Every level from a clean checkout: the flow of 1.0, the ECO of release 1.1 on the routed 1.0

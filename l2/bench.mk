@@ -5,7 +5,7 @@ L2_UNIT_SCRIPTS ?= $(ECO_UNIT_SCRIPTS)
 L2_UNIT_PYTHON ?= $(ECO_UNIT_PYTHON)
 
 .PHONY: l2-bench l2-unit l2-stall-run
-l2-unit: $(L2_SRC)/design.json tables
+l2-unit: $(L2_SRC)/design.json
 	for script in $(L2_UNIT_SCRIPTS); do BUILD_DIR=$(L2)/unit sh $(L2_SRC)/$$script || exit 1; done
 	for script in $(L2_UNIT_PYTHON); do python3 $(L2_SRC)/$$script || exit 1; done
 
