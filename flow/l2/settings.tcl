@@ -1,6 +1,7 @@
 # LIBRARIES
 set top vshader_l2
-# Other jobs share the machine, so the derivative keeps to six threads whatever FLOW_THREADS says.
+# The derivative keeps to six threads whatever FLOW_THREADS says, since its results repeat exactly only
+# at a fixed thread count.
 set threads 6
 
 # FLOORPLAN
