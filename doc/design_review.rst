@@ -116,9 +116,10 @@ First review
    * - R15
      - At LANES = 2, DP4 took 15 cycles.
      - minor
-     - The tree takes the second pair a cycle later. LANES = 2 is not built.
-     - not built
-     - n/a
+     - The tree takes the second pair a cycle later. In the derivative ``vshader_l2`` the dot product
+       is written in pass 0's slot (D1 below).
+     - ``distance`` in tb/l2, on the derivative
+     - passes
    * - R16
      - Copies of the stall register would be merged by synthesis.
      - minor
@@ -384,3 +385,145 @@ and the reset check of the 1.2 netlist of synthesis passed. These were found:
      - ``restart_mid``, ``wait_drained``, ``halt_ring``; review of doc/interface.rst and
        doc/integration.rst. Both documents now carry the rows and the rule for 1.2
      - fixed in 1.2
+
+Derivative vshader_l2
+---------------------
+
+The plan's section on the derivative at LANES = 2 was reviewed against the requirements before its
+specification was written, by one reader working ordinary operation, limits and budgets in turn. In
+this section and the next, "passes" means on the derivative's RTL (l2/rtl.patch as of commit
+d2c1afd) and its routed database of run 16, where the tests named ran in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - DP4 r2.x, r0, c4 for vertex v: pass 0 reads r0.x and r0.y at edge I+2, pass 1 reads r0.z and
+       r0.w at I+3, and the sum written in pass 1's slot at I+17 comes 15 edges after the first read,
+       against the limit of 14. A scalar operation whose component came from pass 0's read did the
+       same.
+     - serious
+     - The dot product is written for all its components in pass 0's slot, 14 edges after pass 0's
+       read, so its pass-1 half takes one stage fewer than a lane result (one first-level adder used
+       by both passes, a final adder of two stages). The scalar unit takes its operand from pass 1's
+       read and writes in pass 1's slot.
+     - ``distance`` in tb/l2 (probes on every register-file SRAM hold each read-to-write distance
+       at 14 advancing edges at most, with DP3, DP4, the four scalar opcodes and MAD), the pipe unit
+       test of the derivative (write slots by pass), and the stage count at the first synthesis
+       (specification, "Derivative sizing")
+     - passes
+   * - D2
+     - The last IN of the last batch pops vertex 15's word in pass 0 and empties the FIFO. With the
+       stream rule applied to every pass, pass 1 stalls for good, the batch never reaches END, and
+       store accesses are refused from then on. In steady flow pass 1 pops the next batch's first
+       word instead, and an OUT pushes each word twice.
+     - serious
+     - The stream stall, the pop and the push belong to pass 0. Pass 1 of IN and OUT never stalls
+       on a stream and moves no word.
+     - ``starve`` in tb/l2 (a starved last IN, the run bit cleared, both stores reloaded and the
+       shader restarted, against the model), ``streams`` (IN and OUT under random back-pressure,
+       no word lost or repeated), the locked ``stalls`` runs and the stall run on the derivative
+     - passes
+   * - D3
+     - Folding the idle gates of 1.1 and the restart of 1.2 into the shared RTL changes the frozen
+       1.0 sources, so make no longer rebuilds the released 1.0 database and the patches of 1.1 and
+       1.2 no longer apply.
+     - major
+     - The derivative is built from a copy of the 1.0 sources with the patches of 1.1, 1.2 and
+       l2/ applied. The flow scripts that the derivative shares take its settings from
+       flow/l2/settings.tcl, and leave the 1.0 stages bit-identical.
+     - ``make signoff`` rebuilds the routed netlists of 1.0, 1.1 and 1.2 to their checksums; after
+       the shared scripts took the derivative's hooks, the 1.0 flow rebuilt 498cc26e and the ECOs
+       451e2648 and 28f2d8dd (run 15)
+     - passes
+   * - D4
+     - The plan said that the chip's wiring does not change, but the smaller outline moves every pin
+       along its edge.
+     - minor
+     - The same ports on the same edges, at new positions, which the integration notes give.
+     - the floorplan check on the derivative (430 ports on their edges, run 16), doc/integration.rst
+       "Derivative vshader_l2"
+     - passes
+
+Review of the derivative's specification
+----------------------------------------
+
+The chapter "Derivative vshader_l2 (LANES = 2)" of the specification was then reviewed by a reader
+who had no part in it, with the requirements, the plan and the rest of the specification, and
+without the RTL. The reader worked the write port cycle by cycle, the read-to-write distance of every
+opcode, MOV r1, r1.wzyx, DP3 and DP4 with signed zeros and stalls between the passes, a compare true
+only for vertex 15 before IF, ELSE, BREAK and ENDLOOP, a starved last IN, the drain and the HALT
+edges of 1.2, and the prefetch, and found no hazard in them. These were found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The chapter gave no gate counts, and the inherited chain rule opens the p0+p1 hold register
+       and the final adder for both passes of DP4 where one pass needs each.
+     - major
+     - A table of the stages that each pass needs, the chain rules of the dot product, and the
+       count of each gate group (107 in all).
+     - the enable bench of the derivative (l2/tb.patch), on every locked run it takes
+     - fixed, passes
+   * - S2
+     - The inherited SRAM enable rule writes in pass 1 of DP4, pass 0 of RCP and pass 0 of MOV
+       r1.zw, where the chapter's write slots write nothing.
+     - major
+     - Write enables by component and pass, and the operands that each opcode reads.
+     - the enable bench, ``distance``, the pipe unit test
+     - fixed, passes
+   * - S3
+     - The chapter did not replace the floorplan, so the outline of ``vshader`` held, at 54%
+       utilization for the derivative's content.
+     - major
+     - The derivative's own floorplan and outline (specification, "Derivative floorplan").
+     - the floorplan check on the derivative
+     - fixed, passes
+   * - S4
+     - The final adder's merged stage (alignment and addition in one cycle) had no budget and no
+       check.
+     - major
+     - Timed like every path with no exception, and its slack at synthesis and placement recorded.
+     - the first synthesis (specification, "Derivative sizing") and run 15
+     - fixed, met
+   * - S5
+     - "HALT ends at E+1 for an error found in the wait" is wrong when the wait follows END at once
+       and END's slots are still in flight: HALT ends at E+17.
+     - minor
+     - HALT ends at the first advancing edge with the pipe not busy, with the three cases given.
+     - ``drain`` in tb/l2 and the restart bench of the derivative
+     - fixed, passes
+   * - S6
+     - IN's pass 1 path was not stated, so a w of 0x7F800001 could be written unchanged.
+     - minor
+     - Pass 1 sends the held z and w through the lanes as MOV.
+     - ``isa`` and ``random`` on the derivative
+     - fixed, passes
+   * - S7
+     - Latencies were given in cycles, which a stall lengthens.
+     - minor
+     - Latencies and the write slot are counted in advancing edges.
+     - ``distance``
+     - fixed, passes
+   * - S8
+     - Row R15 of this table still said that LANES = 2 is not built, and the derivative's rows were
+       missing.
+     - minor
+     - This section and row R15 updated.
+     - this table
+     - fixed

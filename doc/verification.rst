@@ -350,6 +350,78 @@ no FIGURE line); the RTL's dump given as the idle window's, whose nets are not t
 ("activity of 437 of 257776 pins (0.2%) annotated, below 95%"); ``+idle_cycles=500`` in the bench
 (BENCH FAIL).
 
+Derivative vshader_l2
+---------------------
+
+The derivative is verified on the copy that make builds in build/l2/src. Its benches were written
+from the specification's chapter "Derivative vshader_l2 (LANES = 2)" by someone other than the
+author of its RTL, and run against the unchanged model.
+
+The locked bench, the enable bench of 1.1 and the restart bench of 1.2 run from copies that
+l2/tb.patch adapts, and only in what LANES = 2 sets. Every top instantiates ``vshader_l2``, a batch
+takes two cycles for each vertex slot, the workload bound is 0.5 vertex instructions per cycle, the
+enable bench expects the 107 gates of the specification's sizing table and the dot product's chain
+rules, and the restart bench finds the error 32 edges after the compare. The stall run takes the
+copy's own stall top (``make l2-stall-run``).
+
+The directed bench (tb/l2/, top ``vs_l2_tb``) adds the derivative's own cases. Its probes on the
+register-file SRAMs and on the read-address gate of copy A check every read-to-write distance:
+
+=================  ================================================================================
+Run                Content
+=================  ================================================================================
+``distance``       every register write at most 14 advancing edges after the read it depends on, by
+                   component and by opcode, with every ALU opcode, DP3, DP4 and the four scalar
+                   opcodes written at least 16 times and more than 50 stalled edges (review D1)
+``swizzle``        MOV r1, r1.wzyx and other swizzles that read the destination
+``dot``            DP3 and DP4 with signed zeros and with a final sum that overflows to infinity of
+                   either sign, against hand-worked results, with stalls between the two passes at
+                   every vertex
+``branch``         a compare true only for vertex 15, with the predicate from each component,
+                   followed at once by IF, ELSE, BREAK and ENDLOOP
+``starve``         a starved last IN, and a starved IN that a branch or an empty LOOP chooses, then
+                   the run bit cleared, both stores reloaded and the shader restarted (review D2)
+``streams``        IN and OUT under random back-pressure, the port taking exactly the model's words
+``drain``          a CTRL write that restarts the shader within the drain window after an error
+``fetch``          store reads: one fetch an instruction, two with a branch target
+``reads``          register-file read enables from the operands each opcode uses
+``startpc``        START_PC written at 28 points across back-to-back batches
+``branchstream``   IN and OUT right after a branch, under slow streams
+``loopreset``      a core reset inside a loop, and batches that open with ENDLOOP, BREAK, ENDIF or ELSE
+=================  ================================================================================
+
+Each check was seen to fail on a scratch copy: the distance check on writes one edge late (15
+edges), which the locked bench passes; the enable chain rule on a hold register that also opens for
+pass 1; ``fetch`` on every instruction fetching a target (434 store reads against 226 to 234);
+``reads`` on reads for operands that the opcode does not use (672 against 528); and every bench on
+IN popping in pass 1 or the stall applied to pass 1. The ``drain`` case shows only that CTRL writes
+were served between the error and the restart; the restart bench checks the edge of each. The
+enable checks read an error found in the wait as a batch start, so ``loopreset`` runs without them.
+
+The unit tests run from the copy, with the sequencer, pipe, datapath and smoke benches adapted to
+two passes by l2/unit.patch (``make l2-unit``). The sign-off configuration signoff/vshader_l2.toml
+runs the locked bench's twelve runs, six enable runs, both restart runs and sixteen directed runs.
+
+In the sign-off run of run 16 every bench run passed on the RTL and on the netlist, with 0.5000
+vertex instructions per cycle in the workload (0.4168 and 0.1479 in the two stall runs). Coverage was
+99.49% of lines and 99.38% of branches, and 99.2% and 99.0% by the locked bench alone. The mutant
+draw was caught in full, 30 of 30 and 20 of 20 in the control units, and 93.3% and 95.0% by the
+locked bench alone. Two other draws were run while the cases were written. The second had two
+survivors, a final add overflowing to infinity and an instruction store read for every instruction,
+which the ``dot`` and ``fetch`` cases now catch. The third left 28 of 30 and 18 of 20 caught, above
+both bars, and these survive:
+
+- ``use_target`` inverted in the stream look-ahead of the sequencer, which the branch-then-stream
+  cases do not catch; whether it shows at the ports was not settled.
+- the loop-stack depth without its reset, which the batch start also clears.
+- the reset taken out of a synchronizer and of the attribute FIFO's count, in units that the
+  derivative does not change.
+
+Three lines stay uncovered: an error at END's target in the sequencer, which looks unreachable, a
+write-back line behind a gate that closes once the drain counter reaches 16, and one line of the
+scalar unit. The sustained stall run on the derivative was bit-exact over the three seeds on the RTL
+and the routed netlist, at 0.4598, 0.2181 and 0.3980 vertex instructions per cycle (runs/16-l2-signoff.rst).
+
 Unit tests and own checks
 -------------------------
 

@@ -4,7 +4,7 @@
 The derivative ``vshader_l2`` (LANES = 2) went through the whole flow in ``build/l2/flow``, with
 the settings of ``flow/l2/settings.tcl`` read after ``flow/settings.tcl``, six threads a stage. The
 sources were the 1.0 RTL with the patches of 1.1 and 1.2 and the derivative's RTL patch, first in
-its version of RTL commit 2daa6fc (41,037 cells, 7,767 registers), then in that of 421016c (40,925
+its version of RTL commit b2aeaf3 (41,037 cells, 7,767 registers), then in that of d2c1afd (40,925
 cells, 7,703 registers). The flow scripts, stage order and constraints are those of vshader. The
 SDC files are reused unchanged, since the ports, clocks and budgets are the same. The whole flow to
 GDS takes about 90 s.
@@ -12,7 +12,7 @@ GDS takes about 90 s.
 First placement
 ---------------
 
-The first core came from the estimate, 2260 x 1740 um. Placement of the 2daa6fc netlist gave
+The first core came from the estimate, 2260 x 1740 um. Placement of the b2aeaf3 netlist gave
 2.561 mm² of cells and SRAM, 65.2% of that core. At 62% and 1.3:1 the placed area gives
 2317 x 1782.5 um. We took 471 rows (1780.38 um) and 4822 sites (2314.56 um), which is 1.3000:1.
 
@@ -88,7 +88,7 @@ scan flop at D, and never buffers the hop that leaves a first stage. The 1.0 flo
 Newer RTL
 ---------
 
-The RTL of 421016c drops 64 flops and a clock gate. On the same floorplan every global route came
+The RTL of d2c1afd drops 64 flops and a clock gate. On the same floorplan every global route came
 out with no overflow, and the tightest area moved to the top of the datapath, (1296, 1037) um at
 109%. The stitched placement now reads -0.497 ns, but only from ``scan_en``: the flow leaves the port
 free so that it gets a buffer tree and hold repair, and its 3.0 ns input budget then meets 4.3 ns of
@@ -117,7 +117,7 @@ Routed
 ------
 
 ====================================  =================  =================  =================
-Figure                                2daa6fc placed     2daa6fc routed     421016c routed
+Figure                                b2aeaf3 placed     b2aeaf3 routed     d2c1afd routed
 ====================================  =================  =================  =================
 Core (um)                             2314.56 x 1780.38  2314.56 x 1780.38  2314.56 x 1780.38
 Utilization                           62.2%              63.5%              63.4%
@@ -132,13 +132,13 @@ Insertion, all sinks (ns)             --                 2.291              2.31
 Skew, all sinks (ns)                  --                 0.538              0.557
 ====================================  =================  =================  =================
 
-These are the flow's own figures. On 421016c seven taps serve the core clock. The register
+These are the flow's own figures. On d2c1afd seven taps serve the core clock. The register
 arrivals spread by 0.330 ns around a mean of 2.185 ns, and the SRAM clocks lead that mean by 0.243
 to 0.427 ns. The detailed router went from 592 violations to none in eight iterations.
 ``make l2-checks`` passed all of its checks on both databases: flow check, floorplan check with the
 derivative's settings and limits, equivalence of the routed database (37 s), clock report, scan
 flush of all 17 chains, reset check, net report and the hand-off check of the derivative's own
-views. On 421016c the net report gives the stall register 207 endpoints, worst +1.676 ns setup and
+views. On d2c1afd the net report gives the stall register 207 endpoints, worst +1.676 ns setup and
 +0.142 ns hold, and the constant broadcast 1,344 endpoints, +2.513 and +0.142 ns. ``make l2-ci``
 passed too, with the early sign-off run on the placed DEF.
 
@@ -150,7 +150,7 @@ each database, 19 and 17 minutes. Both ended in SIGNOFF FAIL with 22 checks pass
 electrical, equiv, rtl, crossings, routing, drc and lvs among them:
 
 =====================================  ==============  ==============
-Sign-off figure                        2daa6fc         421016c
+Sign-off figure                        b2aeaf3         d2c1afd
 =====================================  ==============  ==============
 Setup slack, func, slow (ns)           +0.147          +0.207
 Setup slack, shift, slow (ns)          +0.598          +0.475
@@ -162,11 +162,11 @@ DRC, LVS                               0, clean        0, clean
 =====================================  ==============  ==============
 
 Every bench run failed, on the RTL and on the netlists, since the locked bench is not yet adapted
-to the derivative. On 2daa6fc each run waited in vain for the varying stream::
+to the derivative. On b2aeaf3 each run waited in vain for the varying stream::
 
     fail run/test=isa: BENCH FAIL, after: 763631.25 ns ERROR init: 16 varying words missing after 100000 cycles
 
-On 421016c, whose patch renames the top, the bench no longer builds::
+On d2c1afd, whose patch renames the top, the bench no longer builds::
 
     error run: the bench does not build: %Error-MODMISSING: tb/vshader_tb.sv:40:3: Cannot find file containing module: 'vshader'
 

@@ -193,8 +193,8 @@ and routing stages.
      - 63.6%
      - `14-release.rst <14-release.rst>`_
    * - 15
-     - 55a78ab
-     - vshader_l2 (RTL 2daa6fc), detailed placement on the estimated core
+     - ba07059
+     - vshader_l2 (RTL b2aeaf3), detailed placement on the estimated core
      - 41,037 synth.
      - -0.075
      - -0.075
@@ -205,8 +205,8 @@ and routing stages.
      - 65.2%
      - `15-l2-first-pass.rst <15-l2-first-pass.rst>`_
    * - 15
-     - 3054956
-     - vshader_l2 (RTL 2daa6fc), sign-off, bench not adapted
+     - 4cff398
+     - vshader_l2 (RTL b2aeaf3), sign-off, bench not adapted
      - 54,312
      - +0.147
      - 0
@@ -217,8 +217,8 @@ and routing stages.
      - 63.5%
      - `15-l2-first-pass.rst <15-l2-first-pass.rst>`_
    * - 15
-     - 3054956
-     - vshader_l2 (RTL 421016c), sign-off, bench not adapted
+     - 4cff398
+     - vshader_l2 (RTL d2c1afd), sign-off, bench not adapted
      - 54,264
      - +0.207
      - 0
@@ -228,3 +228,15 @@ and routing stages.
      - 0.921
      - 63.4%
      - `15-l2-first-pass.rst <15-l2-first-pass.rst>`_
+   * - 16
+     - 04f4659
+     - vshader_l2 (RTL d2c1afd), SIGNOFF PASS with its benches
+     - 54,264
+     - +0.207
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 0.921
+     - 63.4%
+     - `16-l2-signoff.rst <16-l2-signoff.rst>`_
