@@ -915,6 +915,12 @@ area. The first core came from the estimate, 2260 x 1740 um. Its placement held 
 and SRAM, so 62% gives 4.13 mm² of core, 2317 x 1782.5 um at 1.3:1, which we take as 471 rows and
 4822 sites: a core of 2314.56 x 1780.38 um (1.3000:1) with 10 um to the die edge on each side.
 
+The derivative's RTL was frozen at commit d2c1afd, after its first whole sign-off passed (run 16),
+with this outline: die 2334.72 x 1803.06 um (4.210 mm²), core 2314.56 x 1780.38 um (4.121 mm²). The
+frozen RTL placed 2.558 mm² of cells and SRAM after repair on it, 62.1%, and fills 63.4% of the core
+once routed. A later change to the derivative's RTL needs a reason from a report, a review or a
+failing test.
+
 The twelve SRAMs keep their places relative to the edges. Copy A stands on the west edge and copy B
 on the east, one row for each component from the south edge up (x and z mirrored), with 82.63 um
 channels between x and y and between z and w, and y and z 10.81 um apart. The constant and
