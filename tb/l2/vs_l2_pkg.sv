@@ -297,6 +297,7 @@ package vs_l2_pkg;
         "startpc":  test_startpc();
         "branchstream": test_branch_stream();
         "loopreset": test_loop_reset();
+        "lookahead": test_lookahead();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -1106,6 +1107,83 @@ package vs_l2_pkg;
         q.finish();
         run_error(q, expected);
         init_registers();
+      end
+    endtask
+
+    // A STARVED IN CHOSEN BY A BRANCH
+    // The stall for pass 0 of vertex 0 is registered a cycle ahead from the instruction that the
+    // branch chooses, not from the one it passes over. The IN after three NOPs, after a LOOP of
+    // count 0 and after a loop that ran once waits for its word in each case, so the first
+    // varying word must come the same number of cycles after the held words are released.
+    function vs_program lookahead_program(int variant);
+      vs_program p;
+
+      p = new($sformatf("starved IN, lead-in %0d", variant), 100 * variant);
+      p.in_(0);
+      if (variant == 0) begin
+        for (int i = 0; i < 3; i++)
+          p.add(control(OP_NOP));
+      end else begin
+        p.loop_begin(variant - 1);
+        p.add(alu(OP_ADD, 5'd5, ALL, 5'd0, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+        p.loop_end();
+      end
+      p.in_(1);
+      p.out_reg(1);
+      p.out_reg(0);
+      p.out_reg(5);
+      p.finish();
+      return p;
+    endfunction
+
+    task test_lookahead();
+      vs_program programs[3];
+      longint latency[3];
+      int code;
+      int unsigned err_pc;
+
+      bring_up();
+      attr_vertex_words = 1'b1;
+      foreach (programs[variant]) begin
+        programs[variant] = lookahead_program(variant);
+        load_watched(programs[variant]);
+      end
+
+      for (int round = 0; round < 2; round++) begin
+        foreach (programs[variant]) begin
+          vs_program p;
+          logic [127:0] held[$];
+          longint released;
+          int batch;
+
+          p = programs[variant];
+          model_batches(p, p.base, 1, code, err_pc);
+          batch = batch_number - 1;
+          for (int i = 0; i < 16; i++)
+            held.push_front(attr_send_q.pop_back());
+          start(p.base);
+          wait_cycles(400 + 3 * round);
+          if (attr_send_q.size() != 0 || got_q.size() != 0)
+            fail($sformatf("%s: %0d words still to send and %0d varying words before the release",
+                           p.name, attr_send_q.size(), got_q.size()));
+          released = cycle;
+          while (held.size() > 0)
+            attr_send_q.push_back(held.pop_front());
+          wait_outputs(5000, p.name);
+          stop(p.name);
+          check_batches(p.name);
+          if (!mark_cycle.exists(batch)) begin
+            fail($sformatf("%s: no first varying word", p.name));
+            continue;
+          end
+          latency[variant] = mark_cycle[batch] - released;
+          $display("%s: first varying word %0d cycles after the release", p.name,
+                   latency[variant]);
+        end
+        for (int variant = 1; variant < 3; variant++)
+          if (latency[variant] != latency[0])
+            fail($sformatf("%s: first varying word %0d cycles after the release, %0d after NOPs",
+                           programs[variant].name, latency[variant], latency[0]));
       end
     endtask
 
