@@ -1110,80 +1110,105 @@ package vs_l2_pkg;
       end
     endtask
 
-    // A STARVED IN CHOSEN BY A BRANCH
+    // STREAMS CHOSEN BY A BRANCH
     // The stall for pass 0 of vertex 0 is registered a cycle ahead from the instruction that the
-    // branch chooses, not from the one it passes over. The IN after three NOPs, after a LOOP of
-    // count 0 and after a loop that ran once waits for its word in each case, so the first
-    // varying word must come the same number of cycles after the held words are released.
-    function vs_program lookahead_program(int variant);
+    // branch chooses, not from the one it passes over. An IN on an empty attribute FIFO, or an
+    // OUT on a full varying FIFO, after an IF that jumps to its ENDIF, after a LOOP of count 0
+    // and after a loop that ran once waits in the same way in each case, so the batch must end
+    // the same number of cycles after the stream is opened again. The ENDIF lies outside every
+    // loop, so its target is the instruction after it, and both of its candidates are the IN or
+    // OUT.
+    function vs_program lookahead_program(bit out, int variant);
       vs_program p;
 
-      p = new($sformatf("starved IN, lead-in %0d", variant), 100 * variant);
+      p = new($sformatf("starved %s, lead-in %0d", out ? "OUT" : "IN", variant),
+              100 * variant + (out ? 300 : 0));
       p.in_(0);
-      if (variant == 0) begin
-        for (int i = 0; i < 3; i++)
-          p.add(control(OP_NOP));
-      end else begin
+      if (out)
+        p.out_reg(0);
+      if (variant == 0)
+        p.if_begin();
+      else
         p.loop_begin(variant - 1);
-        p.add(alu(OP_ADD, 5'd5, ALL, 5'd0, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+      p.add(alu(OP_ADD, 5'd5, ALL, 5'd0, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+      if (variant == 0)
+        p.if_end();
+      else
         p.loop_end();
+      if (out) begin
+        p.out_reg(0, swizzle(3, 2, 1, 0));
+      end else begin
+        p.in_(1);
+        p.out_reg(1);
+        p.out_reg(0);
       end
-      p.in_(1);
-      p.out_reg(1);
-      p.out_reg(0);
       p.out_reg(5);
       p.finish();
       return p;
     endfunction
 
-    task test_lookahead();
-      vs_program programs[3];
-      longint latency[3];
+    // Runs one batch with the stream held: for IN the attribute words of the last IN, for OUT
+    // the varying port once it has taken the given number of words. Returns the cycles from the
+    // release to the last varying word.
+    task run_held(vs_program p, bit out, int taken, output longint latency);
+      logic [127:0] held[$];
+      longint released;
+      longint first;
       int code;
       int unsigned err_pc;
 
+      model_batches(p, p.base, 1, code, err_pc);
+      if (!out)
+        for (int i = 0; i < 16; i++)
+          held.push_front(attr_send_q.pop_back());
+      first = vary_taken;
+      start(p.base);
+      if (out) begin
+        while (vary_taken < first + taken)
+          @(posedge vif.clk);
+        vary_on_percent = 0;
+      end
+      wait_cycles(400);
+      if (attr_send_q.size() != 0)
+        fail($sformatf("%s: %0d attribute words not taken before the release", p.name,
+                       attr_send_q.size()));
+      released = cycle;
+      vary_on_percent = 100;
+      while (held.size() > 0)
+        attr_send_q.push_back(held.pop_front());
+      wait_outputs(5000, p.name);
+      latency = cycle - released;
+      stop(p.name);
+      check_batches(p.name);
+    endtask
+
+    task test_lookahead();
+      vs_program programs[2][3];
+      longint latency[3];
+
       bring_up();
       attr_vertex_words = 1'b1;
-      foreach (programs[variant]) begin
-        programs[variant] = lookahead_program(variant);
-        load_watched(programs[variant]);
-      end
+      for (int out = 0; out < 2; out++)
+        for (int variant = 0; variant < 3; variant++) begin
+          programs[out][variant] = lookahead_program(out, variant);
+          load_watched(programs[out][variant]);
+        end
 
-      for (int round = 0; round < 2; round++) begin
-        foreach (programs[variant]) begin
-          vs_program p;
-          logic [127:0] held[$];
-          longint released;
-          int batch;
+      // The varying port closes after 7 or 8 words, once the first OUT has pushed its last word,
+      // which leaves the FIFO full or with one free entry at the branch.
+      for (int round = 0; round < 3; round++) begin
+        bit out;
 
-          p = programs[variant];
-          model_batches(p, p.base, 1, code, err_pc);
-          batch = batch_number - 1;
-          for (int i = 0; i < 16; i++)
-            held.push_front(attr_send_q.pop_back());
-          start(p.base);
-          wait_cycles(400 + 3 * round);
-          if (attr_send_q.size() != 0 || got_q.size() != 0)
-            fail($sformatf("%s: %0d words still to send and %0d varying words before the release",
-                           p.name, attr_send_q.size(), got_q.size()));
-          released = cycle;
-          while (held.size() > 0)
-            attr_send_q.push_back(held.pop_front());
-          wait_outputs(5000, p.name);
-          stop(p.name);
-          check_batches(p.name);
-          if (!mark_cycle.exists(batch)) begin
-            fail($sformatf("%s: no first varying word", p.name));
-            continue;
-          end
-          latency[variant] = mark_cycle[batch] - released;
-          $display("%s: first varying word %0d cycles after the release", p.name,
-                   latency[variant]);
+        out = round > 0;
+        for (int variant = 0; variant < 3; variant++) begin
+          run_held(programs[out][variant], out, round + 6, latency[variant]);
+          $display("%s: last varying word %0d cycles after the release",
+                   programs[out][variant].name, latency[variant]);
         end
         for (int variant = 1; variant < 3; variant++)
           if (latency[variant] != latency[0])
-            fail($sformatf("%s: first varying word %0d cycles after the release, %0d after NOPs",
-                           programs[variant].name, latency[variant], latency[0]));
+            fail($sformatf("%s: last varying word %0d cycles after the release, %0d after the ENDIF",
+                           programs[out][variant].name, latency[variant], latency[0]));
       end
     endtask
 
