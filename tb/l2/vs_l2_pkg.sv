@@ -298,6 +298,7 @@ package vs_l2_pkg;
         "branchstream": test_branch_stream();
         "loopreset": test_loop_reset();
         "lookahead": test_lookahead();
+        "jointreset": test_joint_reset();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -1209,6 +1210,63 @@ package vs_l2_pkg;
           if (latency[variant] != latency[0])
             fail($sformatf("%s: last varying word %0d cycles after the release, %0d after the ENDIF",
                            programs[out][variant].name, latency[variant], latency[0]));
+      end
+    endtask
+
+    // BOTH RESETS WITH THE CORE CLOCK STOPPED
+    // Both resets are asserted and the ring reset released while the core clock is stopped, so
+    // only their asynchronous assertion can empty the crossing. The crossing pointers stand at
+    // a request count that is not a multiple of eight beforehand. With the crossing empty the
+    // node sends no response of its own, takes exactly eight of twelve requests and refuses the
+    // rest at once. The eight are answered once the core clock runs again.
+    task test_joint_reset();
+      vs_program p;
+
+      bring_up();
+      p = lookahead_program(1'b0, 1);
+      load_program(p);
+      for (int round = 0; round < 3; round++) begin
+        int place;
+        int refused;
+        logic [31:0] data;
+
+        place = 3 + 2 * round;
+        while ((responses - refusals) % 8 != place)
+          read_reg(ADDR_STATUS, data);
+        ring_sync();
+        vif.clock_hold = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
+        at_phase(1'b1, 3.1 + 5.0 * round);
+        vif.rst_n = 1'b0;
+        vif.ring_rst_n = 1'b0;
+        forget_core_state();
+        void'(forget_ring_requests());
+        repeat (2)
+          @(posedge vif.ring_clk);
+        #(4.3);
+        vif.ring_rst_n = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
+
+        refused = refusals;
+        for (int i = 0; i < 12; i++)
+          send(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER);
+        repeat (30)
+          @(posedge vif.ring_clk);
+        refused = refusals - refused;
+        if (refused != 4)
+          fail($sformatf("joint reset %0d: the request FIFO took %0d of 12 requests with the core clock stopped, expected 8",
+                         round, 12 - refused));
+
+        vif.clock_hold = 1'b0;
+        wait_cycles(6);
+        vif.rst_n = 1'b1;
+        wait_cycles(8);
+        ring_sync();
+        after_core_reset($sformatf("joint reset %0d", round));
+        init_registers();
+        run_program(p, 1);
       end
     endtask
 
