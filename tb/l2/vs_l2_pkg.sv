@@ -1121,9 +1121,13 @@ package vs_l2_pkg;
     // OUT.
     function vs_program lookahead_program(bit out, int variant);
       vs_program p;
+      string stream;
 
-      p = new($sformatf("starved %s, lead-in %0d", out ? "OUT" : "IN", variant),
-              100 * variant + (out ? 300 : 0));
+      if (out)
+        stream = "OUT";
+      else
+        stream = "IN";
+      p = new($sformatf("starved %s, lead-in %0d", stream, variant), 100 * variant + (out ? 300 : 0));
       p.in_(0);
       if (out)
         p.out_reg(0);
