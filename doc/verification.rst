@@ -388,19 +388,31 @@ Run                Content
 ``startpc``        START_PC written at 28 points across back-to-back batches
 ``branchstream``   IN and OUT right after a branch, under slow streams
 ``loopreset``      a core reset inside a loop, and batches that open with ENDLOOP, BREAK, ENDIF or ELSE
+``lookahead``      an IN on an empty attribute FIFO and an OUT on a full varying FIFO, reached through
+                   a top-level ENDIF, a LOOP of count 0 and a loop that ran once, each ending the
+                   same number of cycles after its stream opens
+``jointreset``     both resets with the core clock stopped, then twelve requests, of which the empty
+                   crossing must take eight and refuse four, with no response of its own
 =================  ================================================================================
 
 Each check was seen to fail on a scratch copy: the distance check on writes one edge late (15
 edges), which the locked bench passes; the enable chain rule on a hold register that also opens for
 pass 1; ``fetch`` on every instruction fetching a target (434 store reads against 226 to 234);
 ``reads`` on reads for operands that the opcode does not use (672 against 528); and every bench on
-IN popping in pass 1 or the stall applied to pass 1. The ``drain`` case shows only that CTRL writes
-were served between the error and the restart; the restart bench checks the edge of each. The
-enable checks read an error found in the wait as a batch start, so ``loopreset`` runs without them.
+IN popping in pass 1 or the stall applied to pass 1. ``lookahead`` fails when the look-ahead of
+either stream takes the opcode of the candidate that the branch passes over. For IN the three
+lead-ins then end 140, 139 and 135 cycles after the release, against 136 for each on the design, and
+for OUT the two loops end a cycle early. ``jointreset`` fails when the core half of the crossing
+reset acts only at a clock edge, with responses that match no request and eleven requests taken. Of
+the eight requests that ``jointreset`` leaves in the crossing, those that the core reaches while
+still in reset are answered with an error and the others normally after it, and the case accepts
+either. The ``drain`` case shows only that CTRL writes were served between the error and the
+restart; the restart bench checks the edge of each. The enable checks read an error found in the
+wait as a batch start, so ``loopreset`` runs without them.
 
 The unit tests run from the copy, with the sequencer, pipe, datapath and smoke benches adapted to
 two passes by l2/unit.patch (``make l2-unit``). The sign-off configuration signoff/vshader_l2.toml
-runs the locked bench's twelve runs, six enable runs, both restart runs and sixteen directed runs.
+runs the locked bench's twelve runs, six enable runs, both restart runs and eighteen directed runs.
 
 In the sign-off run of run 16 every bench run passed on the RTL and on the netlist, with 0.5000
 vertex instructions per cycle in the workload (0.4168 and 0.1479 in the two stall runs). Coverage was
@@ -409,13 +421,44 @@ draw was caught in full, 30 of 30 and 20 of 20 in the control units, and 93.3% a
 locked bench alone. Two other draws were run while the cases were written. The second had two
 survivors, a final add overflowing to infinity and an instruction store read for every instruction,
 which the ``dot`` and ``fetch`` cases now catch. The third left 28 of 30 and 18 of 20 caught, above
-both bars, and these survive:
+both bars, with four survivors. Two of them show at the ports and are now caught:
 
-- ``use_target`` inverted in the stream look-ahead of the sequencer, which the branch-then-stream
-  cases do not catch; whether it shows at the ports was not settled.
-- the loop-stack depth without its reset, which the batch start also clears.
-- the reset taken out of a synchronizer and of the attribute FIFO's count, in units that the
-  derivative does not change.
+- ``use_target`` inverted in the OUT look-ahead of the sequencer, so that the stall for vertex 0 of
+  an OUT is decided from the candidate that the branch passes over. The stall of vertex 1 then
+  holds the OUT before its push, so no word is lost and only the timing moves, by a cycle. The
+  branch-then-stream cases checked words and not cycles. ``lookahead`` catches it.
+- the second flop of the core half of the crossing reset synchronizer
+  (``u_ring.u_core_crossing_reset``) without its reset. It then falls at the first core edge after
+  both pins fall, which is long before the ring half reads the core pointers, unless the core clock
+  is stopped. ``jointreset`` stops it and catches the mutant.
+
+The other two cannot be seen at any port, for these reasons.
+
+The loop-stack depth without its reset:
+
+1. The depth is read only by the sequencer's checks of the next instruction and by the loop base,
+   which BREAK uses to cut the mask stack.
+2. A core reset leaves the sequencer in IDLE, which it leaves only for the wait. The wait checks
+   one candidate, the instruction at START_PC, with both stacks taken as empty, so it does not read
+   the depth.
+3. An error found there goes through HALT back to IDLE. Otherwise the batch starts, and the edge at
+   which its first instruction becomes current also clears the depth.
+4. So every read of the depth after a reset comes after that clear, and a depth kept through the
+   reset is never used.
+
+``pin_valid`` of the attribute FIFO without its reset:
+
+1. The FIFO uses ``pin_valid`` only in ``write = pin_valid & pin_ready``, which moves a word into
+   the FIFO and opens the clock gate of its entry.
+2. ``pin_ready`` keeps its reset. The design's ``pin_valid`` differs from the mutant's only while
+   the core reset is asserted and up to the first edge after it ends, which includes a pulse
+   between two edges in test mode. ``pin_ready`` is 0 over that whole time.
+3. So ``write`` is the same at every edge, and from the first edge after the reset both flops hold
+   the same sampled ``attr_valid``.
+
+With ``lookahead`` and ``jointreset`` in the directed bench, the third draw catches 29 of 30 and 19
+of 20, the two above as its only survivors, and the default draw still catches 30 of 30 and 20 of
+20 (``--only lock,design,bench,mutants`` on the RTL, with ``--seed 3`` and without).
 
 Three lines stay uncovered: an error at END's target in the sequencer, which looks unreachable, a
 write-back line behind a gate that closes once the drain counter reaches 16, and one line of the
