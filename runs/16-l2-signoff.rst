@@ -50,3 +50,19 @@ the kit's extra DRC rules and density were not run, and 171 of the ``rtl`` check
 rest on random cycles, all in the lane multipliers. The frozen RTL placed 2.558 mm² of cells and
 SRAM after repair on the core of run 15, 62.1%, so the outline stands, and the derivative's RTL is
 declared frozen at d2c1afd.
+
+Rebuild from a clean clone
+--------------------------
+
+``make -j3 signoff`` on a clean clone of commit 7d0091a, beside the locked limits and with an empty
+HOME, rebuilt every level and ended with exit 0 in 97 minutes (runs/reports/16-make-signoff.txt).
+The routed netlists came out as 498cc26e (1.0), 451e2648 (1.1), 28f2d8dd (1.2) and c700e19a
+(vshader_l2), the derivative's equal to that of this run. All four configurations gave SIGNOFF PASS
+with ``record`` passing, 20 of 20 figures each, so the derivative's figures above were rebuilt within
+2%. The project's own checks of all four passed, the idle power of 1.1 and 1.2 compared as before
+(7.7 mW against 45.6 mW for 1.0), and 1.1 and 1.2 were equal on every output of the twelve locked
+runs.
+
+CI (``.ci/run``, empty HOME) passed on clean clones of 7d0091a in 22 minutes and of 84039f9, which adds
+the directed cases ``lookahead`` and ``jointreset``, in 24 minutes, with the derivative's flow and
+bench beside those of the releases.
