@@ -79,3 +79,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_vertex_instr_per_cycle"
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 4.21e6
