@@ -134,6 +134,10 @@ Core reset alone (``rst_n``)
     ``attr_ready`` and ``vary_valid`` stay low until the core leaves reset. The ring node goes on
     running: a request waiting for the core, or arriving during the reset, is answered with an error,
     and responses already queued leave as normal. A write answered with an error did not happen.
+    In releases 1.0 to 1.2 the core makes this decision when it serves a request, so it holds only
+    for the requests that the core serves while its clock runs in reset. A request still in the
+    crossing when the core leaves reset is served normally, and the integration notes give the host
+    rule that avoids it. ``vshader_l2`` decides on the ring side (below).
 
 Ring reset alone (``ring_rst_n``)
     The node's register stage clears and ``ring_out_valid`` stays low. Flits arriving during the reset
@@ -188,8 +192,40 @@ Rate                                 32 core cycles for each instruction of a ba
                                      gives at most one word every two cycles in steady flow
 Pin positions                        the same edges and layers, at positions along each edge that
                                      the integration notes give
+Ring requests during a core reset    refused on the ring side, whether or not the core clock runs
+                                     (below)
 ===================================  ===============================================================
 
 The order of the stream words, the outcome of every request and the values written are those of
 ``vshader``. A program gives the same varying words on both, and the cycles at which they appear
 follow from the rate.
+
+Ring requests during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The node of ``vshader_l2`` follows the core reset through a two-flop synchronizer on ``ring_clk``
+that samples the core's own synchronized reset. Its view of the core reset begins at the second
+``ring_clk`` edge after ``rst_n`` falls and ends at the second ``ring_clk`` edge after the core leaves
+reset. With the core clock stopped the core leaves reset only once the clock runs again, so the view
+lasts until then.
+
+==============================================  ================================================
+Request                                         Outcome
+==============================================  ================================================
+Arrives while the view holds                    refused at once in its own slot with an error,
+                                                as one that finds the request FIFO full; it
+                                                never enters the crossing
+Waits in the request FIFO when the view         marked at the next ``ring_clk`` edge; the core
+begins                                          answers it with an error and does not perform
+                                                it, in request order, when it serves it
+Response already in the response FIFO           leaves as normal
+Accepted after the view ends                    served normally
+==============================================  ================================================
+
+So no request that waits for the core or arrives during a core reset is performed, whether or not
+the core clock runs. A marked request is answered while the core clock runs in reset, and otherwise
+once the clock runs again, because only the core can take a request out of the crossing. Responses
+still leave in the order of their requests, except refusals, which are sent at once. The node sees a
+core reset only while ``ring_clk`` runs, so ``rst_n`` must stay low for at least four ``ring_clk``
+cycles with ``ring_clk`` running.
+
