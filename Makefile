@@ -150,19 +150,16 @@ ci-releases: tools bench unit gds flow-check check-floorplan early equiv clock-r
 
 # SIGN-OFF
 # Every level from a clean checkout: the flow of 1.0, the ECO of release 1.1 on the routed 1.0
-# database, that of 1.2 on the routed 1.1 database and the flow of the derivative vshader_l2, the
-# project's own checks on each database and the whole sign-off command for each configuration. A
-# release run holds the three releases to the release bars, with nothing open and the figures of
-# runs/signoff.csv; the derivative is not released yet, so it runs only under make signoff. Every
-# configuration runs even when one before it fails.
+# database, that of 1.2 on the routed 1.1 database and the flow of the derivative vshader_l2 (release
+# 2.0), the project's own checks on each database and the whole sign-off command for each
+# configuration. A release run holds all four to the release bars, with nothing open and the figures
+# of runs/signoff.csv. Every configuration runs even when one before it fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
     power-sources handoff-check
-RELEASE_CONFIGS := vshader vshader_idle vshader_restart
-SIGNOFF_CONFIGS := $(RELEASE_CONFIGS) vshader_l2
+SIGNOFF_CONFIGS := vshader vshader_idle vshader_restart vshader_l2
 .PHONY: release
-signoff: l2-checks
-signoff release: $(OWN_CHECKS) eco-checks restart-checks
-	status=0; for config in $(if $(filter release,$@),$(RELEASE_CONFIGS),$(SIGNOFF_CONFIGS)); do \
+signoff release: $(OWN_CHECKS) eco-checks restart-checks l2-checks
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml $(if $(filter release,$@),--release) --out build/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory idle-compare || status=1; \

@@ -259,6 +259,19 @@ STATUS now reads busy in the cycle that reports an error, so the first read that
 error also shows its code and PC. In 1.0 and 1.1 one read can show idle with the code of the last
 error before it, or none, so a host of those releases that polls STATUS until idle reads it once more.
 
+Ring requests and a core reset
+------------------------------
+
+In releases 1.0 to 1.2 the core decides whether a ring request is refused when it serves it. A request
+that the core serves while its clock runs in reset is refused, but one still in the crossing when the
+core leaves reset is served normally, and with the core clock stopped through the reset every request
+that waits or arrives is (doc/design_review.rst, G1). So a host of these releases must have every
+request to the node answered before it asserts ``rst_n``, and must send the node no request from then
+until the core has left reset, which is the second ``clk`` edge after ``rst_n`` rises, with ``clk``
+running. ``vshader_l2`` refuses such requests on the ring side, whether or not the core clock runs
+(doc/interface.rst, "Ring requests during a core reset"), and needs only that ``rst_n`` stays low
+for at least four ``ring_clk`` cycles with ``ring_clk`` running.
+
 
 Derivative vshader_l2
 ---------------------
