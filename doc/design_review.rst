@@ -527,3 +527,36 @@ edges of 1.2, and the prefetch, and found no hazard in them. These were found:
      - This section and row R15 updated.
      - this table
      - fixed
+
+Derivative vshader_l2 after its first whole sign-off
+----------------------------------------------------
+
+The specification, the interface and the run records of the derivative's first pass were read again
+once run 16 had passed sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Both resets asserted, the core clock stopped and ``ring_rst_n`` released first: the crossing
+       takes eight of twelve requests, and those that the core reaches after its reset ends are
+       performed normally, though the interface answers a request that waits for the core or
+       arrives during a core reset with an error. A core reset alone with the clock stopped does the
+       same to requests already in the crossing. The directed case accepted either outcome.
+     - serious
+     - In ``vshader_l2`` the ring side follows the core's synchronized reset through a synchronizer
+       of its own, refuses every request that arrives while it sees the core in reset, and marks
+       every request still in the request FIFO, which the core answers with an error without
+       performing it (l2/ring.patch, doc/interface.rst "Ring requests during a core reset").
+       Releases 1.0 to 1.2 keep their node, with a host rule in doc/integration.rst.
+     - ``jointreset`` and ``corereset`` in tb/l2, which fail on the 1.2 node; the derivative's ring
+       unit test, which fails on a copy whose core ignores the mark; sign-off's crossing check with
+       the new synchronizer listed
+     - fixed in ``vshader_l2``; open in 1.0 to 1.2

@@ -872,6 +872,24 @@ after an error keeps the edges of 1.2. HALT ends at the first advancing edge at 
 busy: E+17 after an error in the middle of a batch with no stall, E+1 for an error found in a wait
 with the pipe already drained, and E+17 for one found in a wait that follows END at once.
 
+Ring node and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node differs from that of the releases in one respect (doc/design_review.rst, G1). A
+two-flop synchronizer on ``ring_clk`` samples the core's synchronized reset, so the ring side sees a
+core reset from two ``ring_clk`` edges after ``rst_n`` falls until two edges after the core has left
+reset, however long the core clock stops. While it sees the reset, the node refuses a request to it
+in the request's own slot, as it does one that finds the request FIFO full, and sets a mark on every
+entry of the request FIFO. A push clears its entry's mark. The core reads the mark of the entry at
+the head beside its word, and a marked request is answered with an error and changes nothing, as a
+request served during the reset is. The marks change only while the core is in reset, or for an
+entry that the core has not yet seen, so they cross to the core as the FIFO words do. The
+synchronizer has no reset, because cleared with the crossing it would show the core in reset for two
+more ``ring_clk`` edges after both resets end. The change adds ten flops to the ``ring_clk`` domain.
+
+The test-mode bypass of each reset synchronizer is a kit mux, not logic that synthesis may
+restructure, so that the reset pin reaches no logic in functional mode.
+
 Gates and SRAM enables
 ~~~~~~~~~~~~~~~~~~~~~~
 
