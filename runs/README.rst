@@ -240,3 +240,15 @@ and routing stages.
      - 0.921
      - 63.4%
      - `16-l2-signoff.rst <16-l2-signoff.rst>`_
+   * - 17
+     - 4833e36
+     - vshader_l2 (RTL d2c1afd), power and drop on the rebuilt database of run 16
+     - 54,264
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0.921
+     - 63.4%
+     - `17-l2-ir-drop.rst <17-l2-ir-drop.rst>`_
