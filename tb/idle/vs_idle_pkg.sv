@@ -16,7 +16,7 @@ package vs_idle_pkg;
   int unsigned sram_accesses[$];
   bit          counting = 1'b0;
 
-  localparam int GATES = 129;
+  localparam int GATES = 129;  // the releases; +gates= gives another design's count
   localparam int SRAMS = 12;
   localparam int IDLE_CYCLES_MIN = 1000;
 
@@ -112,6 +112,7 @@ package vs_idle_pkg;
     task test_idle();
       vs_program p;
       int batches;
+      int gates;
       int code;
       int unsigned err_pc;
       logic [5:0] start_op;
@@ -122,6 +123,8 @@ package vs_idle_pkg;
 
       batches = 2;
       void'($value$plusargs("batches=%d", batches));
+      gates = GATES;
+      void'($value$plusargs("gates=%d", gates));
       idle_cycles = 2000;
       void'($value$plusargs("idle_cycles=%d", idle_cycles));
       if (batches < 1) begin
@@ -135,8 +138,8 @@ package vs_idle_pkg;
 
       bring_up();
       // The probes registered at time zero.
-      if (gate_names.size() != GATES)
-        fail($sformatf("%0d clock-gate probes bound, expected %0d", gate_names.size(), GATES));
+      if (gate_names.size() != gates)
+        fail($sformatf("%0d clock-gate probes bound, expected %0d", gate_names.size(), gates));
       if (sram_names.size() != SRAMS)
         fail($sformatf("%0d SRAM probes bound, expected %0d", sram_names.size(), SRAMS));
       attr_special_percent = 2;

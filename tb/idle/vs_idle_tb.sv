@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DESIGN_TOP
+  `define DESIGN_TOP vshader
+`endif
+
 module vs_idle_tb;
 
   import vs_idle_pkg::vs_idle_env;
@@ -36,7 +40,7 @@ module vs_idle_tb;
   always @(posedge bus.ring_rst_n or negedge bus.ring_rst_n)
     ring_rst_n = bus.ring_rst_n;
 
-  vshader dut (
+  `DESIGN_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
