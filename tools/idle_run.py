@@ -25,7 +25,6 @@ KIT_FILES = [
 ]
 IDLE_FILES = ["tb/idle/vs_idle_pkg.sv", "tb/idle/vs_idle_probes.sv", "tb/idle/vs_idle_tb.sv"]
 DUMP_FILES = ["tb/idle/vs_dump_window.sv"]
-GATES = 129
 
 # LOG LINES
 # Every line a run prints must match one of its patterns, or the run fails.
@@ -122,6 +121,10 @@ def main():
     limit = int(os.environ.get("IDLE_TIMEOUT", "900"))
     jobs = int(os.environ.get("IDLE_JOBS", "2"))
     cycles = int(os.environ.get("IDLE_CYCLES", "2000"))
+    # DESIGN_JSON names the design file of another top, such as a patched copy, and IDLE_GATES its
+    # count of clock gates.
+    design_file = ROOT / os.environ.get("DESIGN_JSON", "design.json")
+    gates_expected = int(os.environ.get("IDLE_GATES", "129"))
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         fail("PDK_ROOT must name the PDK folder")
@@ -136,7 +139,10 @@ def main():
     written = datetime.datetime.fromtimestamp(source.stat().st_mtime, datetime.timezone.utc)
     shutil.copyfile(source, netlist)
     kit = [Path(pdk) / "ihp-sg13g2/libs.ref" / name for name in KIT_FILES]
-    design = json.loads((ROOT / "design.json").read_text())
+    if not design_file.is_file():
+        fail(f"{design_file} does not exist")
+    design = json.loads(design_file.read_text())
+    top = design["top"]
     bench = design["bench"]["files"]
     wanted = kit + [ROOT / f for f in bench + IDLE_FILES + DUMP_FILES]
     missing = [str(f) for f in wanted if not f.is_file()]
@@ -148,8 +154,9 @@ def main():
 
     common = ["poppy", "sim", "--threads", "1", "--build-threads", "2", "--seed", "1"]
     runs = {
-        "idle": common + ["-f", "idle.f", "--top", "vs_idle_tb", "+test=idle",
-                          f"+idle_cycles={cycles}", "+dump=idle.vcd"],
+        "idle": common + ["-f", "idle.f", "--top", "vs_idle_tb", f"+define+DESIGN_TOP={top}",
+                          "+test=idle", f"+idle_cycles={cycles}", f"+gates={gates_expected}",
+                          "+dump=idle.vcd"],
         "workload": common + ["-f", "workload.f", "--top", "vshader_tb", "--top", "vs_dump_window",
                               "+test=workload", "+dump=workload.vcd", "+dump_from_ns=0"],
     }
@@ -161,7 +168,7 @@ def main():
     wall = (time.monotonic() - started) / 60.0
 
     faults = []
-    report = {"netlist": str(source), "written": f"{written:%Y-%m-%d %H:%M} UTC",
+    report = {"netlist": str(source), "top": top, "written": f"{written:%Y-%m-%d %H:%M} UTC",
               "sha256": sha256(netlist), "minutes": round(wall, 2)}
 
     # IDLE
@@ -179,8 +186,8 @@ def main():
         start, end, counted = float(window[1]), float(window[2]), int(window[3])
         if counted != cycles:
             idle_faults.append(f"idle.log: a window of {counted} cycles, {cycles} asked")
-        if int(gates[2]) != GATES:
-            idle_faults.append(f"idle.log: {gates[2]} gates probed, {GATES} expected")
+        if int(gates[2]) != gates_expected:
+            idle_faults.append(f"idle.log: {gates[2]} gates probed, {gates_expected} expected")
         if int(gates[1]) != len(listed) or int(gates[3]) != sum(listed.values()):
             idle_faults.append("idle.log: the gate list does not add up to the IDLE GATES line")
         if not any(line.startswith(f"DUMP from_ns {start:.3f} ") for line in dumps):
@@ -221,7 +228,7 @@ def main():
     report["result"] = "PASS" if not faults else "FAIL"
     (build / "sim.json").write_text(json.dumps(report, indent=1) + "\n")
 
-    print(f"IDLE RUN netlist {source}, sha256 {report['sha256'][:16]}, {wall:.1f} minutes")
+    print(f"IDLE RUN netlist {source} ({top}), sha256 {report['sha256'][:16]}, {wall:.1f} minutes")
     if "idle" in report:
         idle = report["idle"]
         print(f"IDLE RUN idle window {idle['start_ns']:.3f} to {idle['end_ns']:.3f} ns, "
