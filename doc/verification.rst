@@ -350,6 +350,25 @@ no FIGURE line); the RTL's dump given as the idle window's, whose nets are not t
 ("activity of 437 of 257776 pins (0.2%) annotated, below 95%"); ``+idle_cycles=500`` in the bench
 (BENCH FAIL).
 
+``make l2-idle`` measures the derivative vshader_l2 in the same way, on build/l2/flow into
+build/idle/l2, with the design file of its patched copy (top ``vshader_l2``, its own main bench) and
+its 107 gates. Its workload window is the whole run of that bench, 393,701.25 ns at two lanes, and
+must agree with the power_mw of build/signoff/vshader_l2/report.json within the same 2%. On the run
+16 database (routed netlist c700e19a) no gate opens at idle:
+
+========  ========  ========  ======  ==========================
+Window    Total     Flops     SRAMs   Sign-off
+========  ========  ========  ======  ==========================
+idle      7.91 mW   2.77      0.004
+workload  52.01 mW  19.74     10.79   51.86 mW (+0.29%)
+========  ========  ========  ======  ==========================
+
+This is 0.20 mW above 1.2's 7.71 mW. The running flops draw the same 2.77 mW, and the clock
+tree above the gates draws 0.24 mW more, in larger leaf buffers and 13 more delay buffers for about
+the same insertion delay, against 0.04 mW for the 22 gates that the derivative lacks.
+``make idle-compare`` does not take the derivative. ``make l2-idle`` was seen to fail on a sign-off
+report with power_mw 10% high (-8.82%, disagrees) and on a missing final.odb.
+
 Derivative vshader_l2
 ---------------------
 

@@ -121,3 +121,13 @@ l2-power-sources: $(L2_FLOW)/final.def
 	@mkdir -p build/power
 	python3 scripts/power_sources.py $< build/power/vshader_l2_power.toml
 	cmp build/power/vshader_l2_power.toml signoff/vshader_l2_power.toml
+
+# IDLE POWER
+# The derivative carries the idle gates of release 1.1, 107 of them, and is measured as the releases
+# are, its workload against its own sign-off.
+L2_IDLE := build/idle/l2
+
+.PHONY: l2-idle
+l2-idle: $(L2_SRC)/design.json
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(L2_FLOW) IDLE_OUT=$(L2_IDLE) \
+	    IDLE_SIGNOFF=build/signoff/vshader_l2/report.json IDLE_DESIGN=$(L2_SRC)/design.json IDLE_GATES=107
