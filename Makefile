@@ -173,7 +173,8 @@ include tools/idle_power.mk
 
 # IDLE POWER
 # The releases after a batch that ends on a MAD start instruction, each checked against its sign-off
-# power. The idle power of 1.1 must be below 1.0's, and that of 1.2 not above 1.1's.
+# power. The idle power of 1.1 must be below 1.0's, and that of 1.2 not above 1.1's. The derivative
+# has its own clock tree, so its idle power is measured and held to no open gate at idle, not to 1.2's.
 .PHONY: idle-compare
 idle-compare:
 	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.0 \
@@ -184,3 +185,5 @@ idle-compare:
 	    IDLE_SIGNOFF=build/signoff/vshader_restart/report.json
 	python3 scripts/idle_compare.py build/idle/v1.0/report.txt build/idle/v1.1/report.txt
 	python3 scripts/idle_compare.py --not-above build/idle/v1.1/report.txt build/idle/v1.2/report.txt
+	$(MAKE) --no-print-directory l2-idle
+	python3 scripts/idle_compare.py --closed $(L2_IDLE)/report.txt

@@ -25,11 +25,25 @@ def read(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("before", help="report.txt of release 1.0")
-    parser.add_argument("after", help="report.txt of the ECO")
+    parser.add_argument("before", help="report.txt of release 1.0, or the one report with --closed")
+    parser.add_argument("after", nargs="?", help="report.txt of the ECO")
     parser.add_argument("--not-above", action="store_true",
                         help="the ECO may idle at the same power, as one that changes no gate")
+    parser.add_argument("--closed", action="store_true",
+                        help="one design on its own, whose gates must all stay closed at idle")
     args = parser.parse_args()
+
+    if args.closed:
+        tag, idle, workload, gates, signoff = read(args.before)
+        print(f"IDLE {tag}: idle {idle:.1f} mW, workload {workload:.1f} mW (sign-off {signoff:.1f} mW), "
+              f"{gates:.1f} gates per idle cycle")
+        if args.after is not None or gates != 0.0:
+            print(f"FAIL idle compare: {tag} opens {gates:.1f} gates per idle cycle")
+            sys.exit(1)
+        print(f"PASS idle compare: {tag} opens no gate at idle")
+        return
+    if args.after is None:
+        sys.exit("FAIL idle compare: two reports are needed without --closed")
 
     before = read(args.before)
     after = read(args.after)
