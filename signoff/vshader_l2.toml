@@ -51,12 +51,13 @@ plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
 
 # The derivative's directed cases: read-to-write distances on the register-file SRAMs, swizzles that
 # read the destination, the dot product across its passes, branches after a compare of vertex 15,
-# streams by pass, the drain window, fetch and read counts, START_PC between batches, and the
-# timing of a starved IN or OUT that a branch chooses, and both resets with the core clock stopped.
+# streams by pass, the drain window, fetch and read counts, START_PC between batches, the timing of
+# a starved IN or OUT that a branch chooses, and ring requests during a core reset, with both resets
+# or the core reset alone and the core clock stopped or running, none of which may be performed.
 [[extra_bench]]
 top = "vs_l2_tb"
 files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/l2/src/tb/vs_enable_pkg.sv", "build/l2/src/tb/vs_env_pkg.sv", "tb/l2/vs_l2_pkg.sv", "tb/l2/vs_l2_probes.sv", "tb/l2/vs_l2_tb.sv", "build/l2/src/tb/vs_enable_probes.sv"]
-plusargs = ["+test=distance", "+test=swizzle", "+test=dot", "+test=branch", "+test=starve", "+test=streams", "+test=drain", "+test=fetch", "+test=reads", "+test=startpc", "+test=branchstream", "+test=loopreset", "+test=lookahead", "+test=jointreset", "+test=dot +enables", "+test=streams +enables", "+test=workload", "+test=random +seed=3"]
+plusargs = ["+test=distance", "+test=swizzle", "+test=dot", "+test=branch", "+test=starve", "+test=streams", "+test=drain", "+test=fetch", "+test=reads", "+test=startpc", "+test=branchstream", "+test=loopreset", "+test=lookahead", "+test=jointreset", "+test=corereset", "+test=dot +enables", "+test=streams +enables", "+test=workload", "+test=random +seed=3"]
 
 # SCAN
 [[inserted]]

@@ -299,6 +299,7 @@ package vs_l2_pkg;
         "loopreset": test_loop_reset();
         "lookahead": test_lookahead();
         "jointreset": test_joint_reset();
+        "corereset": test_core_reset();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -1217,27 +1218,235 @@ package vs_l2_pkg;
       end
     endtask
 
+    // RING SLOTS
+    // Ring edges are counted from time zero. While watching, each request gets the edge at which
+    // the node took it and the edge at which its response was seen at ring_out, one edge after the
+    // node loaded it, so a refusal in the request's own slot is seen one edge after the request.
+    int ring_count = 0;
+    bit watching = 1'b0;
+    int taken_edge[int];
+    int answer_edge[int];
+
+    // Called at every ring_clk edge before the ring agent, with the flit that the node samples.
+    function void ring_watch(logic ring_in_valid);
+      ring_count++;
+      if (!watching)
+        return;
+      foreach (taken_edge[id])
+        if (!answer_edge.exists(id) && done.exists(id))
+          answer_edge[id] = ring_count - 1;
+      if (ring_in_valid === 1'b1 && in_is_request)
+        taken_edge[in_req.id] = ring_count;
+    endfunction
+
+    function void watch_start();
+      taken_edge.delete();
+      answer_edge.delete();
+      watching = 1'b1;
+    endfunction
+
+    function bit refused_at_once(int id);
+      return taken_edge.exists(id) && answer_edge.exists(id) && done_kind.exists(id)
+             && answer_edge[id] == taken_edge[id] + 1 && done_kind[id] == KIND_ERROR;
+    endfunction
+
+    task wait_answered(string what, int ids[$]);
+      int waited;
+
+      waited = 0;
+      foreach (ids[i])
+        while (!answer_edge.exists(ids[i])) begin
+          @(posedge vif.ring_clk);
+          waited++;
+          if (waited == 400) begin
+            fail($sformatf("%s: request %0d not answered after %0d ring cycles", what, i, waited));
+            return;
+          end
+        end
+    endtask
+
+    function string answer_text(int id);
+      string answer;
+
+      if (!taken_edge.exists(id))
+        return "never taken";
+      if (!answer_edge.exists(id) || !done_kind.exists(id))
+        return "not answered";
+      answer = done_kind[id] == KIND_ERROR ? "an error" : "a response";
+      return $sformatf("answered with %s %0d edges later", answer,
+                       answer_edge[id] - taken_edge[id]);
+    endfunction
+
+    // Every request in ids must be refused in its own slot. Reports the first few and a count.
+    function void expect_refused(string what, int ids[$], int from_edge, string since);
+      int wrong;
+
+      wrong = 0;
+      foreach (ids[i])
+        if (!refused_at_once(ids[i])) begin
+          if (wrong < 3)
+            fail($sformatf("%s: request %0d taken at ring edge %0d after %s, %s, expected an error in its own slot",
+                           what, i, taken_edge.exists(ids[i]) ? taken_edge[ids[i]] - from_edge : -1,
+                           since, answer_text(ids[i])));
+          wrong++;
+        end
+      if (wrong > 0)
+        fail($sformatf("%s: %0d of %0d requests not refused in their own slot", what, wrong,
+                       ids.size()));
+    endfunction
+
+    // SCRATCH WORDS
+    // Store words that the reset cases write. Each holds a known value first, so that a write that
+    // was answered with an error but performed shows when the word is read back.
+    int scratch_next = 0;
+    logic [13:0] touched[$];
+
+    task prime_scratch();
+      for (int a = 0; a < 256; a++) begin
+        send(KIND_WRITE, 14'(SCRATCH_INSTR + a), rng.next(), EXPECT_OK);
+        send(KIND_WRITE, 14'(SCRATCH_CONST + a), rng.next(), EXPECT_OK);
+      end
+      ring_sync();
+    endtask
+
+    function logic [13:0] scratch(bit constant);
+      logic [13:0] addr;
+
+      addr = 14'((constant ? SCRATCH_CONST : SCRATCH_INSTR) + scratch_next % 256);
+      scratch_next++;
+      touched.push_back(addr);
+      return addr;
+    endfunction
+
+    task read_back();
+      foreach (touched[i])
+        send(KIND_READ, touched[i], 32'h0, EXPECT_OK, CHECK_SHADOW);
+      ring_sync();
+      touched.delete();
+    endtask
+
+    // A request of each kind that a host may send during a core reset, in turn: writes of START_PC,
+    // CTRL with the run bit and a word of each store while idle, and reads.
+    function int post_mixed(int i, int outcome);
+      case (i % 8)
+        0: return post(KIND_WRITE, ADDR_START_PC, 32'(60 + i), outcome);
+        1: return post(KIND_READ, ADDR_STATUS, 32'h0, outcome);
+        2: return post(KIND_WRITE, scratch(1'b0), rng.next(), outcome);
+        3: return post(KIND_WRITE, ADDR_CTRL, 32'h1, outcome);
+        4: return post(KIND_WRITE, scratch(1'b1), rng.next(), outcome);
+        5: return post(KIND_READ, ADDR_BATCHES, 32'h0, outcome);
+        6: return post(KIND_READ, 14'(SCRATCH_INSTR + scratch_next % 256), 32'h0, outcome);
+        default: return post(KIND_WRITE, scratch(1'b0), rng.next(), outcome);
+      endcase
+    endfunction
+
+    // THE END OF A CORE RESET
+    // A request goes out in every ring slot while the core leaves reset. A stopped core clock
+    // starts before rst_n rises, or after it with pin_first. The core leaves reset at the second
+    // clk edge after both, and the node's view of the reset ends at the second ring_clk edge after
+    // that, so the node must refuse every request that it takes up to that edge and serve those
+    // from the third on.
+    task end_core_reset(string what, bit stopped, bit pin_first, real phase);
+      int stream[$];
+      bit is_read[$];
+      int left;
+      int first_slot;
+      int last_slot;
+      int refused;
+
+      for (int i = 0; i < 20; i++) begin
+        is_read.push_back(i % 2 == 0);
+        if (i % 2 == 0)
+          stream.push_back(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER, CHECK_STATUS));
+        else
+          stream.push_back(post(KIND_WRITE, scratch(i % 4 == 3), rng.next(), EXPECT_EITHER));
+      end
+      repeat (4)
+        @(posedge vif.ring_clk);
+      if (stopped && pin_first) begin
+        at_phase(1'b1, phase * ring_period_ns);
+        vif.rst_n = 1'b1;
+        repeat (2)
+          @(posedge vif.ring_clk);
+        vif.clock_hold = 1'b0;
+      end else begin
+        if (stopped) begin
+          vif.clock_hold = 1'b0;
+          wait_cycles(12);
+        end
+        at_phase(1'b0, phase * period_ns);
+        vif.rst_n = 1'b1;
+      end
+      repeat (2)
+        @(posedge vif.clk);
+      left = ring_count;
+      ring_sync();
+
+      first_slot = 1000;
+      last_slot = -1000;
+      refused = 0;
+      foreach (stream[i]) begin
+        int id;
+        int slot;
+
+        id = stream[i];
+        if (!taken_edge.exists(id) || !done_kind.exists(id)) begin
+          fail($sformatf("%s: request %0d of the release stream %s", what, i, answer_text(id)));
+          continue;
+        end
+        slot = taken_edge[id] - left;
+        first_slot = slot < first_slot ? slot : first_slot;
+        last_slot = slot > last_slot ? slot : last_slot;
+        if (slot <= 2) begin
+          if (!refused_at_once(id))
+            fail($sformatf("%s: %s taken at ring edge %0d after the core left reset, %s, expected an error in its own slot",
+                           what, is_read[i] ? "STATUS read" : "store write", slot, answer_text(id)));
+          refused++;
+        end else if (done_kind[id] != KIND_OK) begin
+          fail($sformatf("%s: %s taken at ring edge %0d after the core left reset, %s, expected to be served",
+                         what, is_read[i] ? "STATUS read" : "store write", slot, answer_text(id)));
+        end else if (is_read[i] && done_data[id] !== 32'h1) begin
+          fail($sformatf("%s: STATUS read taken at ring edge %0d after the core left reset reads %08h, expected 00000001",
+                         what, slot, done_data[id]));
+        end
+      end
+      if (first_slot > 0 || last_slot < 4)
+        fail($sformatf("bench: %s: the release stream covers ring edges %0d to %0d after the core left reset, not 0 to 4",
+                       what, first_slot, last_slot));
+      $display("%s: %0d requests refused up to the second ring edge after the core left reset, served from edge 3 to %0d",
+               what, refused, last_slot);
+    endtask
+
     // BOTH RESETS WITH THE CORE CLOCK STOPPED
-    // Both resets are asserted and the ring reset released while the core clock is stopped, so
-    // only their asynchronous assertion can empty the crossing. The crossing pointers stand at
-    // a request count that is not a multiple of eight beforehand. With the crossing empty the
-    // node sends no response of its own, takes exactly eight of twelve requests and refuses the
-    // rest at once. The eight are answered once the core clock runs again.
+    // Both resets are asserted and the ring reset released while the core clock is stopped. The
+    // crossing pointers stand at a request count that is not a multiple of eight beforehand. The
+    // core is in reset, so the node must refuse every request at once in its own slot, from the
+    // third ring edge after its reset on, and take none into the crossing. Once the core leaves
+    // reset none of their writes may show, and the crossing must be empty: with the core clock
+    // stopped again it takes exactly eight of twelve requests.
     task test_joint_reset();
       vs_program p;
+      longint cleared;
 
       bring_up();
       p = lookahead_program(1'b0, 1);
       load_program(p);
+      prime_scratch();
+      cleared = 0;
       for (int round = 0; round < 3; round++) begin
+        string what;
         int place;
         int refused;
+        int released;
+        int ids[$];
         logic [31:0] data;
 
+        what = $sformatf("joint reset %0d", round);
         place = 3 + 2 * round;
-        while ((responses - refusals) % 8 != place)
+        while ((responses - refusals - cleared) % 8 != place)
           read_reg(ADDR_STATUS, data);
         ring_sync();
+        cleared = responses - refusals;
         vif.clock_hold = 1'b1;
         repeat (3)
           @(posedge vif.ring_clk);
@@ -1248,30 +1457,179 @@ package vs_l2_pkg;
         void'(forget_ring_requests());
         repeat (2)
           @(posedge vif.ring_clk);
+        watch_start();
+
+        // the first request at the node's first flit, or a few edges later
+        if (round == 0)
+          for (int i = 0; i < 12; i++)
+            ids.push_back(post_mixed(i, EXPECT_ERROR));
         #(4.3);
         vif.ring_rst_n = 1'b1;
-        repeat (3)
+        released = ring_count;
+        if (round != 0) begin
+          repeat (round + 2)
+            @(posedge vif.ring_clk);
+          for (int i = 0; i < 12; i++)
+            ids.push_back(post_mixed(i, EXPECT_ERROR));
+        end
+        repeat (30)
           @(posedge vif.ring_clk);
+        if (foreground_pending != 0)
+          fail($sformatf("%s: %0d requests not answered with the core clock stopped", what,
+                         foreground_pending));
+        expect_refused(what, ids, released, "the ring reset");
+        refused = 0;
+        foreach (ids[i])
+          refused += refused_at_once(ids[i]);
+        $display("%s: first request taken at ring edge %0d after the ring reset, %0d of 12 refused in their own slot",
+                 what, taken_edge.exists(ids[0]) ? taken_edge[ids[0]] - released : -1, refused);
+
+        end_core_reset(what, 1'b1, round == 1, 0.15 + 0.3 * round);
+        watching = 1'b0;
+        after_core_reset(what);
+        read_back();
 
         refused = refusals;
+        vif.clock_hold = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
         for (int i = 0; i < 12; i++)
-          send(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER);
+          if (i % 3 == 1)
+            void'(post(KIND_WRITE, scratch(1'b0), rng.next(), EXPECT_EITHER));
+          else
+            void'(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER, CHECK_STATUS));
         repeat (30)
           @(posedge vif.ring_clk);
         refused = refusals - refused;
-        if (refused != 4)
-          fail($sformatf("joint reset %0d: the request FIFO took %0d of 12 requests with the core clock stopped, expected 8",
-                         round, 12 - refused));
-
         vif.clock_hold = 1'b0;
-        wait_cycles(6);
-        vif.rst_n = 1'b1;
-        wait_cycles(8);
         ring_sync();
-        after_core_reset($sformatf("joint reset %0d", round));
+        if (refused != 4)
+          fail($sformatf("%s: after the reset the request FIFO took %0d of 12 requests with the core clock stopped, expected 8",
+                         what, 12 - refused));
+        read_back();
         init_registers();
         run_program(p, 1);
       end
+    endtask
+
+    // A CORE RESET ALONE
+    // Responses are held in the response FIFO by foreign flits in every free slot. Requests then
+    // wait in the crossing, with the core clock stopped or running, and rst_n falls with ring_clk
+    // running. Requests that arrive from the third ring edge after the fall must be refused in
+    // their own slot, and those that waited, or came at the first two edges, answered with an
+    // error in request order once the core serves them. With the clock stopped none can be
+    // served before it runs again. The held responses must leave as normal during the reset. No
+    // write answered with an error may show afterwards.
+    task core_reset_round(string what, bit stopped, bit pin_first, bit late, real fall_phase,
+                          real release_phase);
+      int queued[$];
+      int waiting[$];
+      int arriving[$];
+      int fall;
+      int after_fall;
+      logic [13:0] word;
+
+      watch_start();
+      ring_other_percent = 100;
+      word = scratch(1'b0);
+      queued.push_back(post(KIND_WRITE, word, 32'hA5A5_0000 + 32'(scratch_next), EXPECT_OK));
+      queued.push_back(post(KIND_READ, word, 32'h0, EXPECT_OK, CHECK_SHADOW));
+      queued.push_back(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_OK, CHECK_STATUS));
+      queued.push_back(post(KIND_WRITE, ADDR_START_PC, 32'h0AB, EXPECT_OK));
+      queued.push_back(post(KIND_READ, ADDR_START_PC, 32'h0, EXPECT_OK));
+      queued.push_back(post(KIND_READ, scratch(1'b1), 32'h0, EXPECT_OK, CHECK_SHADOW));
+      queued.push_back(post(KIND_READ, ADDR_BATCHES, 32'h0, EXPECT_OK));
+      repeat (40)
+        @(posedge vif.ring_clk);
+
+      // requests waiting in the crossing, then the reset
+      if (stopped) begin
+        vif.clock_hold = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
+      end
+      waiting.push_back(post(KIND_WRITE, ADDR_CTRL, 32'h1, stopped ? EXPECT_ERROR : EXPECT_EITHER));
+      waiting.push_back(post(KIND_WRITE, ADDR_START_PC, 32'h155, stopped ? EXPECT_ERROR : EXPECT_EITHER));
+      waiting.push_back(post(KIND_WRITE, scratch(1'b0), rng.next(), stopped ? EXPECT_ERROR : EXPECT_EITHER));
+      while (ring_send_q.size() > 0)
+        @(posedge vif.ring_clk);
+      #(1.0);
+      if (!late)
+        for (int i = 0; i < 8; i++)
+          arriving.push_back(post_mixed(i, EXPECT_ERROR));
+      at_phase(1'b1, fall_phase * ring_period_ns);
+      vif.rst_n = 1'b0;
+      fall = ring_count;
+      forget_core_state();
+      if (late) begin
+        repeat (2)
+          @(posedge vif.ring_clk);
+        for (int i = 0; i < 8; i++)
+          arriving.push_back(post_mixed(i, EXPECT_ERROR));
+      end
+      while (ring_send_q.size() > 0)
+        @(posedge vif.ring_clk);
+      repeat (2)
+        @(posedge vif.ring_clk);
+      ring_other_percent = 0;
+
+      // the held responses leave while the core is in reset
+      wait_answered(what, queued);
+      after_fall = 0;
+      foreach (queued[i])
+        if (answer_edge.exists(queued[i]) && answer_edge[queued[i]] > fall)
+          after_fall++;
+      if (done_data.exists(queued[4]) && done_data[queued[4]] !== 32'h0AB)
+        fail($sformatf("%s: START_PC reads %08h before the reset, expected 000000AB", what,
+                       done_data[queued[4]]));
+      if (after_fall == 0)
+        fail($sformatf("bench: %s: no held response left after rst_n fell", what));
+      if (ring_count - fall < 4)
+        fail($sformatf("bench: %s: rst_n low for only %0d ring edges", what, ring_count - fall));
+
+      foreach (waiting[i])
+        if (!taken_edge.exists(waiting[i]) || taken_edge[waiting[i]] > fall)
+          fail($sformatf("bench: %s: waiting request %0d taken after rst_n fell", what, i));
+      if (stopped)
+        foreach (waiting[i])
+          if (done.exists(waiting[i]))
+            fail($sformatf("%s: waiting request %0d %s while the core clock was stopped",
+                           what, i, answer_text(waiting[i])));
+      foreach (arriving[i]) begin
+        int at;
+
+        at = taken_edge.exists(arriving[i]) ? taken_edge[arriving[i]] - fall : -1;
+        if (at < 1)
+          fail($sformatf("bench: %s: request %0d taken at ring edge %0d after the fall", what, i, at));
+        else if (at >= 3 && !refused_at_once(arriving[i]))
+          fail($sformatf("%s: request %0d taken at ring edge %0d after rst_n fell, %s, expected an error in its own slot",
+                         what, i, at, answer_text(arriving[i])));
+      end
+      $display("%s: %0d held responses left after the fall, requests arriving from ring edge %0d after it",
+               what, after_fall, taken_edge.exists(arriving[0]) ? taken_edge[arriving[0]] - fall : -1);
+
+      end_core_reset(what, stopped, pin_first, release_phase);
+      watching = 1'b0;
+      after_core_reset(what);
+      read_back();
+    endtask
+
+    task test_core_reset();
+      vs_program p;
+
+      bring_up();
+      p = lookahead_program(1'b0, 1);
+      load_program(p);
+      prime_scratch();
+      core_reset_round("core reset, clock stopped, started in reset", 1'b1, 1'b0, 1'b0, 0.12, 0.4);
+      core_reset_round("core reset, clock stopped, started after rst_n", 1'b1, 1'b1, 1'b1, 0.55, 0.3);
+      core_reset_round("core reset, clock stopped, late arrivals", 1'b1, 1'b0, 1'b1, 0.81, 0.75);
+      core_reset_round("core reset, clock stopped, started after rst_n at another phase", 1'b1,
+                       1'b1, 1'b0, 0.33, 0.9);
+      core_reset_round("core reset, clock running", 1'b0, 1'b0, 1'b0, 0.27, 0.2);
+      core_reset_round("core reset, clock running, late arrivals", 1'b0, 1'b0, 1'b1, 0.68, 0.65);
+      init_registers();
+      run_program(p, 1);
     endtask
 
     // START_PC WRITTEN WHILE BATCHES RUN
