@@ -1273,8 +1273,7 @@ package vs_l2_pkg;
       if (!answer_edge.exists(id) || !done_kind.exists(id))
         return "not answered";
       answer = done_kind[id] == KIND_ERROR ? "an error" : "a response";
-      return $sformatf("answered with %s %0d edges later", answer,
-                       answer_edge[id] - taken_edge[id]);
+      return $sformatf("answered with %s at edge +%0d", answer, answer_edge[id] - taken_edge[id]);
     endfunction
 
     // Every request in ids must be refused in its own slot. Reports the first few and a count.
@@ -1527,6 +1526,7 @@ package vs_l2_pkg;
       int arriving[$];
       int fall;
       int after_fall;
+      int refused;
       logic [13:0] word;
 
       watch_start();
@@ -1567,9 +1567,10 @@ package vs_l2_pkg;
         for (int i = 0; i < 8; i++)
           arriving.push_back(post_mixed(i, EXPECT_ERROR));
       end
+      // the bench records the last refusal three edges after the last request leaves the queue
       while (ring_send_q.size() > 0)
         @(posedge vif.ring_clk);
-      repeat (2)
+      repeat (4)
         @(posedge vif.ring_clk);
       ring_other_percent = 0;
 
@@ -1605,8 +1606,12 @@ package vs_l2_pkg;
           fail($sformatf("%s: request %0d taken at ring edge %0d after rst_n fell, %s, expected an error in its own slot",
                          what, i, at, answer_text(arriving[i])));
       end
-      $display("%s: %0d held responses left after the fall, requests arriving from ring edge %0d after it",
-               what, after_fall, taken_edge.exists(arriving[0]) ? taken_edge[arriving[0]] - fall : -1);
+      refused = 0;
+      foreach (arriving[i])
+        refused += refused_at_once(arriving[i]);
+      $display("%s: %0d held responses left after the fall, requests arriving from ring edge %0d after it, %0d of 8 refused in their own slot",
+               what, after_fall, taken_edge.exists(arriving[0]) ? taken_edge[arriving[0]] - fall : -1,
+               refused);
 
       end_core_reset(what, stopped, pin_first, release_phase);
       watching = 1'b0;
