@@ -410,8 +410,12 @@ Run                Content
 ``lookahead``      an IN on an empty attribute FIFO and an OUT on a full varying FIFO, reached through
                    a top-level ENDIF, a LOOP of count 0 and a loop that ran once, each ending the
                    same number of cycles after its stream opens
-``jointreset``     both resets with the core clock stopped, then twelve requests, of which the empty
-                   crossing must take eight and refuse four, with no response of its own
+``jointreset``     both resets with the core clock stopped and the ring reset released first: every
+                   request refused in its own slot, none performed, and the emptied crossing taking
+                   eight of twelve requests afterwards
+``corereset``      the core reset alone, with the core clock stopped or running: requests waiting in
+                   the crossing answered with an error, later ones refused in their own slot, held
+                   responses leaving, none performed
 =================  ================================================================================
 
 Each check was seen to fail on a scratch copy: the distance check on writes one edge late (15
@@ -421,17 +425,45 @@ pass 1; ``fetch`` on every instruction fetching a target (434 store reads agains
 IN popping in pass 1 or the stall applied to pass 1. ``lookahead`` fails when the look-ahead of
 either stream takes the opcode of the candidate that the branch passes over. For IN the three
 lead-ins then end 140, 139 and 135 cycles after the release, against 136 for each on the design, and
-for OUT the two loops end a cycle early. ``jointreset`` fails when the core half of the crossing
-reset acts only at a clock edge, with responses that match no request and eleven requests taken. Of
-the eight requests that ``jointreset`` leaves in the crossing, those that the core reaches while
-still in reset are answered with an error and the others normally after it, and the case accepts
-either. The ``drain`` case shows only that CTRL writes were served between the error and the
-restart; the restart bench checks the edge of each. The enable checks read an error found in the
-wait as a batch start, so ``loopreset`` runs without them.
+for OUT the two loops end a cycle early. The ``drain`` case shows only that CTRL writes were served
+between the error and the restart; the restart bench checks the edge of each. The enable checks read
+an error found in the wait as a batch start, so ``loopreset`` runs without them.
+
+Ring requests during a core reset are held to the interface's section "Ring requests during a core
+reset" by two cases. The bench records the ring edge at which the node took each request and the
+edge at which its answer left, so a refusal in the request's own slot is told apart from an error
+sent later. Writes of CTRL with the run bit, START_PC and a word of each store go out among reads,
+and every store word written holds a known value first, so a refused write that was performed shows
+when it is read back.
+
+- ``jointreset`` asserts both resets with the core clock stopped and the crossing pointers at 3, 5
+  and 7, and releases the ring reset first. All twelve requests, from the node's first flit on,
+  must be refused in their own slot. Once the core has left reset none of their writes shows, and
+  with the core clock stopped again the emptied crossing takes exactly eight of twelve requests.
+- ``corereset`` asserts the core reset alone in six rounds, four with the core clock stopped and two
+  with it running. When ``rst_n`` falls, three writes wait in the crossing and a response is held
+  in the response FIFO by foreign flits in every free slot. Requests taken from the third ring edge
+  after the fall must be refused in their own slot, the waiting ones answered with an error in
+  request order, and the held response must leave as normal.
+
+Both cases end the reset with a request in every ring slot. Those that the node takes up to the
+second ring edge after the core leaves reset must be refused, and those from the third edge on
+served. Both fail on the 1.2 ring node: the crossing takes eight of the twelve requests of
+``jointreset``, takes the requests that arrive during the core reset, and performs the ones that the
+core serves after its reset (CTRL, START_PC and store writes answered with success). On scratch
+copies of the fixed RTL, ``corereset`` fails when the core answers a marked write with an error but
+performs it (CTRL reads 1 and START_PC 155 after the reset, and a store word differs). Both fail
+when the node takes requests into the crossing during the reset, and when its view of the reset ends
+one ring edge late, which refuses the request at the third edge. ``jointreset`` still fails, with
+responses that match no request, when the core half of the crossing reset acts only at a clock
+edge. The joint reset leaves no marked request in the crossing, so it passes the marked write.
+Both cases pass with seeds 1 and 2 on the RTL with l2/ring.patch, and every directed run passed in
+the sign-off command's coverage check of the derivative (99.50% of lines, 99.39% of branches). The
+mutant draw has not been run again with them.
 
 The unit tests run from the copy, with the sequencer, pipe, datapath and smoke benches adapted to
 two passes by l2/unit.patch (``make l2-unit``). The sign-off configuration signoff/vshader_l2.toml
-runs the locked bench's twelve runs, six enable runs, both restart runs and eighteen directed runs.
+runs the locked bench's twelve runs, six enable runs, both restart runs and nineteen directed runs.
 
 In the sign-off run of run 16 every bench run passed on the RTL and on the netlist, with 0.5000
 vertex instructions per cycle in the workload (0.4168 and 0.1479 in the two stall runs). Coverage was
