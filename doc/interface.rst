@@ -204,10 +204,12 @@ Ring requests during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The node of ``vshader_l2`` follows the core reset through a two-flop synchronizer on ``ring_clk``
-that samples the core's own synchronized reset. Its view of the core reset begins at the second
-``ring_clk`` edge after ``rst_n`` falls and ends at the second ``ring_clk`` edge after the core leaves
-reset. With the core clock stopped the core leaves reset only once the clock runs again, so the view
-lasts until then.
+that samples the core's own synchronized reset. A request that the node takes at the first or
+second ``ring_clk`` edge after ``rst_n`` falls may enter the crossing, and from the third edge on the
+node sees the reset. It sees it up to the second ``ring_clk`` edge after the core leaves reset, and
+takes a request normally from the third. With the core clock stopped the core leaves reset only once
+the clock runs again, so the view lasts until then. A ring reset does not clear the view, so
+``ring_clk`` must run through a ring reset for the node to follow the core.
 
 ==============================================  ================================================
 Request                                         Outcome
