@@ -209,7 +209,8 @@ second ``ring_clk`` edge after ``rst_n`` falls may enter the crossing, and from 
 node sees the reset. It sees it up to the second ``ring_clk`` edge after the core leaves reset, and
 takes a request normally from the third. With the core clock stopped the core leaves reset only once
 the clock runs again, so the view lasts until then. A ring reset does not clear the view, so
-``ring_clk`` must run through a ring reset for the node to follow the core.
+``ring_clk`` must run through a ring reset for the node to follow the core. In ``test_mode`` the node
+follows no core reset and serves requests as the releases do.
 
 ==============================================  ================================================
 Request                                         Outcome

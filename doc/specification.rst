@@ -885,7 +885,9 @@ the head beside its word, and a marked request is answered with an error and cha
 request served during the reset is. The marks change only while the core is in reset, or for an
 entry that the core has not yet seen, so they cross to the core as the FIFO words do. The
 synchronizer has no reset, because cleared with the crossing it would show the core in reset for two
-more ``ring_clk`` edges after both resets end. The change adds ten flops to the ``ring_clk`` domain.
+more ``ring_clk`` edges after both resets end. In ``test_mode`` its input is held high, so that the
+reset pin, which then reaches the core directly, drives no synchronizer's data input while the chains
+shift. The change adds ten flops to the ``ring_clk`` domain.
 
 The test-mode bypass of each reset synchronizer is a kit mux, not logic that synthesis may
 restructure, so that the reset pin reaches no logic in functional mode.
