@@ -90,3 +90,9 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 extract_as_signoff $build_dir/final.spef {slow slow fast fast}
 report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# DERIVATIVE STEPS
+# A derivative can name a script of its own in route_hook, run once the routed design is extracted.
+if {[info exists route_hook]} {
+    source $route_hook
+}

@@ -67,6 +67,7 @@ $(eval $(call l2_stage,9_stitch,flow/stitch.tcl,$(L2_FLOW)/8_detail.odb,$(L2_FLO
 $(eval $(call l2_stage,10_cts,flow/cts.tcl,$(L2_FLOW)/9_stitch.odb))
 $(eval $(call l2_stage,final,flow/route.tcl,$(L2_FLOW)/10_cts.odb,$(L2_FLOW)/final.v))
 $(L2_FLOW)/10_cts.sums $(L2_FLOW)/final.sums: $(BACKEND_TCL)
+$(L2_FLOW)/final.sums: flow/l2/hold.tcl
 
 $(L2_FLOW)/final.gds: $(L2_FLOW)/final.def scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$< -rd out=$@ > $(L2_FLOW)/logs/gds.log 2>&1 || (tail -20 $(L2_FLOW)/logs/gds.log; exit 1)

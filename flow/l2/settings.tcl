@@ -20,3 +20,7 @@ set core_height 1780.4
 set mouth_depth 140.0
 set mouth_margin 20.0
 set mouth_density 30.0
+
+# ROUTE
+# Hold at the SRAM input pins is repaired once more on the extracted wires (flow/l2/hold.tcl).
+set route_hook flow/l2/hold.tcl
