@@ -2,17 +2,38 @@
 # The global routes overstate some long nets to the register-file SRAMs' data pins, so their hold
 # repair kept too little. B_DIN[24] of copy B, component 0, read 0.28 ns of fast hold on the global
 # routes and 0.05 ns once extracted, because its 380 fF net came out faster than estimated. Hold is
-# repaired again on the extracted wires at the SRAM input pins alone, through a hold uncertainty on
-# the SRAM clock pins, and only the new buffers are placed and routed. A margin on every endpoint
-# would take some 1,300 buffers for register paths that the earlier repair left at 0.10 ns.
-set sram_hold_target 0.12
+# repaired again on the extracted wires, at the SRAM input pins and at the first flop of each scan
+# chain alone, through a hold uncertainty on their clock pins, and only the new buffers are placed
+# and routed. A margin on every endpoint would take some 1,300 buffers for register paths that the
+# earlier repair left at 0.10 ns.
+set hold_target 0.12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The ports' delays follow the mean clock arrival at the time the constraints are read, which was
+# before the tree's wires were extracted. Read again now, as a stand-alone session of the hand-off
+# views and sign-off read them, they take about 0.07 ns of hold from the paths out of scan_in.
+read_constraints
+set_propagated_clock [all_clocks]
+
+set scan_entry_clocks {}
+set channel [open $build_dir/scan_chains.txt]
+set lines [split [read $channel] \n]
+close $channel
+foreach line $lines previous [concat {{}} $lines] {
+    if {[string match "chain *" $previous]} {
+        lappend scan_entry_clocks [get_pins -of_objects [get_cells $line] -filter "name == CLK"]
+    }
+}
+if {[llength $scan_entry_clocks] != 17} {
+    error "expected 17 scan chain entries, found [llength $scan_entry_clocks]"
+}
+set hold_pins [concat $sram_clock_pins $scan_entry_clocks]
 
 remove_fillers
 global_route -start_incremental
-set_clock_uncertainty -hold $sram_hold_target $sram_clock_pins
+set_clock_uncertainty -hold $hold_target $hold_pins
 repair_timing -hold -hold_margin 0.0
-unset_clock_uncertainty -hold $sram_clock_pins
+unset_clock_uncertainty -hold $hold_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/11_route_congestion.rpt
 
