@@ -40,19 +40,19 @@ vshader_l2,bench_stall_vertex_instr_per_cycle,0.4168
 vshader_l2,bench_vertex_instr_per_cycle,0.5
 vshader_l2,bench_workload_end_ns,393551
 vshader_l2,bench_workload_start_ns,25571
-vshader_l2,cell_area_um2,921305
+vshader_l2,cell_area_um2,920046
 vshader_l2,core_area_um2,4.1208e+06
 vshader_l2,die_area_um2,4.20964e+06
-vshader_l2,excepted_endpoints,5330
+vshader_l2,excepted_endpoints,5366
 vshader_l2,exceptions,10
-vshader_l2,hold_slack_ns,0.111599
+vshader_l2,hold_slack_ns,0.123565
 vshader_l2,max_delays_ns,7.5
 vshader_l2,period_ns,7.5
-vshader_l2,power_mw,51.8571
-vshader_l2,setup_slack_ns,0.207089
-vshader_l2,synth_cells,40913
-vshader_l2,timed_endpoints,33284
-vshader_l2,wire_length_um,3.88104e+06
+vshader_l2,power_mw,51.1752
+vshader_l2,setup_slack_ns,0.191144
+vshader_l2,synth_cells,40989
+vshader_l2,timed_endpoints,33340
+vshader_l2,wire_length_um,3.84011e+06
 vshader_restart,bench_long_stall_vertex_instr_per_cycle,0.2015
 vshader_restart,bench_stall_vertex_instr_per_cycle,0.7448
 vshader_restart,bench_vertex_instr_per_cycle,1
