@@ -252,3 +252,16 @@ and routing stages.
      - 0.921
      - 63.4%
      - `17-l2-ir-drop.rst <17-l2-ir-drop.rst>`_
+   * - 18
+     - b350dc0
+     - vshader_l2 with the G1 fix (l2/ring.patch), SIGNOFF PASS with the die-area goal
+     - 54,200
+     - +0.210
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 0.920
+     - 63.4%
+     - `18-l2-closure.rst <18-l2-closure.rst>`_
+
