@@ -559,4 +559,4 @@ once run 16 had passed sign-off.
      - ``jointreset`` and ``corereset`` in tb/l2, which fail on the 1.2 node; the derivative's ring
        unit test, which fails on a copy whose core ignores the mark; sign-off's crossing check with
        the new synchronizer listed
-     - fixed in ``vshader_l2``; open in 1.0 to 1.2
+     - fixed in ``vshader_l2``, passes (run 18); open in 1.0 to 1.2, with the host rule

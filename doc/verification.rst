@@ -457,9 +457,9 @@ when the node takes requests into the crossing during the reset, and when its vi
 one ring edge late, which refuses the request at the third edge. ``jointreset`` still fails, with
 responses that match no request, when the core half of the crossing reset acts only at a clock
 edge. The joint reset leaves no marked request in the crossing, so it passes the marked write.
-Both cases pass with seeds 1 and 2 on the RTL with l2/ring.patch, and every directed run passed in
-the sign-off command's coverage check of the derivative (99.50% of lines, 99.39% of branches). The
-mutant draw has not been run again with them.
+Both cases pass with seeds 1 and 2 on the RTL with l2/ring.patch. In the sign-off of run 18 every
+directed run passed, coverage was 99.50% of lines and 99.39% of branches, and the default mutant draw
+was caught in full, 30 of 30 and 20 of 20 in the control units. The third draw was not run again.
 
 The unit tests run from the copy, with the sequencer, pipe, datapath and smoke benches adapted to
 two passes by l2/unit.patch (``make l2-unit``). The sign-off configuration signoff/vshader_l2.toml

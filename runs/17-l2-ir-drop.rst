@@ -97,3 +97,8 @@ Not checked
   the releases.
 - The second worst VDD spot (1.12 mV at (700.8, 612.4) um) is a ``buf_16`` leaf buffer at the west
   end of a rail beside copy A, 60 um from the first VDD stack. ``vshader`` has the same rail ends.
+
+The database of run 18, rebuilt with the ring fix of review G1, took the store SRAMs' launch branches
+from three points of the tree and measured 0.060% on VDD and 0.064% (0.77 mV) on VSS, as ``vshader``
+does, with the grid unchanged.
+
