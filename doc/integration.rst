@@ -285,7 +285,8 @@ function of release 1.2.
 
 It is a flat hard macro of 2334.72 x 1803.06 um (4.210 mm²), with the core 2314.56 x 1780.38 um, 10
 um inside the die on each side. The layers, the supply straps' width and pitch, and the clock and
-port budgets are those of ``vshader``. The figures below come from the routed database of run 15.
+port budgets are those of ``vshader``. The figures below come from the routed database of release
+2.0 (run 18). Its pins and straps stand where run 15 put them.
 
 =================================  =====  ========  ================================================
 Ports                              Edge   Layer     Position, um from the die's lower left corner
@@ -310,11 +311,18 @@ every 75.6 um, 31 VSS and 30 VDD straps. Sign-off feeds them where a TopMetal2 p
 cross them (signoff/vshader_l2_power.toml, written by scripts/power_sources.py).
 
 The clock enters at the south centre as in ``vshader``. At the slow corner the registers' mean clock
-arrival is 2.19 ns, the insertion delay over all sinks at most 2.32 ns, and the skew over all sinks
-0.56 ns, the SRAM clocks leading the mean by 0.24 to 0.43 ns (``make clock-report`` on run 15). The
-neighbours balance their trees to that mean arrival, as for ``vshader``.
+arrival is 2.07 ns, the insertion delay over all sinks at most 2.18 ns, and the skew over all sinks
+0.53 ns, the SRAM clocks leading the mean by 0.24 to 0.42 ns (``make clock-report`` on run 18). The
+neighbours balance their trees to that mean arrival, as for ``vshader``. The clock arrival differs
+from that of ``vshader`` 1.2 (2.21 ns), so a chip that swaps one for the other balances its
+neighbours again.
 
-Scan has the seventeen chains of ``vshader``, 447 or 448 flops on each ``clk`` chain and 542 on the
-``ring_clk`` chain. ``make l2-checks`` writes the hand-off views into build/l2/handoff/ under the
-name ``vshader_l2`` (LEF, Liberty and SPEF for each corner, netlist, GDS, the two constraint files and
-the net report) and checks them alone, as for ``vshader``.
+Scan has the seventeen chains of ``vshader``, 447 or 448 flops on each ``clk`` chain and 552 on the
+``ring_clk`` chain (ten more than before the fix of G1). ``make l2-checks`` writes the hand-off views
+into build/l2/handoff/ under the name ``vshader_l2`` (LEF, Liberty and SPEF for each corner, netlist,
+GDS, the two constraint files, the net report and the stall run) and checks them alone, as for
+``vshader``.
+
+The host rule for ring requests around a core reset (above) does not apply to ``vshader_l2``, whose
+node refuses them itself. It needs ``rst_n`` low for at least four ``ring_clk`` cycles with
+``ring_clk`` running, and in ``test_mode`` it serves requests as the releases do.
