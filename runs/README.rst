@@ -264,4 +264,17 @@ and routing stages.
      - 0.920
      - 63.4%
      - `18-l2-closure.rst <18-l2-closure.rst>`_
+   * - 19
+     - ce5f823
+     - release 2.0: make release from a clean clone, all four configurations SIGNOFF PASS with
+       --release
+     - 54,200
+     - +0.210
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 0.920
+     - 63.4%
+     - `19-release.rst <19-release.rst>`_
 
