@@ -365,8 +365,12 @@ workload  52.01 mW  19.74     10.79   51.86 mW (+0.29%)
 
 This is 0.20 mW above 1.2's 7.71 mW. The running flops draw the same 2.77 mW, and the clock
 tree above the gates draws 0.24 mW more, in larger leaf buffers and 13 more delay buffers for about
-the same insertion delay, against 0.04 mW for the 22 gates that the derivative lacks.
-``make idle-compare`` does not take the derivative. ``make l2-idle`` was seen to fail on a sign-off
+the same insertion delay, against 0.04 mW for the 22 gates that the derivative lacks. The idle figure
+thus follows the derivative's own clock tree, not its gating. On the released database of run 18
+(e310a855) it idles at 7.67 mW with no gate open, and the workload reads 51.32 mW against sign-off's
+51.18 mW (+0.29%). ``make idle-compare``, and with it ``make signoff`` and ``make release``, runs
+``make l2-idle`` and holds the derivative to no gate open at idle (scripts/idle_compare.py
+``--closed``, seen to fail on the 82 gates of 1.0), not to 1.2's idle power. ``make l2-idle`` was seen to fail on a sign-off
 report with power_mw 10% high (-8.82%, disagrees) and on a missing final.odb.
 
 Derivative vshader_l2
