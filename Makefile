@@ -168,6 +168,7 @@ signoff release: $(OWN_CHECKS) eco-checks restart-checks l2-checks
 
 include eco/eco.mk
 include eco/restart.mk
+include eco/ringreset.mk
 include l2/l2.mk
 include tools/idle_power.mk
 
