@@ -137,7 +137,8 @@ Core reset alone (``rst_n``)
     In releases 1.0 to 1.2 the core makes this decision when it serves a request, so it holds only
     for the requests that the core serves while its clock runs in reset. A request still in the
     crossing when the core leaves reset is served normally, and the integration notes give the host
-    rule that avoids it. ``vshader_l2`` decides on the ring side (below).
+    rule that avoids it. From release 1.3, and in ``vshader_l2``, the node decides on the ring side
+    (below).
 
 Ring reset alone (``ring_rst_n``)
     The node's register stage clears and ``ring_out_valid`` stays low. Flits arriving during the reset
@@ -150,6 +151,38 @@ Both resets together
     are low at once, so neither domain alone can move a crossing pointer under the other.
 
 In ``test_mode`` the resets reach the logic straight from the pins.
+
+Ring requests during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 of ``vshader``, and in ``vshader_l2``, the node follows the core reset through a
+two-flop synchronizer on ``ring_clk`` that samples the core's own synchronized reset. A request that the node takes at the first or
+second ``ring_clk`` edge after ``rst_n`` falls may enter the crossing, and from the third edge on the
+node sees the reset. It sees it up to the second ``ring_clk`` edge after the core leaves reset, and
+takes a request normally from the third. With the core clock stopped the core leaves reset only once
+the clock runs again, so the view lasts until then. A ring reset does not clear the view, so
+``ring_clk`` must run through a ring reset for the node to follow the core. In ``test_mode`` the node
+follows no core reset and serves requests as releases 1.0 to 1.2 do.
+
+==============================================  ================================================
+Request                                         Outcome
+==============================================  ================================================
+Arrives while the view holds                    refused at once in its own slot with an error,
+                                                as one that finds the request FIFO full; it
+                                                never enters the crossing
+Waits in the request FIFO when the view         marked at the next ``ring_clk`` edge; the core
+begins                                          answers it with an error and does not perform
+                                                it, in request order, when it serves it
+Response already in the response FIFO           leaves as normal
+Accepted after the view ends                    served normally
+==============================================  ================================================
+
+So no request that waits for the core or arrives during a core reset is performed, whether or not
+the core clock runs. A marked request is answered while the core clock runs in reset, and otherwise
+once the clock runs again, because only the core can take a request out of the crossing. Responses
+still leave in the order of their requests, except refusals, which are sent at once. The node sees a
+core reset only while ``ring_clk`` runs, so ``rst_n`` must stay low for at least four ``ring_clk``
+cycles with ``ring_clk`` running.
 
 Where requests meet
 -------------------
@@ -192,43 +225,10 @@ Rate                                 32 core cycles for each instruction of a ba
                                      gives at most one word every two cycles in steady flow
 Pin positions                        the same edges and layers, at positions along each edge that
                                      the integration notes give
-Ring requests during a core reset    refused on the ring side, whether or not the core clock runs
-                                     (below)
+Ring requests during a core reset    refused on the ring side, whether or not the core clock runs,
+                                     as in ``vshader`` from release 1.3
 ===================================  ===============================================================
 
 The order of the stream words, the outcome of every request and the values written are those of
 ``vshader``. A program gives the same varying words on both, and the cycles at which they appear
 follow from the rate.
-
-Ring requests during a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The node of ``vshader_l2`` follows the core reset through a two-flop synchronizer on ``ring_clk``
-that samples the core's own synchronized reset. A request that the node takes at the first or
-second ``ring_clk`` edge after ``rst_n`` falls may enter the crossing, and from the third edge on the
-node sees the reset. It sees it up to the second ``ring_clk`` edge after the core leaves reset, and
-takes a request normally from the third. With the core clock stopped the core leaves reset only once
-the clock runs again, so the view lasts until then. A ring reset does not clear the view, so
-``ring_clk`` must run through a ring reset for the node to follow the core. In ``test_mode`` the node
-follows no core reset and serves requests as the releases do.
-
-==============================================  ================================================
-Request                                         Outcome
-==============================================  ================================================
-Arrives while the view holds                    refused at once in its own slot with an error,
-                                                as one that finds the request FIFO full; it
-                                                never enters the crossing
-Waits in the request FIFO when the view         marked at the next ``ring_clk`` edge; the core
-begins                                          answers it with an error and does not perform
-                                                it, in request order, when it serves it
-Response already in the response FIFO           leaves as normal
-Accepted after the view ends                    served normally
-==============================================  ================================================
-
-So no request that waits for the core or arrives during a core reset is performed, whether or not
-the core clock runs. A marked request is answered while the core clock runs in reset, and otherwise
-once the clock runs again, because only the core can take a request out of the crossing. Responses
-still leave in the order of their requests, except refusals, which are sent at once. The node sees a
-core reset only while ``ring_clk`` runs, so ``rst_n`` must stay low for at least four ``ring_clk``
-cycles with ``ring_clk`` running.
-

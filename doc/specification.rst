@@ -439,6 +439,57 @@ alone, and what the ring crossing does through it, are given in the interface do
 
 In scan shift (``scan_en`` high) every clock gate is open and every SRAM enable is held off.
 
+Ring requests during a core reset from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.2 decide in the core, when it serves a request, whether the core reset took it, so
+a request that waits in the crossing until the core leaves reset is performed
+(doc/design_review.rst, G1). Release 1.3 gives ``vshader`` the ring node of ``vshader_l2``, as a
+functional ECO on the routed 1.2 design. Its outcome is the interface's "Ring requests during a core
+reset", and its logic is that of the derivative (section "Ring node and the core reset" below).
+
+The ECO adds this logic to the ``vs_ring`` unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Logic
+     - Flops
+     - Function
+   * - ``u_ring.u_core_reset_view``
+     - 2
+     - two-flop synchronizer on ``ring_clk`` of the core's synchronized reset, input held high in
+       ``test_mode``, with no reset of its own
+   * - ``u_ring.request_void[7:0]``
+     - 8
+     - one mark for each request FIFO entry, on the ring-side crossing reset, all set while the view
+       shows the core in reset, one cleared by each push
+   * - node refusal and push
+     - 0
+     - a request to the node is refused in its slot when the request FIFO is full or the core is in
+       reset, and only a request that is not refused is pushed
+   * - mark select and ``live``
+     - 0
+     - the core reads the mark of the entry at the read pointer, and a marked request is answered
+       with an error and performs nothing, as one served in reset
+
+The gates come from the synthesized netlist of the patched RTL. Only the cones of endpoints whose
+function changes are copied into the database, and every other endpoint keeps the gates of 1.2.
+The RTL also makes each reset synchronizer's test-mode bypass a kit mux, which the derivative needs
+against a consensus term. That change has the same function as the gates of 1.2, so it adds no cell
+to 1.3, and the crossing check of 1.3's sign-off judges the bypass that 1.2 has.
+
+The ring node and the request FIFO stand at the north centre, below the ring pins. The new gates and
+flops start at the centre of the pins they connect and go into free sites there, and no cell of
+1.2 moves or goes. Each new flop takes its clock from the nearest leaf buffer of the ``ring_clk``
+tree that has room under the library's fanout limit of eight, so the ``clk`` tree is untouched and
+the ``ring_clk`` tree only gains sinks. The ten flops join the ``ring_clk`` chain, which grows from
+542 to 552 flops. Each goes ahead of the nearest flop of that chain that does not follow a
+synchronizer's first stage, and the view's first stage is followed directly by its second. The
+routing is incremental. Hold is repaired on extracted wires in both modes, and the shift mode is
+timed as well, because the reset pin reaches the ring logic through the bypass in ``test_mode``.
+
 Clock gates and SRAM enables
 ----------------------------
 
