@@ -18,6 +18,14 @@ BATCHES_MIN = 2000
 # Seed and gap setting of each run, on the RTL and on the netlist
 SETTINGS = [(1, "short"), (2, "long"), (3, "bursts")]
 
+# TIME-OUT
+# A run may take 3 ms for each cycle that its batches would take with both streams open, 3.1 times
+# the 0.97 ms of the slowest netlist run seen (vshader, 28.4 minutes). The limit thus follows the
+# design and the batch count, not the speed of one machine.
+PROGRAM_INSTRUCTIONS = 55
+INSTRUCTION_CYCLES = {"vshader": 16, "vshader_l2": 32}
+SECONDS_PER_CYCLE = 0.003
+
 KIT_FILES = [
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
     "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
@@ -123,7 +131,7 @@ def file_lists(netlist, build, views):
         lines += [str(ROOT / f) for f in bench + stall]
         path.write_text("\n".join(lines) + "\n")
         lists[view] = path
-    return lists, rtl
+    return lists, rtl, design["top"]
 
 
 # ONE RUN
@@ -200,7 +208,6 @@ def main():
     batches = int(os.environ.get("STALL_BATCHES", BATCHES_MIN))
     plusargs = os.environ.get("STALL_PLUSARGS", "").split()
     jobs = int(os.environ.get("STALL_JOBS", "4"))
-    limit = int(os.environ.get("STALL_TIMEOUT", "1500"))
     if any(view not in ("rtl", "netlist") for view in views):
         fail(f"unknown view in '{' '.join(views)}'")
     build.mkdir(parents=True, exist_ok=True)
@@ -218,7 +225,12 @@ def main():
         shutil.copyfile(source, copy)
         if (source.parent / "synth.sums").is_file():
             shutil.copyfile(source.parent / "synth.sums", sums)
-    lists, rtl = file_lists(copy, build, views)
+    lists, rtl, top = file_lists(copy, build, views)
+
+    if top not in INSTRUCTION_CYCLES:
+        fail(f"no cycle count for the top {top}")
+    cycles = batches * PROGRAM_INSTRUCTIONS * INSTRUCTION_CYCLES[top]
+    limit = int(os.environ.get("STALL_TIMEOUT", round(cycles * SECONDS_PER_CYCLE)))
 
     # The netlist runs are the longest, so they start first.
     started = time.monotonic()
@@ -240,6 +252,10 @@ def main():
                   "          models of the PDK without timing"]
     if plusargs:
         lines.append(f"plusargs  {' '.join(plusargs)}")
+    if "STALL_TIMEOUT" in os.environ:
+        lines.append(f"time-out  {limit} s a run, from STALL_TIMEOUT")
+    else:
+        lines.append(f"time-out  {limit} s a run, {SECONDS_PER_CYCLE * 1000:g} ms for each of {cycles} cycles")
     lines += ["", "rate: vertex instructions issued per cycle, from the first varying word of the",
               "first batch to that of the last", "",
               f"{'view':8} {'seed':>4}  {'gaps':7} {'batches':>7} {'words':>8} {'cycles':>9} "
