@@ -1,7 +1,8 @@
 include = ["signoff/vshader.limits.toml", "$power"]
 design = "build/eco/src/design.json"
-# A flat block of 75,000 cells with twelve SRAMs takes several times the default tool time-outs.
-patience = 3
+# Every tool's own time-out taken four times, which is at least three times the latest end of its
+# group of checks in a recorded run.
+patience = 4
 
 [files]
 synth = "build/eco/flow/synth.v"

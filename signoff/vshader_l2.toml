@@ -1,7 +1,8 @@
 include = ["signoff/vshader_l2.limits.toml", "$power"]
 design = "build/l2/src/design.json"
-# A flat block with twelve SRAMs takes several times the default tool time-outs.
-patience = 3
+# Every tool's own time-out taken four times, which is at least three times the latest end of its
+# group of checks in a recorded run.
+patience = 4
 
 [files]
 synth = "build/l2/flow/synth.v"
