@@ -236,7 +236,7 @@ took 12.1 minutes on four jobs. With both streams open the rate is 1.0 (``worklo
 figures above measure only the cost of the stalls.
 
 The run fails on a mismatch, a bench error, a missing input, a simulator exit other than 0, a
-time-out (``STALL_TIMEOUT``, 1,500 s a run), a log line that it cannot parse, fewer than 2,000
+time-out (see Time-outs), a log line that it cannot parse, fewer than 2,000
 batches, or a view left out (``STALL_VIEWS``). It was seen to fail with
 ``STALL_VIEWS=rtl STALL_PLUSARGS=+wrong_word=1500 make stall-run``, which flips the lowest bit of the
 first word that the model expects in batch 1500. Each of the three runs reported that word as a
@@ -589,3 +589,74 @@ Target                   Checks                                      Seen to fai
 The flow check, the clock and net reports and the hand-off SPEF all extract the routed wires as
 sign-off does (via resistance from the technology LEF, capacitance scaled 1.12 slow and 0.88 fast),
 so ``handoff-check`` compares like with like.
+
+Time-outs
+---------
+
+Every run that make starts has a wall-clock limit, so that a hung tool ends in a failure. We derive
+each limit from the length of its run, with at least three times the longest time recorded for that
+run, so that a slower machine still passes. On a machine slower than the one of runs 16 and 19,
+``make -j3 release`` took 204 minutes, and its netlist stall runs took up to 28.4 minutes for 1.0 and
+35.4 minutes for the derivative, past the stall run's former fixed limit of 25 minutes.
+
+====================  ======================  ==========================  ==========================  ===============
+Run                   Set by                  Derivation                  Longest recorded            Limit
+====================  ======================  ==========================  ==========================  ===============
+``stall-run``,        tools/stall_run.py      3 ms for each cycle that    28.4 min (1.0's netlist),   88 min
+``l2-stall-run``,     (``STALL_TIMEOUT``)     the batches take with both  35.4 min (vshader_l2's      (vshader),
+each run                                      streams open                netlist), slower machine    176 min
+                                                                                                      (vshader_l2)
+``idle-power``,       tools/idle_power.mk     fixed, 7.5 times the        about 4 min for the whole   30 min
+``l2-idle``,          (``IDLE_TIMEOUT``)      whole measurement           measurement (Idle power)
+each step
+``equiv``             tools/equiv.sh          the checker's own budget,   52 s (runs/reports/         20 min, hang
+                      (``EQUIV_WALL``)        fixed, 23 times             14-release.txt)             guard 25 min
+``reset-check``       tools/reset_check.sh    fixed, 2,000 times          0.9 s, measured on the      30 min
+                                                                          synthesized 1.0 netlist
+``scan-flush``        tools/scan_flush.sh     fixed                       none                        30 min
+``release-compare``,  scripts/                fixed, 58 times             26 s for both steps         25 min a step
+build                 release_compare.py                                  (runs/reports/
+                                                                          13-release-compare.txt)
+``release-compare``,  scripts/                fixed, 210 times            1.4 s (same report)         300 s
+each run              release_compare.py
+                      (``--timeout``)
+``unit``, scalar      tb/unit/                fixed, 39 times             7.7 s with its build,       300 s
+unit run              run_vs_scalar.py                                    measured
+``unit``, each        tb/unit/run_arith.py    fixed, 31 times             19 s for all builds and     600 s
+arithmetic run                                                            runs, measured
+sign-off, each        ``patience`` in         the command's own limit     latest end of each group    4 times the
+tool                  signoff/\*.toml         of the tool, times four     of checks (below)           tool's own
+====================  ======================  ==========================  ==========================  ===============
+
+The stall run counts 55 instructions a batch, 16 cycles each on vshader and 32 on vshader_l2, so
+2,000 batches come to 1,760,000 and 3,520,000 cycles. The slowest netlist runs took 0.97 ms for each
+such cycle on 1.0 and 0.60 ms on the derivative, whose netlist is smaller, so 3 ms gives 3.1 and 5.0
+times their time. The RTL runs share the limit, and the report prints it. ``STALL_TIMEOUT`` still
+sets another limit in seconds. The bench's watchdog (20,000 cycles a batch) counts simulated cycles,
+so it does not depend on the machine.
+
+The sign-off command gives each tool a limit of its own, and ``patience`` multiplies all of them.
+The command reports when each group of checks ended, not how long a tool took, so we take the latest
+end of a group in any recorded run as the bound for every tool in it. The closest pairs are:
+
+- the synthesis runs of ``rtl`` and ``mutants`` (15 min), groups ended at 20.0 and 18.7 min
+  (runs/reports/11-signoff.txt);
+- netgen in ``lvs`` (20 min), ended at 24.0 min (run 06);
+- the gate-level runs of ``gatesim`` (20 min), ended at 16.0 min (run 11);
+- DRC (90 min, 180 on a large layout), ended at 86.8 min with the extra rules (run 06).
+
+A patience of 3 left the synthesis runs at 2.25 and 2.4 times their bounds and netgen at 2.5, so it
+is now 4, the smallest whole factor that gives each of them three times. The bench's own runs take
+3.9 s for all twelve against 40 minutes each. The solver budgets of ``rtl`` and ``equiv`` (2 to 10
+minutes, also multiplied) end a search, not the check.
+
+The times marked measured were taken on a machine that ran the synthesized 1.0 netlist in the stall
+bench at 0.12 ms for each simulated cycle (seed 2, 100 batches), against 0.19 ms for the routed
+netlist in runs/reports/stall-run.txt and at least 0.33 ms on the slower machine. No time is
+recorded or was measured for the scan flush, which needs the routed netlist, nor for the
+derivative's reset check, unit tests and idle power. The review scripts in tests/cases/ have limits
+of their own, and make does not run them.
+
+The stall run's limit was seen to fire. ``STALL_TIMEOUT=20 STALL_NETLIST=build/flow/synth.v make
+stall-run`` ended all six runs with "time-out, no BENCH PASS, no result line", and the report and
+make failed.
