@@ -269,7 +269,9 @@ Without the enable bench these three would be survivors again. Mutants 14, 27 an
 earlier draw and now fail the ``control``, ``ring`` and ``resets`` runs. Mutant 28 showed that
 Verilator evaluated the crossing reset, an OR of both reset pins, only once when the pins were
 driven through the bench's virtual interface, so the bench now copies the reset pins at each of
-their edges.
+their edges. This was seen with Verilator 5.046, which evaluates logic that reads only
+virtual-interface signals once. A bench that drives the resets another way can hide a crossing reset
+that never clears.
 
 Idle power
 ----------

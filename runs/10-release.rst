@@ -41,3 +41,12 @@ Stall run                              6 runs of 2,000 batches, bit-exact
 
 CI (``.ci/run``) on a second clean clone of the same commit, with an empty HOME, passed in 11
 minutes.
+
+Contents
+--------
+
+Release 1.0 holds the RTL at LANES = 4 (frozen at commit 6b661bf), its testbenches, the constraints
+of both modes and the flow that rebuilds the routed block. ``make handoff stall-run`` writes its
+hand-off folder into build/handoff/: GDS, LEF, Liberty and SPEF for three corners, the scan-inserted
+netlist, stand-alone SDC for both modes, the stall and broadcast net report and the sustained stall
+run. doc/integration.rst says how the chip takes them.

@@ -174,3 +174,5 @@ Not done
   netlist with the patched RTL is proved by the equivalence check and by sign-off.
 - The two 1.0 defects after an error that the review found (E1, E2) are not fixed, since the ECO may
   not change an output.
+- Idle power was measured in one idle state, after a batch that ends on a MAD start instruction with
+  the run bit clear. The wait with the run bit set and no batch running was not measured.

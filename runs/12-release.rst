@@ -48,3 +48,19 @@ CI (``.ci/run``) on a second clean clone of the same commit, with an empty HOME,
 minutes, with the ECO built and checked.
 
 The sign-off lines of both runs are in runs/reports/12-release.txt.
+
+Contents
+--------
+
+Release 1.1 adds eco/ (the RTL patch, the bench patch and the make rules), the ECO script
+flow/eco.tcl with scripts/eco_patch.py, the ECO's sign-off configuration, the idle bench and the
+power measurement. ``make eco-checks`` writes its hand-off folder into build/eco/handoff/, in the
+form of 1.0's (doc/integration.rst, Release 1.1).
+
+The release closes these items:
+
+- the idle gates of 1.0's open list, with the specification's table of the gates at idle;
+- the enable bench of that table, which fails on the 1.0 RTL and passes on the ECO;
+- the ECO itself, with its ``frozen`` check against the 1.0 layout;
+- functional timing at least that of 1.0;
+- idle and workload power of both releases.

@@ -53,3 +53,23 @@ while idle, which in 1.0 opens at every idle edge, so it stops at its calibratio
 pass.
 
 The sign-off lines of the three runs are in runs/reports/14-release.txt.
+
+Contents
+--------
+
+Release 1.2 adds eco/restart/ (the RTL patch, the restart bench as a bench patch and the make
+rules), the ECO script flow/restart.tcl with its spare-path report, the 1.2 sign-off configuration
+and the comparison of releases. ``make restart-checks`` writes its hand-off folder into
+build/restart/handoff/ (doc/integration.rst, Release 1.2).
+
+The release closes these items:
+
+- E1 and E2, the restart after an error. The host rule of 1.0 and 1.1 goes, except for a CTRL write
+  in the very cycle of the error.
+- F1, STATUS reading idle without the error for one cycle.
+- F2, the interface's rows for requests that meet an error or HALT.
+- The specification of the restart, and the restart bench, which fails on 1.1 and passes on 1.2 in
+  the 1.2 sign-off.
+- Every output of 1.1 and 1.2 equal on every edge of the locked bench's runs.
+- The metal-only ECO with ``frozen`` base layers, and functional timing equal to 1.1's.
+- The stall-run report naming its paths relative to the project.

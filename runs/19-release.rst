@@ -45,3 +45,36 @@ CI (``.ci/run``, empty HOME) passed on a clean clone of e953a42, which differs f
 documents only, in 34 minutes while the release run took most of the machine.
 
 Not run: the kit's extra DRC rules and density, as at every release over 10,000 cells.
+
+Contents
+--------
+
+Release 2.0 adds the derivative ``vshader_l2``: l2/ (the RTL patches, among them l2/ring.patch for
+the ring node, the bench and unit-test patches, the file list and the make rules), tb/l2/ with its
+directed cases, flow/l2/ (its settings and the hold repair on extracted wires) and its sign-off
+configuration. ``make l2-checks`` writes its hand-off folder into build/l2/handoff/: GDS, LEF,
+Liberty and SPEF for three corners, the scan-inserted netlist, stand-alone SDC for both modes, the
+net report and the stall run. doc/integration.rst, "Derivative vshader_l2", says how the chip takes
+it in place of ``vshader``.
+
+The derivative's first pass and sign-off (runs 15 and 16) closed these items:
+
+- its specification chapter, with the cycle table, write slots and gate table at LANES = 2;
+- the review's D1 to D4, and the review of that chapter (S1 to S8);
+- the RTL patch, the adapted benches and the directed cases with the read-to-write check;
+- the floorplan, flow and sign-off configuration, and the first whole sign-off, passing;
+- the RTL freeze and the outline;
+- CI and ``make signoff`` covering the derivative.
+
+Release 2.0 then closed these:
+
+- the derivative's outline, as a goal of its locked limits;
+- G1, ring requests during a core reset, fixed in the derivative, with ``jointreset`` and
+  ``corereset`` failing on the 1.2 node and passing on the fix, and the host rule for 1.0 to 1.2 in
+  the integration notes;
+- the derivative's static drop, traced to one cluster of clock buffers and not to the grid (run 17),
+  and 0.064% on the released database;
+- its idle and workload power, measured and held to no open gate at idle;
+- its closure, with functional setup and hold above run 16's (run 18);
+- its hand-off views, read back alone;
+- ``make release`` over all four configurations.
