@@ -559,4 +559,130 @@ once run 16 had passed sign-off.
      - ``jointreset`` and ``corereset`` in tb/l2, which fail on the 1.2 node; the derivative's ring
        unit test, which fails on a copy whose core ignores the mark; sign-off's crossing check with
        the new synchronizer listed
-     - fixed in ``vshader_l2``, passes (run 18); open in 1.0 to 1.2, with the host rule
+     - fixed in ``vshader_l2`` (run 18) and in ``vshader`` from release 1.3 (run 20), where the same
+       cases run on ``vshader`` and fail on 1.2; open in 1.0 to 1.2, with the host rule
+
+Release 2.0, rebuilt from a clean clone
+---------------------------------------
+
+Release 2.0 was built again from a clean clone on a machine slower than the one that recorded it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The derivative's netlist stall runs took 24.4 minutes and then reached the stall run's fixed
+       25-minute time-out, and make stopped before any sign-off. With the limit raised every check
+       passed and every figure matched.
+     - serious
+     - Each time-out that make sets is derived from the length of its run, with at least three times
+       the longest recorded time (doc/verification.rst, Time-outs).
+     - the stall run seen to fail at a 20 s limit; the release run of 1.3
+     - fixed (run 21)
+   * - H2
+     - With ``--release`` the main bench alone counts, and it catches 28 of 30 and 18 of 20 of the
+       derivative's mutants. The documents gave only the 30 of 30 and 20 of 20 of the run with the
+       extra benches.
+     - minor
+     - Both figures are stated, with the benches that catch the four survivors
+       (doc/verification.rst, Derivative vshader_l2).
+     - the mutant run of run 20
+     - fixed
+
+Release 1.3
+-----------
+
+Before its RTL patch, the specification section "Ring requests during a core reset from release
+1.3", the derivative's "Ring node and the core reset" and the interface were read by a reader who had
+no part in the change, working reset edges against requests in flight with both clocks stopped and
+running, test mode and scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - J1
+     - The shader idle, a store read at the head of the request FIFO and served in the cycle that
+       ends at ``clk`` edge T, and ``rst_n`` falling 0.3 ns before T. The core's synchronized reset
+       falls at once, so the handler's accepted term, the response push and the read-pending bit,
+       which feed registers on the crossing reset, change inside their setup window. The response
+       pointer can take a partial update, and the read can be answered twice or never. The same
+       holds for ``ring_rst_n`` falling just before a ``ring_clk`` edge with a request on
+       ``ring_in``. Every release since 1.0 has this reset-domain crossing.
+     - serious
+     - None in 1.3. The fix takes the handler's and the node's decisions from copies of the resets
+       that change only at their clock edges, which changes both ring units beyond the derivative's
+       node, and needs its own review.
+     - none: the simulator does not model a register caught in its setup window
+     - open in every release
+   * - J2
+     - ``rst_n`` falls 1 ns before a ``ring_clk`` edge, and the core's synchronized reset reaches the
+       view 2.5 ns later, so the view starts at the fourth edge and a request at the third is pushed
+       and marked, where the interface said it is refused. The end of the view moves the same way.
+     - minor
+     - The interface gives each end of the view as one of two edges and states that a request at
+       that edge is refused, marked or served normally.
+     - ``jointreset`` and ``corereset`` hold the exact edges of a simulation without delays; no case
+       runs with wire delays
+     - fixed in the interface
+   * - J3
+     - A request taken at the first or second ``ring_clk`` edge after ``rst_n`` falls enters the
+       request FIFO, which the interface called accepted, while the core is in reset.
+     - minor
+     - A request counts as accepted only if it enters unmarked. One that is marked counts as refused
+       and is answered with an error in request order.
+     - ``corereset``, in which every request taken after ``rst_n`` falls is refused in its slot or
+       answered with an error, and none is performed
+     - fixed
+   * - J4
+     - The core clock stopped in a core reset with a marked request waiting and a response queued,
+       then ``ring_rst_n`` pulsed low. Both resets are low at once, so both FIFOs clear and the
+       request is never answered, against the 1.3 table.
+     - minor
+     - The interface states that both resets together, a ring reset inside a core reset included,
+       drop what waits in either FIFO, and qualifies "answered exactly once" accordingly.
+     - none: no case sends requests into a core reset and then pulses the ring reset
+     - fixed in the interface, untested
+   * - J5
+     - In ``test_mode``, with ``scan_en`` low and the core in reset, the node takes requests as 1.2
+       does.
+     - minor
+     - The interface states that the ring carries no defined transfer in ``test_mode``.
+     - none needed: a statement of use
+     - fixed
+   * - J6
+     - A request refused because the node sees the core in reset is answered ahead of earlier
+       requests, which the Ring section allowed only for a full FIFO.
+     - minor
+     - The Ring section's exception covers every refusal in the request's own slot.
+     - none: a statement in the Ring section
+     - fixed
+   * - J7
+     - ``rst_n`` low for 15 ns: the core leaves reset before the view starts, and the marks are set
+       while the running core reads them.
+     - minor
+     - The interface states that a shorter pulse, or one with ``ring_clk`` stopped, leaves the
+       waiting requests and the crossing undefined.
+     - none needed: outside the interface's rule of four ``ring_clk`` cycles
+     - fixed
+   * - J8
+     - The integration notes give the host rule and a ring chain of 542 flops for every release of
+       ``vshader``, and say nothing of 1.3.
+     - minor
+     - The integration notes give 1.3's reset rule and its chain of 552 flops, and keep the host
+       rule for 1.0 to 1.2.
+     - the hand-off check of 1.3, which reads the chains
+     - fixed

@@ -77,10 +77,12 @@ whose node field is ``NODE_ID`` (1) is consumed: it leaves an empty slot, which 
 one is waiting. Every other flit passes unchanged, one cycle later. Responses name our node, return
 the request's tag and address, and carry the read data of a successful read or else zero.
 
-A request is accepted when it enters the request FIFO. Every request to the node is answered
-exactly once. Responses leave in the order of their requests,
-except a refusal of a request that finds the request FIFO full, which is answered at once in the
-request's own slot with an error. With the request and response FIFOs eight entries deep, requests
+A request is accepted when it enters the request FIFO, and from release 1.3 only if it enters
+unmarked (see "Ring requests during a core reset"). Every request to the node is answered exactly
+once, unless both resets empty the crossing while it waits (see "Both resets together"). Responses
+leave in the order of their requests, except refusals in the request's own slot, which are answered
+at once with an error. A request is refused so when it finds the request FIFO full and, from release
+1.3, when the node sees the core in reset. With the request and response FIFOs eight entries deep, requests
 at one per ``ring_clk`` cycle never fill them while the core is running its clock, because a request
 returns its entry within about five ``ring_clk`` cycles (the pointer crossing, the access and the
 return crossing).
@@ -148,21 +150,30 @@ Ring reset alone (``ring_rst_n``)
 
 Both resets together
     The request and response FIFOs of the crossing are emptied too. They clear only when both resets
-    are low at once, so neither domain alone can move a crossing pointer under the other.
+    are low at once, so neither domain alone can move a crossing pointer under the other. Requests
+    waiting in the request FIFO and responses waiting in the response FIFO at that moment are
+    dropped, and never answered or sent. This holds however the two resets overlap, a ring reset
+    during a longer core reset included.
 
-In ``test_mode`` the resets reach the logic straight from the pins.
+In ``test_mode`` the resets reach the logic straight from the pins, and the ring carries no defined
+transfer. The tester moves data only through the scan chains.
 
 Ring requests during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.3 of ``vshader``, and in ``vshader_l2``, the node follows the core reset through a
-two-flop synchronizer on ``ring_clk`` that samples the core's own synchronized reset. A request that the node takes at the first or
-second ``ring_clk`` edge after ``rst_n`` falls may enter the crossing, and from the third edge on the
-node sees the reset. It sees it up to the second ``ring_clk`` edge after the core leaves reset, and
-takes a request normally from the third. With the core clock stopped the core leaves reset only once
-the clock runs again, so the view lasts until then. A ring reset does not clear the view, so
-``ring_clk`` must run through a ring reset for the node to follow the core. In ``test_mode`` the node
-follows no core reset and serves requests as releases 1.0 to 1.2 do.
+two-flop synchronizer on ``ring_clk`` that samples the core's own synchronized reset. The view starts
+at the third ``ring_clk`` edge after ``rst_n`` falls, or at the fourth when the first edge comes
+before the reset has reached the synchronizer, which the constraints allow to take up to one ``clk``
+period (7.5 ns) after the fall. A request
+that the node takes before the view starts may enter the crossing, where it is marked. The view ends
+at the second ``ring_clk`` edge after the core leaves reset, or at the third on the same condition,
+and the node takes a request normally from the edge after. So a request at the one edge at each end
+that can fall either way is refused, or marked, or served normally. Without wire delays, as in
+simulation, the view starts exactly at the third edge and ends exactly at the second. With the core clock stopped the core leaves reset only once the
+clock runs again, so the view lasts until then. A ring reset does not clear the view, so ``ring_clk``
+must run through a ring reset for the node to follow the core. In ``test_mode`` the node follows no
+core reset.
 
 ==============================================  ================================================
 Request                                         Outcome
@@ -171,8 +182,9 @@ Arrives while the view holds                    refused at once in its own slot 
                                                 as one that finds the request FIFO full; it
                                                 never enters the crossing
 Waits in the request FIFO when the view         marked at the next ``ring_clk`` edge; the core
-begins                                          answers it with an error and does not perform
-                                                it, in request order, when it serves it
+begins, or enters it at one of the edges        answers it with an error and does not perform
+before the view starts                          it, in request order, when it serves it; it
+                                                counts as refused, not accepted
 Response already in the response FIFO           leaves as normal
 Accepted after the view ends                    served normally
 ==============================================  ================================================
@@ -182,7 +194,9 @@ the core clock runs. A marked request is answered while the core clock runs in r
 once the clock runs again, because only the core can take a request out of the crossing. Responses
 still leave in the order of their requests, except refusals, which are sent at once. The node sees a
 core reset only while ``ring_clk`` runs, so ``rst_n`` must stay low for at least four ``ring_clk``
-cycles with ``ring_clk`` running.
+cycles with ``ring_clk`` running. A shorter pulse, or one with ``ring_clk`` stopped, can set the marks
+after the core has left reset, while it reads them, and the outcome of the requests waiting then and
+the state of the crossing are undefined.
 
 Where requests meet
 -------------------

@@ -146,7 +146,6 @@ diff -ruN a/rtl/vs_ring_handler.sv b/rtl/vs_ring_handler.sv
  
    // An END in the cycle of a CTRL write sees the written run bit.
    assign run = ctrl_write ? wdata[0] : run_q;
-Only in b/rtl: vs_ring_handler.sv.orig
 diff -ruN a/rtl/vs_ring_node.sv b/rtl/vs_ring_node.sv
 --- a/rtl/vs_ring_node.sv
 +++ b/rtl/vs_ring_node.sv
