@@ -98,7 +98,7 @@ proc route_and_extract {round} {
     if {$unconnected} {
         error "$unconnected supply pins left unconnected"
     }
-    set drc_report $build_dir/ringreset_drc.rpt
+    set drc_report $build_dir/11_route_drc.rpt
     file delete $drc_report
     detailed_route -output_drc $drc_report -verbose 1
     set markers 0
