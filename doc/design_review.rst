@@ -599,9 +599,9 @@ Release 2.0 was built again from a clean clone on a machine slower than the one 
 Release 1.3
 -----------
 
-Before its RTL patch, the specification section "Ring requests during a core reset from release
-1.3", the derivative's "Ring node and the core reset" and the interface were read by a reader who had
-no part in the change, working reset edges against requests in flight with both clocks stopped and
+Before the ECO stage was written, the specification section "Ring requests during a core reset
+from release 1.3", the derivative's "Ring node and the core reset" and the interface were read by a
+reader who had no part in the change, working reset edges against requests in flight with both clocks stopped and
 running, test mode and scan shift.
 
 .. list-table::

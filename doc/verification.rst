@@ -467,6 +467,21 @@ Both cases pass with seeds 1 and 2 on the RTL with l2/ring.patch. In the sign-of
 directed run passed, coverage was 99.50% of lines and 99.39% of branches, and the default mutant draw
 was caught in full, 30 of 30 and 20 of 20 in the control units. The third draw was not run again.
 
+A release counts the main bench alone, and it catches 28 of 30 and 18 of 20 of that draw (93.3% and
+90.0%, above the bars of 26 and 14). The mutant run with every bench (``--only mutants`` on the 2.0
+sources, in run 20) gives those figures for the main bench and names the bench that catches each of
+the four that it leaves.
+
+======  ======================================================  ======================================
+Mutant  Change                                                  Caught by
+======  ======================================================  ======================================
+4       ``u_writeback`` read request held at 1                  enable bench, ``+test=errors``
+18      clock of a lane's ``e7`` control gate held at 1         enable bench, ``+test=errors``
+103     ``u_writeback.read_b_q`` without reset                  enable bench, ``+test=resets``
+109     ``u_ring.u_core_crossing_reset.released`` without       ``vs_l2_tb``, ``+test=jointreset``
+        reset
+======  ======================================================  ======================================
+
 The unit tests run from the copy, with the sequencer, pipe, datapath and smoke benches adapted to
 two passes by l2/unit.patch (``make l2-unit``). The sign-off configuration signoff/vshader_l2.toml
 runs the locked bench's twelve runs, six enable runs, both restart runs and nineteen directed runs.
