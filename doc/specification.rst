@@ -474,9 +474,14 @@ The ECO adds this logic to the ``vs_ring`` unit.
      - the core reads the mark of the entry at the read pointer, and a marked request is answered
        with an error and performs nothing, as one served in reset
 
-The gates come from the synthesized netlist of the patched RTL. Only the cones of endpoints whose
-function changes are copied into the database, and every other endpoint keeps the gates of 1.2.
-The RTL also makes each reset synchronizer's test-mode bypass a kit mux, which the derivative needs
+Every gate of 1.2 stays, and the new logic enters at five of its pins. The two loads of the request
+FIFO's inverted full flag take that flag ANDed with the view, two gates of the handler's accepted
+term take live in place of the core reset, and the gate of the CTRL write term that read the
+inverted core reset takes the inverse of live. The other data loads of the core reset keep it,
+among them the error bit of a store read answered during a reset. The gates of the marks, of the
+view's input and of live are those of the synthesized netlist of the patched RTL. A script checks by
+simulation that every endpoint that the five pins reach equals the new netlist, and the equivalence
+check then proves the routed netlist equal to the patched RTL. The RTL also makes each reset synchronizer's test-mode bypass a kit mux, which the derivative needs
 against a consensus term. That change has the same function as the gates of 1.2, so it adds no cell
 to 1.3, and the crossing check of 1.3's sign-off judges the bypass that 1.2 has.
 

@@ -203,11 +203,12 @@ proc connect_reference {iterm reference} {
     }
 }
 
-proc eco_register {name master} {
+proc eco_register {name master output} {
     global db block scan_flops by_key
     set twin [dict get $scan_flops $master]
     set inst [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
     set by_key([key_of $name]) $inst
+    [$inst findITerm Q] connect [odb::dbNet_create $block [string map {[ \\[ ] \\]} $output]]
     lappend ::new_insts $inst
     lappend ::new_registers $inst
 }

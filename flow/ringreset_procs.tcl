@@ -74,12 +74,22 @@ proc legalize {} {
 }
 
 
+# Repair may not size the start's cells, and it moves neighbours of a cell that it sizes unless they
+# are locked, dont_touch or not.
 proc hold_start_cells {held} {
     global block start_insts
     foreach name $start_insts {
         set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            $inst setDoNotTouch $held
+        if {$inst eq "NULL"} {
+            continue
+        }
+        $inst setDoNotTouch $held
+        if {$held && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            set ::unlock($name) 1
+        } elseif {!$held && [info exists ::unlock($name)]} {
+            $inst setPlacementStatus PLACED
+            unset ::unlock($name)
         }
     }
 }

@@ -49,6 +49,27 @@ set start_insts [split [string trim [read $channel]] \n]
 close $channel
 foreach name $start_insts {
     set in_start($name) 1
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![[$inst getMaster] isFiller]} {
+        set start_place($name) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+
+# No cell of the start may move, change or go in this stage either.
+proc check_start_cells {when} {
+    global block start_place
+    set changed {}
+    foreach name [array names start_place] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend changed "$name (removed)"
+        } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $start_place($name)} {
+            lappend changed "$name ($start_place($name) to [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient])"
+        }
+    }
+    if {[llength $changed]} {
+        error "start cells changed $when: [join [lsort $changed] {, }]"
+    }
 }
 
 # The worst shift paths of the start do not pass the ECO's cells and may not change, so the ECO is
@@ -80,9 +101,16 @@ if {$setup < $setup_target || $hold < $hold_target} {
     take_out_fill
     hold_start_cells 1
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_target
-    repair_timing -hold -hold_margin $hold_target
+    if {$setup < $setup_target} {
+        repair_timing -setup -setup_margin $setup_target
+        check_start_cells "by the setup repair"
+    }
+    if {$hold < $hold_target} {
+        repair_timing -hold -hold_margin $hold_target
+        check_start_cells "by the hold repair"
+    }
     legalize
+    check_start_cells "by the legalizer"
     global_route -end_incremental -congestion_report_file $build_dir/ringreset_shift_congestion.rpt
     hold_start_cells 0
     route_and_extract shift

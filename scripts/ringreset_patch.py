@@ -1,14 +1,15 @@
-"""Finds where the ring-side refusal of release 1.3 enters the routed 1.2 netlist and writes its patch."""
+"""Writes the patch of release 1.3 for the routed 1.2 netlist and checks it against the new netlist."""
 
 import argparse
 import copy
-import itertools
 import re
 import sys
 
 import eco_patch
 
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
+LIVE_PINS = [("_060334_", "C"), ("_069572_", "B1")]
+NOT_LIVE_PINS = [("_059639_", "B")]
 
 
 # SIGNALS
@@ -79,9 +80,36 @@ def data_loads(design, net):
     return loads
 
 
+# PATTERNS
+# Even random boundary values almost never meet a wide decode, such as the twelve address bits of the
+# handler's register space. Each trial therefore runs under several pattern sets, in which every
+# boundary bit is one with a probability of 1/2, 1/16 or 15/16.
+BIASES = (None, 4, -4)
+RANDOM_VALUES = eco_patch.boundary_values
+
+
+def biased_values(bias):
+    def values(key):
+        draws = [RANDOM_VALUES((f"{key[0]}:{index}", key[1])) for index in range(abs(bias))]
+        result = draws[0]
+        for draw in draws[1:]:
+            result = result & draw if bias > 0 else result | draw
+        return result
+    return values
+
+
+def under_bias(bias, action):
+    if bias is not None:
+        eco_patch.boundary_values = biased_values(bias)
+    try:
+        return action()
+    finally:
+        eco_patch.boundary_values = RANDOM_VALUES
+
+
 # SUBSTITUTION
 # Each trial drives the chosen pins of the routed netlist from a register whose values are those of
-# the new signal, and compares every endpoint with the new netlist.
+# the new signal, and compares the endpoints that those pins reach with the new netlist.
 def substituted(old, mask, substitutions):
     design = copy.copy(old)
     design.instances = dict(old.instances)
@@ -98,10 +126,39 @@ def substituted(old, mask, substitutions):
     return design.simulate(values, mask)
 
 
-def differences(old_points, new_points, old_value, new_value):
+def fanout_points(design, pins, points):
+    """The endpoints among points that the given pins of a design reach through gates."""
+    seen = set()
+    stack = [inst for inst, pin in pins]
+    reached = set()
+    boundary_pins = {}
+    for key, (inst, net) in points.items():
+        boundary_pins.setdefault(inst, []).append(key)
+    while stack:
+        inst = stack.pop()
+        if inst in seen:
+            continue
+        seen.add(inst)
+        master, connections = design.instances[inst]
+        if design.is_boundary(inst):
+            reached.update(boundary_pins.get(inst, []))
+            continue
+        for pin, net in connections.items():
+            if pin in design.library[master]["outputs"]:
+                for load, load_pin in design.loads.get(net, []):
+                    if design.is_boundary(load):
+                        reached.update(key for key in boundary_pins.get(load, []) if key[1] == load_pin)
+                    else:
+                        stack.append(load)
+                if net in design.ports:
+                    reached.add(("<port>", net))
+    return reached
+
+
+def differences(old_points, new_points, old_value, new_value, only=None):
     missed = []
     for key, (inst, net) in sorted(new_points.items()):
-        if key not in old_points:
+        if key not in old_points or (only is not None and key not in only):
             continue
         new_net = net if inst != "<port>" else key[1]
         old_net = old_points[key][1] if old_points[key][0] != "<port>" else key[1]
@@ -146,23 +203,46 @@ def main():
         sys.exit("ringreset_patch: the new netlist has no net that carries the inverted live term")
 
     # LOADS
-    # Every load of the inverted full flag takes it with the core reset folded in. Of the core reset's
-    # data loads, the smallest set that makes every endpoint equal takes live instead.
-    full_substitutions = [(load, (mask ^ full) & running) for load in data_loads(old, not_full)]
-    reset_loads = data_loads(old, reset)
-    chosen = None
-    trials = 0
-    for count in range(len(reset_loads) + 1):
-        for loads in itertools.combinations(reset_loads, count):
-            trials += 1
-            trial = substituted(old, mask, full_substitutions + [(load, live) for load in loads])
-            if not differences(old_points, new_points, trial, new_value):
-                chosen = loads
-                break
-        if chosen is not None:
-            break
-    if chosen is None:
-        sys.exit(f"ringreset_patch: no set of the core reset's {len(reset_loads)} data loads gives the new netlist")
+    # Every load of the inverted full flag takes it with the core reset folded in. The core reset
+    # reaches the handler's accepted term at two gates and its CTRL write term through an inverter,
+    # and those three pins take live, or its complement, in its place. Its other data loads, the
+    # error bit of a store read answered in reset among them, keep the reset. The pins are those of
+    # the released 1.2 netlist, whose checksum the ECO stage checks, and each must still be where
+    # the reset reaches.
+    full_loads = data_loads(old, not_full)
+    reset_tree = set(buffer_tree(old, reset))
+    for inst, pin in LIVE_PINS:
+        if old.instances.get(inst, (None, {}))[1].get(pin) not in reset_tree:
+            sys.exit(f"ringreset_patch: {inst}/{pin} is not driven by the core reset")
+    for inst, pin in NOT_LIVE_PINS:
+        net = old.instances.get(inst, (None, {}))[1].get(pin)
+        driver = old.driver.get(net, ("<none>", None))[0]
+        if driver == "<none>" or not old.instances[driver][0].startswith("sg13g2_inv") \
+                or old.instances[driver][1]["A"] not in reset_tree:
+            sys.exit(f"ringreset_patch: {inst}/{pin} is not driven by the inverted core reset")
+
+    # CHECK
+    # Under each pattern set every endpoint that the rewired pins reach must equal the new netlist's.
+    reached = fanout_points(old, full_loads + LIVE_PINS + NOT_LIVE_PINS, old_points)
+
+    def trial(bias):
+        def run():
+            values = {}
+            old_run = old.simulate(values, mask)
+            new_run = new.simulate(values, mask)
+            mark, full, running = ring_signals(new, new_run, mask)
+            live = old_run(reset) & (mask ^ mark)
+            patched = substituted(old, mask, [(load, (mask ^ full) & running) for load in full_loads]
+                                  + [(load, live) for load in LIVE_PINS]
+                                  + [(load, mask ^ live) for load in NOT_LIVE_PINS])
+            return differences(old_points, new_points, patched, new_run, reached)
+        return run
+
+    for bias in BIASES:
+        missed = under_bias(bias, trial(bias))
+        if missed:
+            sys.exit(f"ringreset_patch: {len(missed)} endpoints differ after the patch, such as {missed[:4]}")
+    full_substitutions = [(load, None) for load in full_loads]
 
     # NEW REGISTERS AND CONES
     known = {}
@@ -177,7 +257,10 @@ def main():
     for name, (master, pins) in sorted(new.instances.items()):
         if eco_patch.register_key(name) in old_registers or not new.is_boundary(name):
             continue
-        registers.append((name, master))
+        # The output net keeps the new netlist's name, with a prefix where that is an anonymous one,
+        # which the 1.2 netlist may also use.
+        output = pins["Q"]
+        registers.append((name, master, output if not output.startswith("_") else "ring_eco" + output))
         for pin, net in sorted(pins.items()):
             if pin not in library[master]["outputs"]:
                 register_pins.append((eco_patch.register_key(name), pin, cones.reference(net)))
@@ -190,7 +273,8 @@ def main():
         "X": ("new", "eco_not_full"),
     }))
     connections = [(load, ("new", "eco_not_full")) for load, value in full_substitutions]
-    connections += [(load, ("new", "eco_live")) for load in chosen]
+    connections += [(load, ("new", "eco_live")) for load in LIVE_PINS]
+    connections += [(load, not_live_reference) for load in NOT_LIVE_PINS]
 
     # The ECO of 1.1 already named its cells and nets eco_*, so these take a prefix of their own.
     def renamed(reference):
@@ -204,14 +288,15 @@ def main():
     connections = [(load, renamed(reference)) for load, reference in connections]
     taken = set(old.instances) | set(old.driver) | set(old.loads)
     clashes = [name for name, master, pins in cells if name in taken]
+    clashes += [output for name, master, output in registers if output in taken]
     if clashes:
         sys.exit(f"ringreset_patch: names already in the routed netlist: {clashes}")
 
     with open(args.output, "w") as handle:
         handle.write("# Generated by scripts/ringreset_patch.py from the routed netlist of 1.2 and the netlist of the patched RTL\n")
         handle.write(f"# {len(registers)} registers added, {len(cells)} gates, {len(connections)} pins of 1.2 rewired\n")
-        for name, master in registers:
-            handle.write(f"eco_register {{{name}}} {master}\n")
+        for name, master, output in registers:
+            handle.write(f"eco_register {{{name}}} {master} {{{output}}}\n")
         for name, master, pins in cells:
             references = " ".join(f"{pin} {eco_patch.tcl_ref(reference)}" for pin, reference in sorted(pins.items()))
             handle.write(f"eco_gate {name} {master} {{{references}}}\n")
@@ -219,10 +304,10 @@ def main():
             handle.write(f"eco_connect {{{name}}} {pin} {eco_patch.tcl_ref(reference)}\n")
         for (inst, pin), reference in connections:
             handle.write(f"eco_connect {{{inst}}} {pin} {eco_patch.tcl_ref(reference)}\n")
-    print(f"ringreset_patch: {len(changed)} endpoints differ before the patch, none after; "
-          f"{len(registers)} registers added, {len(cells)} gates, {len(connections)} pins rewired "
-          f"({trials} trials)")
-    for inst, pin in [load for load, value in full_substitutions] + list(chosen):
+    print(f"ringreset_patch: {len(changed)} endpoints differ before the patch, none of the {len(reached)} "
+          f"that the rewired pins reach after it, under {len(BIASES)} pattern sets; "
+          f"{len(registers)} registers added, {len(cells)} gates, {len(connections)} pins rewired")
+    for inst, pin in [load for load, value in full_substitutions] + LIVE_PINS + NOT_LIVE_PINS:
         print(f"  rewired {inst}/{pin} ({old.instances[inst][0]})")
 
 
