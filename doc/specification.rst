@@ -478,10 +478,19 @@ Every gate of 1.2 stays, and the new logic enters at five of its pins. The two l
 FIFO's inverted full flag take that flag ANDed with the view, two gates of the handler's accepted
 term take live in place of the core reset, and the gate of the CTRL write term that read the
 inverted core reset takes the inverse of live. The other data loads of the core reset keep it,
-among them the error bit of a store read answered during a reset. The gates of the marks, of the
-view's input and of live are those of the synthesized netlist of the patched RTL. A script checks by
-simulation that every endpoint that the five pins reach equals the new netlist, and the equivalence
-check then proves the routed netlist equal to the patched RTL. The RTL also makes each reset synchronizer's test-mode bypass a kit mux, which the derivative needs
+among them the error bit of a store read answered during a reset. The gates of the marks and of the
+view's input are those of the synthesized netlist of the patched RTL. Live is built apart: the mark
+of the head entry is chosen by two four-way muxes and a two-way mux, and the core reset enters at a
+last AND gate, because in ``test_mode`` the reset pin's path through live to the stall register is
+timed in the shift mode, and the three-input gate of synthesis cost it about 0.4 ns. A script
+(scripts/ringreset_patch.py) checks by simulation that every endpoint that the five pins reach
+equals the new netlist, and the equivalence check then proves the routed netlist equal to the
+patched RTL.
+
+New gates take an existing net from the nearest leaf of its buffer tree, and a new flop takes its
+clock from the nearest leaf buffer of the ``ring_clk`` tree with room and ``scan_en`` from the flop
+that follows it in the chain. Repair may size and buffer only the nets that reach a new cell, with
+every cell of 1.2 locked. The RTL also makes each reset synchronizer's test-mode bypass a kit mux, which the derivative needs
 against a consensus term. That change has the same function as the gates of 1.2, so it adds no cell
 to 1.3, and the crossing check of 1.3's sign-off judges the bypass that 1.2 has.
 

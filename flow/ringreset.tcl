@@ -76,17 +76,34 @@ proc load_count {net} {
     return $loads
 }
 
-# Nets that carry the same signal through buffers, the first given, down to the leaves.
+# Nets that carry the same signal through buffers or pairs of inverters, the first given, down to
+# the leaves. Repair builds long nets such as scan_en's with inverter pairs.
 proc copies_of {net} {
     set copies [list $net]
-    for {set index 0} {$index < [llength $copies]} {incr index} {
-        foreach iterm [[lindex $copies $index] getITerms] {
+    set queue [list [list $net 0]]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        lassign [lindex $queue $index] current inverted
+        foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match sg13g2_buf_* $master]} {
                 set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} {
-                    lappend copies $output
-                }
+                set flip $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                set flip [expr {!$inverted}]
+            } else {
+                continue
+            }
+            if {$output eq "NULL"} {
+                continue
+            }
+            lappend queue [list $output $flip]
+            if {!$flip} {
+                lappend copies $output
             }
         }
     }
@@ -103,13 +120,16 @@ proc is_leaf {net} {
 }
 
 # The copy of a net whose driver lies nearest a point, among the leaves of its buffer tree that still
-# have room under the library's fanout limit of 8. A data net without room keeps its root, which
-# repair then buffers. A clock net must find a leaf, or the ECO stops.
+# have room under the library's fanout limit of 8. A clock net must find such a leaf, or the ECO
+# stops. A data net without one takes its nearest leaf all the same, which repair then splits on
+# the spot, since its root can lie a die away, as that of scan_en does.
 proc nearest_copy {net x y clock} {
-    set best $net
+    set best ""
     set best_distance inf
+    set nearest $net
+    set nearest_distance inf
     foreach copy [copies_of $net] {
-        if {![is_leaf $copy] || [load_count $copy] >= 8} {
+        if {![is_leaf $copy]} {
             continue
         }
         set driver [driver_of $copy]
@@ -118,15 +138,22 @@ proc nearest_copy {net x y clock} {
         }
         lassign [location_of $driver] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
+        if {$distance < $nearest_distance} {
+            set nearest $copy
+            set nearest_distance $distance
+        }
+        if {[load_count $copy] < 8 && $distance < $best_distance} {
             set best $copy
             set best_distance $distance
         }
     }
-    if {$clock && $best_distance == inf} {
+    if {$best ne ""} {
+        return $best
+    }
+    if {$clock} {
         error "no leaf of clock net [$net getName] has room for another sink"
     }
-    return $best
+    return $nearest
 }
 
 # PATCH
@@ -250,9 +277,6 @@ foreach inst $new_insts {
         }
     }
 }
-foreach inst $new_registers {
-    connect_reference [$inst findITerm SCE] [list boundary <port> scan_en]
-}
 
 # PLACEMENT
 # A new cell starts at the centre of the placed pins that its data pins connect, and the legalizer
@@ -358,14 +382,18 @@ if {$ring_chain eq ""} {
     error "no ring_clk chain in $start_dir/scan_chains.txt"
 }
 
-# Inserts the flops given, in order, ahead of the member follower.
+# Inserts the flops given, in order, ahead of the member follower. They take scan_en from the
+# follower's own copy of it, which has no further to go than that flop's.
 proc insert_ahead {flops follower} {
     global block chain_members ring_chain
     set follower_input [[$block findInst $follower] findITerm SCD]
+    set enable [[[$block findInst $follower] findITerm SCE] getNet]
+    touch $enable
     set scan_net [$follower_input getNet]
     touch $scan_net
     $follower_input disconnect
     foreach inst $flops {
+        [$inst findITerm SCE] connect $enable
         [$inst findITerm SCD] connect $scan_net
         set scan_net [[$inst findITerm Q] getNet]
         touch $scan_net

@@ -75,9 +75,25 @@ proc legalize {} {
 
 
 # Repair may not size the start's cells, and it moves neighbours of a cell that it sizes unless they
-# are locked, dont_touch or not.
+# are locked, dont_touch or not. It works only on the nets that reach a new cell: left free, it
+# buffered 1.2's nets of high fanout all over the die.
 proc hold_start_cells {held} {
-    global block start_insts
+    global block start_insts in_start
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set eco 0
+        foreach iterm [$net getITerms] {
+            if {![info exists in_start([[$iterm getInst] getName])]} {
+                set eco 1
+                break
+            }
+        }
+        if {!$eco} {
+            $net setDoNotTouch $held
+        }
+    }
     foreach name $start_insts {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {

@@ -198,9 +198,6 @@ def main():
     if len(not_full) != 1:
         sys.exit(f"ringreset_patch: {len(not_full)} nets of the routed netlist carry the inverted full flag")
     not_full = not_full[0]
-    not_live = [net for net in sorted(new.driver) if new.driver[net][0] != "<port>" and new_value(net) == mask ^ live]
-    if not not_live:
-        sys.exit("ringreset_patch: the new netlist has no net that carries the inverted live term")
 
     # LOADS
     # Every load of the inverted full flag takes it with the core reset folded in. The core reset
@@ -264,17 +261,69 @@ def main():
         for pin, net in sorted(pins.items()):
             if pin not in library[master]["outputs"]:
                 register_pins.append((eco_patch.register_key(name), pin, cones.reference(net)))
-    not_live_reference = cones.reference(not_live[0])
     cells = list(cones.cells)
-    cells.append(("eco_live", "sg13g2_inv_1", {"A": not_live_reference, "Y": ("new", "eco_live")}))
-    cells.append(("eco_not_full", "sg13g2_and2_1", {
-        "A": ("net", not_full) + old.driver[not_full],
-        "B": ("boundary", "u_ring.u_core_reset_view.q", "Q"),
-        "X": ("new", "eco_not_full"),
-    }))
+
+    # LIVE AND FULL
+    # The mark of the head entry is chosen by the index that the read pointer's Gray code gives, and
+    # the registers hold the marks inverted. The core reset reaches the handler late, through its
+    # buffer tree, so it enters live at the last gate, which is sized up, and not through a
+    # three-input gate as synthesis built it: in test mode the reset pin's path through live to
+    # the stall register is timed.
+    def register(key):
+        return ("boundary", key, "Q")
+
+    def gray(bit):
+        return register(f"u_ring.u_request_rd.rd_gray[{bit}]")
+
+    def mark(entry):
+        return register(f"u_ring.request_void[{entry}]")
+
+    reset_reference = ("net", reset) + old.driver[reset]
+    cells += [
+        ("eco_cell_index_2", "sg13g2_xor2_1", {"A": gray(3), "B": gray(2), "X": ("new", "eco_index_2")}),
+        ("eco_cell_index_1", "sg13g2_xor2_1", {"A": ("new", "eco_index_2"), "B": gray(1), "X": ("new", "eco_index_1")}),
+        ("eco_cell_index_0", "sg13g2_xor2_1", {"A": ("new", "eco_index_1"), "B": gray(0), "X": ("new", "eco_index_0")}),
+        ("eco_cell_unmarked_low", "sg13g2_mux4_1", {"A0": mark(0), "A1": mark(1), "A2": mark(2), "A3": mark(3),
+                                               "S0": ("new", "eco_index_0"), "S1": ("new", "eco_index_1"),
+                                               "X": ("new", "eco_unmarked_low")}),
+        ("eco_cell_unmarked_high", "sg13g2_mux4_1", {"A0": mark(4), "A1": mark(5), "A2": mark(6), "A3": mark(7),
+                                                "S0": ("new", "eco_index_0"), "S1": ("new", "eco_index_1"),
+                                                "X": ("new", "eco_unmarked_high")}),
+        ("eco_cell_unmarked", "sg13g2_mux2_1", {"A0": ("new", "eco_unmarked_low"), "A1": ("new", "eco_unmarked_high"),
+                                           "S": ("new", "eco_index_2"), "X": ("new", "eco_unmarked")}),
+        ("eco_cell_live", "sg13g2_and2_2", {"A": reset_reference, "B": ("new", "eco_unmarked"), "X": ("new", "eco_live")}),
+        ("eco_cell_not_live", "sg13g2_nand2_2", {"A": reset_reference, "B": ("new", "eco_unmarked"),
+                                            "Y": ("new", "eco_not_live")}),
+        ("eco_cell_not_full", "sg13g2_and2_1", {"A": ("net", not_full) + old.driver[not_full],
+                                           "B": register("u_ring.u_core_reset_view.q"), "X": ("new", "eco_not_full")}),
+    ]
     connections = [(load, ("new", "eco_not_full")) for load, value in full_substitutions]
     connections += [(load, ("new", "eco_live")) for load in LIVE_PINS]
-    connections += [(load, not_live_reference) for load in NOT_LIVE_PINS]
+    connections += [(load, ("new", "eco_not_live")) for load in NOT_LIVE_PINS]
+
+    # The gates written here must give the values that the check above substituted.
+    computed = {}
+
+    def value_of(reference):
+        kind = reference[0]
+        if kind == "new":
+            return computed[reference[1]]
+        if kind == "net":
+            return old_value(reference[1])
+        if kind == "boundary":
+            return register_value(new, new_value, reference[1])
+        sys.exit(f"ringreset_patch: cannot evaluate {reference}")
+
+    for name, master, pins in cells[len(cones.cells):]:
+        cell = library[master]
+        inputs = {pin: value_of(reference) for pin, reference in pins.items() if pin in cell["inputs"]}
+        for pin, function in cell["outputs"].items():
+            expression = eco_patch.compile_function(function)
+            computed[pins[pin][1]] = eval(expression, {"MASK": mask, "pins": inputs})
+    expected = {"eco_live": live, "eco_not_live": mask ^ live, "eco_not_full": (mask ^ full) & running}
+    for net, value in expected.items():
+        if computed[net] != value:
+            sys.exit(f"ringreset_patch: the gates give {net} wrong")
 
     # The ECO of 1.1 already named its cells and nets eco_*, so these take a prefix of their own.
     def renamed(reference):
