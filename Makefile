@@ -144,26 +144,28 @@ include flow/backend.mk
 # derivative vshader_l2 goes through detailed routing with its bench in l2-ci, which shares no build
 # folder with these, so .ci/run runs the two side by side.
 .PHONY: ci-releases
-ci: ci-releases l2-ci
+ci: ci-releases ringreset-ci l2-ci
 ci-releases: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check \
     net-report handoff-check eco-ci restart-ci
 
 # SIGN-OFF
 # Every level from a clean checkout: the flow of 1.0, the ECO of release 1.1 on the routed 1.0
-# database, that of 1.2 on the routed 1.1 database and the flow of the derivative vshader_l2 (release
-# 2.0), the project's own checks on each database and the whole sign-off command for each
-# configuration. A release run holds all four to the release bars, with nothing open and the figures
-# of runs/signoff.csv. Every configuration runs even when one before it fails.
+# database, that of 1.2 on the routed 1.1 database, that of 1.3 on the routed 1.2 database and the
+# flow of the derivative vshader_l2 (release 2.0), the project's own checks on each database and the
+# whole sign-off command for each configuration. A release run holds all five to the release bars,
+# with nothing open and the figures of runs/signoff.csv. Every configuration runs even when one before
+# it fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
     power-sources handoff-check
-SIGNOFF_CONFIGS := vshader vshader_idle vshader_restart vshader_l2
+SIGNOFF_CONFIGS := vshader vshader_idle vshader_restart vshader_ringreset vshader_l2
 .PHONY: release
-signoff release: $(OWN_CHECKS) eco-checks restart-checks l2-checks
+signoff release: $(OWN_CHECKS) eco-checks restart-checks ringreset-checks l2-checks
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml $(if $(filter release,$@),--release) --out build/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory idle-compare || status=1; \
 	$(MAKE) --no-print-directory release-compare COMPARE_MODELS=build/signoff/vshader_restart/bench/models.sv || status=1; \
+	$(MAKE) --no-print-directory ringreset-compare RINGRESET_MODELS=build/signoff/vshader_ringreset/bench/models.sv || status=1; \
 	exit $$status
 
 include eco/eco.mk
@@ -174,8 +176,9 @@ include tools/idle_power.mk
 
 # IDLE POWER
 # The releases after a batch that ends on a MAD start instruction, each checked against its sign-off
-# power. The idle power of 1.1 must be below 1.0's, and that of 1.2 not above 1.1's. The derivative
-# has its own clock tree, so its idle power is measured and held to no open gate at idle, not to 1.2's.
+# power. The idle power of 1.1 must be below 1.0's, that of 1.2 not above 1.1's, and that of 1.3 at
+# most 1% above 1.2's. The derivative has its own clock tree, so its idle power is measured and held
+# to no open gate at idle, not to 1.2's.
 .PHONY: idle-compare
 idle-compare:
 	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.0 \
@@ -186,5 +189,8 @@ idle-compare:
 	    IDLE_SIGNOFF=build/signoff/vshader_restart/report.json
 	python3 scripts/idle_compare.py build/idle/v1.0/report.txt build/idle/v1.1/report.txt
 	python3 scripts/idle_compare.py --not-above build/idle/v1.1/report.txt build/idle/v1.2/report.txt
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(RINGRESET_FLOW) IDLE_OUT=build/idle/v1.3 \
+	    IDLE_SIGNOFF=build/signoff/vshader_ringreset/report.json IDLE_DESIGN=$(RINGRESET_SRC)/design.json
+	python3 scripts/idle_compare.py --within 1 build/idle/v1.2/report.txt build/idle/v1.3/report.txt
 	$(MAKE) --no-print-directory l2-idle
 	python3 scripts/idle_compare.py --closed $(L2_IDLE)/report.txt

@@ -29,6 +29,8 @@ def main():
     parser.add_argument("after", nargs="?", help="report.txt of the ECO")
     parser.add_argument("--not-above", action="store_true",
                         help="the ECO may idle at the same power, as one that changes no gate")
+    parser.add_argument("--within", type=float, metavar="PERCENT",
+                        help="the ECO may idle at most this much above the release before it")
     parser.add_argument("--closed", action="store_true",
                         help="one design on its own, whose gates must all stay closed at idle")
     args = parser.parse_args()
@@ -50,6 +52,15 @@ def main():
     for tag, idle, workload, gates, signoff in (before, after):
         print(f"IDLE {tag}: idle {idle:.1f} mW, workload {workload:.1f} mW (sign-off {signoff:.1f} mW), "
               f"{gates:.1f} gates per idle cycle")
+    if args.within is not None:
+        bound = before[1] * (1 + args.within / 100)
+        if after[1] > bound:
+            print(f"FAIL idle compare: {after[0]} idles at {after[1]:.2f} mW, over {args.within:g}% above "
+                  f"{before[0]}'s {before[1]:.2f} mW")
+            sys.exit(1)
+        print(f"PASS idle compare: {after[0]} idles at {after[1]:.2f} mW, within {args.within:g}% of "
+              f"{before[0]}'s {before[1]:.2f} mW")
+        return
     if args.not_above:
         if after[1] > before[1]:
             print(f"FAIL idle compare: {after[0]} idles at {after[1]:.2f} mW, above {before[0]}'s {before[1]:.2f} mW")

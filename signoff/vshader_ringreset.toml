@@ -1,0 +1,124 @@
+include = ["signoff/vshader.limits.toml", "$power"]
+design = "build/ringreset/src/design.json"
+# Every tool's own time-out taken four times, which is at least three times the latest end of its
+# group of checks in a recorded run.
+patience = 4
+
+[files]
+synth = "build/ringreset/flow/synth.v"
+def = "build/ringreset/flow/final.def"
+gds = "build/ringreset/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vshader.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vshader_shift.sdc"]
+
+# MACROS
+# The platform's single-port Liberty files give A_DOUT a capacitance limit of 6.4e-14 pF, so those two
+# take the kit's views, whose limit is 0.064 pF.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# BENCHES
+# The enable checks bind probes to the kit's clock-gate and SRAM cells, which the main bench may not
+# do, so they run as a second bench of the same top. Only those cells keep their instances in the
+# flattened RTL of the mutant runs. The copy of 1.3 checks the gate table of release 1.1, which 1.2
+# and 1.3 keep.
+[[extra_bench]]
+top = "vshader_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/ringreset/src/tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/vshader_tb.sv", "build/ringreset/src/tb/vs_enable_probes.sv"]
+plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables", "+test=runctl +enables", "+test=ring +enables", "+test=errors +enables"]
+
+# The restart after an error, with a CTRL write served at each edge from 1 to 20 after the error,
+# with and without stalls and for an error found in the wait. Its probes on the clock-gate cell time
+# the error and calibrate the ring's latency, so nothing inside the design is named.
+[[extra_bench]]
+top = "vs_restart_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/ringreset/src/tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "build/ringreset/src/tb/vs_restart_pkg.sv", "build/ringreset/src/tb/vs_restart_probes.sv", "build/ringreset/src/tb/vs_restart_tb.sv"]
+plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
+
+# Ring requests during a core reset, with both resets or the core reset alone and the core clock
+# stopped or running, none of which may be performed (doc/interface.rst, Ring requests during a core
+# reset).
+[[extra_bench]]
+top = "vs_ringreset_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/ringreset/src/tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "build/ringreset/src/tb/ringreset/vs_ringreset_pkg.sv", "build/ringreset/src/tb/ringreset/vs_ringreset_tb.sv"]
+plusargs = ["+test=jointreset +seed=1", "+test=jointreset +seed=2", "+test=corereset +seed=1", "+test=corereset +seed=2"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan, and the chains are stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_request_wr.wr_gray", "u_ring.u_request_rd.rd_gray", "u_ring.u_response_wr.wr_gray", "u_ring.u_response_rd.rd_gray"]
+reason = "Gray-coded pointers of the request and response FIFOs between ring_clk and clk, one bit changing per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.released"]
+reason = "the core's synchronized reset, followed on the ring side so that the node refuses requests during a core reset whether or not the core clock runs (doc/interface.rst, Ring requests during a core reset)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_request_wr.g_entry*", "u_ring.u_response_wr.g_entry*"]
+reason = "FIFO words, read only once the write pointer that covers them has passed the reader's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_void*"]
+reason = "marks on the request FIFO's entries, cleared with the entry's word before the write pointer covers it and set only while the ring side sees the core in reset, when the core performs no request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through two-flop synchronizers on the clock of every domain it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the registers take the resets straight from the pins, which the tester holds inactive while shifting"
+
+# DECKS
+# Over 10,000 cells the kit's extra rules run as at a release, which leaves them out; they took 87
+# minutes on one core here.
+[decks]
+extra_rules = false
+
+# The chip's feed points. -D power=FILE times the drop for another TopMetal2 pitch (make ir-pitch).
+[vars]
+power = "signoff/vshader_power.toml"
+
+# FROZEN
+# A functional ECO on the routed database of release 1.2: ten ring_clk flops and their gates are
+# added in free sites beside the ring node, and no cell of 1.2 moves or goes.
+[frozen]
+start = "build/restart/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring.request_void*", "u_ring.u_core_reset_view*"]
+reason = "the ring-side view of the core reset adds two synchronizer flops and eight marks on the request FIFO, all ring_clk flops, which take their clock from leaf buffers of the ring_clk tree that had room; the clk tree and every other sink stay as they were"
+
+[[goal]]
+figure = "power_mw"
+max = 75.55
