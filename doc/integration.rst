@@ -202,7 +202,8 @@ Test
 ----
 
 Scan has seventeen chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` (572 flops each in
-release 1.0, and 573 in five chains of release 1.1) and ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk`` (542). ``scan_en`` high shifts, opens
+release 1.0, and 573 in five chains of release 1.1) and ``scan_in[16]`` to ``scan_out[16]`` on
+``ring_clk`` (542, and 552 from release 1.3). ``scan_en`` high shifts, opens
 every clock gate and holds every SRAM enable off. ``scan_out`` is low while ``scan_en`` is low.
 ``test_mode`` high takes both resets straight from their pins. The chain order is written by the flow
 to build/flow/scan_chains.txt.
@@ -259,6 +260,26 @@ STATUS now reads busy in the cycle that reports an error, so the first read that
 error also shows its code and PC. In 1.0 and 1.1 one read can show idle with the code of the last
 error before it, or none, so a host of those releases that polls STATUS until idle reads it once more.
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO on the routed database of release 1.2 that gives ``vshader`` the
+ring node of ``vshader_l2`` (specification, "Ring requests during a core reset from release 1.3").
+The node follows the core reset on ``ring_clk``, refuses requests while it sees the core in reset,
+and marks those waiting in the request FIFO, which the core answers with an error and does not
+perform. It keeps the outline, the pins and their order, the place of every cell of 1.2 and the
+core clock tree, as sign-off's ``frozen`` check confirms against the 1.2 DEF, so the chip takes 1.3
+in place of 1.2 with no change to its floorplan, grid or pin plan. The ECO adds ten ``ring_clk``
+flops and their gates in free sites beside the ring node, clocked from leaf buffers of the
+``ring_clk`` tree, and moves, resizes or removes no cell (RINGRESET_FIGURES).
+
+The core clock's figures are those of 1.2 (``make clock-report``: mean register arrival 2.213 ns,
+insertion 2.331 ns, skew 0.478 ns), so the neighbours keep their balance. The ``ring_clk`` chain
+grows from 542 to 552 flops, the ten new flops standing in it with the view's first stage directly
+ahead of its second. ``make ringreset-checks`` writes the hand-off views of 1.3 into
+build/ringreset/handoff/, in the same form as 1.2's, with the stall run and the net report, and
+checks them alone.
+
 Ring requests and a core reset
 ------------------------------
 
@@ -268,9 +289,16 @@ core leaves reset is served normally, and with the core clock stopped through th
 that waits or arrives is (doc/design_review.rst, G1). So a host of these releases must have every
 request to the node answered before it asserts ``rst_n``, and must send the node no request from then
 until the core has left reset, which is the second ``clk`` edge after ``rst_n`` rises, with ``clk``
-running. ``vshader_l2`` refuses such requests on the ring side, whether or not the core clock runs
-(doc/interface.rst, "Ring requests during a core reset"), and needs only that ``rst_n`` stays low
-for at least four ``ring_clk`` cycles with ``ring_clk`` running.
+running. Release 1.3 and ``vshader_l2`` refuse such requests on the ring side, whether or not the
+core clock runs (doc/interface.rst, "Ring requests during a core reset"), and need only that
+``rst_n`` stays low for at least four ``ring_clk`` cycles with ``ring_clk`` running. The host rule
+does not apply to them. In every release the ring carries no defined transfer in ``test_mode``.
+
+A core reset asserted within a setup window of a ``clk`` edge at which the core serves a request, or
+a ring reset asserted so near a ``ring_clk`` edge that takes a request, can leave the crossing's
+pointers or the answer to that request undefined in every release (doc/design_review.rst, J1). A
+host that asserts ``rst_n`` with no request outstanding, and ``ring_rst_n`` with the ring idle,
+avoids it.
 
 
 Derivative vshader_l2
@@ -324,5 +352,5 @@ GDS, the two constraint files, the net report and the stall run) and checks them
 ``vshader``.
 
 The host rule for ring requests around a core reset (above) does not apply to ``vshader_l2``, whose
-node refuses them itself. It needs ``rst_n`` low for at least four ``ring_clk`` cycles with
-``ring_clk`` running, and in ``test_mode`` it serves requests as the releases do.
+node refuses them itself, as that of release 1.3 does. It needs ``rst_n`` low for at least four
+``ring_clk`` cycles with ``ring_clk`` running.

@@ -490,9 +490,11 @@ patched RTL.
 New gates take an existing net from the nearest leaf of its buffer tree, and a new flop takes its
 clock from the nearest leaf buffer of the ``ring_clk`` tree with room and ``scan_en`` from the flop
 that follows it in the chain. Repair may size and buffer only the nets that reach a new cell, with
-every cell of 1.2 locked. The RTL also makes each reset synchronizer's test-mode bypass a kit mux, which the derivative needs
-against a consensus term. That change has the same function as the gates of 1.2, so it adds no cell
-to 1.3, and the crossing check of 1.3's sign-off judges the bypass that 1.2 has.
+every cell of 1.2 locked. The reset synchronizers keep the test-mode bypass of 1.2, and the crossing check passes on its gates.
+The derivative's kit mux there answered a consensus term that only its own synthesis built. In the
+1.3 copy it led the synthesis of the equivalence reference to another multiplier structure, which
+shared 18% of its internal functions with the routed 1.2 datapath, against 90% without it, and the
+equivalence check left 248 registers undecided.
 
 The ring node and the request FIFO stand at the north centre, below the ring pins. The new gates and
 flops start at the centre of the pins they connect and go into free sites there, and no cell of

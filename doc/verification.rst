@@ -189,6 +189,46 @@ The review's cases in tests/cases/restart_review/ and ``halt_restart`` of tests/
 (``SOURCES=build/restart/src``) peek inside the RTL, so they stay out of sign-off. Their results are
 in doc/design_review.rst.
 
+Ring requests during a core reset, release 1.3
+----------------------------------------------
+
+The 1.3 sign-off runs the derivative's cases ``jointreset`` and ``corereset`` on ``vshader`` as an
+extra bench (eco/ringreset/tb.patch, tb/ringreset/ in the copy), written from the interface's
+section "Ring requests during a core reset" and ported from tb/l2 where the two read the same. It
+has its own copy of the locked top and checks only the pins. ``jointreset`` takes both resets with
+the core clock stopped and running, in both orders of release, and ``corereset`` the core reset
+alone with the clock stopped and running, with the reset falling before, among and after the
+requests. Each request must be refused in its own slot, answered with an error in order, or served
+normally, exactly as the interface gives for the edge at which the node takes it, and scratch words
+are read back so that no write answered with an error may have changed anything. Each reset ends
+with an access in its first cycle: the first attribute word at the fourth ``clk`` edge, and in
+``jointreset`` the node's first request at the third ``ring_clk`` edge. ``make ringreset-bench``
+runs both cases with seeds 1 and 2 (about 35 s, mostly the build), and ``RINGRESET_BENCH`` takes
+the bench of one copy onto the design of another.
+
+Both cases fail on the 1.2 RTL with both seeds: in ``jointreset`` eight requests taken during the
+reset are not answered in their slot, and requests waiting in the FIFO are performed once the core
+leaves reset ("response to write of 1001: success, expected an error"); in ``corereset`` a request
+at the third ``ring_clk`` edge after ``rst_n`` falls is taken, and CTRL, START_PC and store writes
+that waited are performed. Both pass on 1.3. On scratch copies of 1.3 they failed as follows.
+
+=========================================  ==============  ==============
+Fault                                      ``jointreset``  ``corereset``
+=========================================  ==============  ==============
+node does not refuse during a core reset   fails           fails
+core ignores the mark                      passes          fails
+view ends one ``ring_clk`` edge late       fails           fails
+ring reset clears the view                 fails           passes
+``attr_ready`` rises one edge late         fails           fails
+=========================================  ==============  ==============
+
+``jointreset`` cannot see an ignored mark, because both resets empty the request FIFO. The seeds
+change only the data, so both seeds give the same edges. The bench runs at the exact edges of a
+simulation without delays, and no case pulses the ring reset inside a core reset with requests
+waiting (doc/design_review.rst, J2 and J4). The requirements' cases of each reset alone, in
+mid-traffic, and an access in the first cycle after each reset are the locked bench's ``resets``
+run and the ring unit test, which 1.3's sign-off and ``make ringreset-unit`` run on the 1.3 RTL.
+
 Sustained stall run
 -------------------
 

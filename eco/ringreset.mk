@@ -117,3 +117,8 @@ ringreset-ci: $(RINGRESET_FLOW)/final.gds $(RINGRESET_FLOW)/synth.v $(RINGRESET_
 	$(SIGNOFF) run signoff/vshader_ringreset.toml --only lock,design,bench,coverage,mutants --out $(RINGRESET)/signoff-bench
 	$(MAKE) --no-print-directory ringreset-compare
 	$(RINGRESET_MAKE) gds flow-check check-floorplan equiv clock-report scan-flush reset-check
+
+# The picture of the run record: where the new cells stand, the flops red, the gates orange and the
+# ring_clk leaf buffers that clock the flops green, over the cells of 1.2 in grey.
+runs/20-ringreset-cells.png: $(RINGRESET_FLOW)/final.def $(RESTART_FLOW)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(RESTART_FLOW)/final.def $(RINGRESET_FLOW)/final.def $@ --scale 1.0

@@ -32,7 +32,6 @@ def main():
     parser.add_argument("start_def", type=Path)
     parser.add_argument("final_def", type=Path)
     parser.add_argument("png_file", type=Path)
-    parser.add_argument("--leaf", action="append", default=[], help="a clock buffer to mark, by instance name")
     parser.add_argument("--margin", type=float, default=60.0, help="um around the new cells")
     parser.add_argument("--scale", type=float, default=1.5, help="pixels per um")
     arguments = parser.parse_args()
@@ -75,17 +74,22 @@ def main():
         if name in new or place[0].startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
         fill(name, place, MACRO if place[0].startswith("RM_") else START)
-    for name in arguments.leaf:
-        if name not in final:
-            sys.exit(f"eco_picture: no clock buffer {name}")
+    # The buffers that drive the new flops' clocks
+    text = Path(arguments.final_def).read_text()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    flops = {name for name, place in new.items() if "dfrbp" in place[0]}
+    leaves = set()
+    for net in nets.split(";"):
+        pins = re.findall(r"\( (\S+) (\S+) \)", net)
+        if any(inst in flops and pin == "CLK" for inst, pin in pins):
+            leaves.update(inst for inst, pin in pins if pin in ("X", "Y") and inst in final)
+    for name in leaves:
         fill(name, final[name], CLOCK_LEAF)
-    flops = 0
     for name, place in new.items():
-        flop = "dfrbp" in place[0]
-        flops += flop
-        fill(name, place, NEW_FLOP if flop else NEW_GATE)
+        fill(name, place, NEW_FLOP if name in flops else NEW_GATE)
     write_png(arguments.png_file, width, height, pixels)
-    print(f"eco_picture: {len(new)} new cells ({flops} flops) in {right - left:.0f} x {top - bottom:.0f} um "
+    print(f"eco_picture: {len(new)} new cells ({len(flops)} flops, clocked from {len(leaves)} leaf buffers) "
+          f"in {right - left:.0f} x {top - bottom:.0f} um "
           f"from x = {left:.0f}, y = {bottom:.0f} um, {width} x {height} px")
 
 

@@ -3,32 +3,14 @@ Ring requests during a core reset, release 1.3 (doc/design_review.rst, G1).
 The node follows the core's synchronized reset through a two-flop synchronizer on ring_clk. While it
 sees the core in reset it refuses every request to it in the request's own slot, and it marks every
 entry of the request FIFO, which the core answers with an error and does not perform. The same
-change as l2/ring.patch makes in the derivative. Each reset synchronizer's test-mode bypass becomes
-a kit mux, so that synthesis cannot build a consensus term that lets a reset pin reach logic in
-functional mode.
+change as l2/ring.patch makes in the derivative's ring units. The reset synchronizers keep the
+bypass of 1.2: the ECO keeps its gates, whose crossings pass, and the derivative's kit mux, which
+answered a consensus term that the derivative's own synthesis built, led the synthesis of this copy
+to another multiplier structure, which the equivalence check of the routed netlist against it could
+not decide.
 
 Apply with patch -p1 to a copy of the 1.0 sources after the patches of releases 1.1 and 1.2.
 
-diff -ruN a/rtl/vs_reset_sync.sv b/rtl/vs_reset_sync.sv
---- a/rtl/vs_reset_sync.sv
-+++ b/rtl/vs_reset_sync.sv
-@@ -19,7 +19,14 @@
-     end
-   end
- 
--  // Scan needs the reset controllable from the pin
--  assign rst_n = test_mode ? rst_pin_n : released;
-+  // Scan needs the reset controllable from the pin. The bypass is a kit mux so that synthesis
-+  // cannot add a consensus term, which would let the pin reach the logic that the reset gates in
-+  // functional mode.
-+  sg13g2_mux2_1 u_bypass (
-+    .A0(released),
-+    .A1(rst_pin_n),
-+    .S(test_mode),
-+    .X(rst_n)
-+  );
- 
- endmodule
 diff -ruN a/rtl/vs_ring.sv b/rtl/vs_ring.sv
 --- a/rtl/vs_ring.sv
 +++ b/rtl/vs_ring.sv
