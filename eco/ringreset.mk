@@ -106,9 +106,13 @@ ringreset-checks: $(RINGRESET_FLOW)/final.gds $(RINGRESET_FLOW)/synth.v $(RINGRE
 	$(RINGRESET_MAKE) $(OWN_CHECKS)
 
 # 1.2 beside 1.3 under the locked bench, every output compared at every core and ring clock edge.
+# The resets run is left out: it sends ring requests during core resets, which 1.3 refuses and 1.2
+# serves, so the two differ there by design (runs/20-ringreset-eco.rst).
 RINGRESET_MODELS ?= $(RINGRESET)/signoff-bench/bench/models.sv
+RINGRESET_COMPARE_RUNS := '+test=isa' '+test=numbers' '+test=scalar' '+test=control' '+test=errors' '+test=ring' \
+    '+test=runctl' '+test=workload' '+test=stalls +seed=1' '+test=stalls +seed=2' '+test=random +seed=3'
 ringreset-compare: $(RESTART_SRC)/design.json $(RINGRESET_SRC)/design.json
-	python3 scripts/release_compare.py $(RESTART_SRC)/design.json $(RINGRESET_SRC)/design.json \
+	python3 scripts/release_compare.py $(RESTART_SRC)/design.json $(RINGRESET_SRC)/design.json $(RINGRESET_COMPARE_RUNS) \
 	    --models $(RINGRESET_MODELS) --out $(RINGRESET)/compare
 
 # CI builds 1.3 from the routed 1.2 database, with the sign-off command's bench groups on the patched
