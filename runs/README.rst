@@ -277,4 +277,16 @@ and routing stages.
      - 0.920
      - 63.4%
      - `19-release.rst <19-release.rst>`_
-
+   * - 20
+     - 42d08e4
+     - release 1.3: functional ECO on the routed 1.2 database, ring requests refused during a core
+       reset; SIGNOFF PASS, shift +0.619
+     - 73,383
+     - +0.177
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1.203
+     - 63.6%
+     - `20-ringreset-eco.rst <20-ringreset-eco.rst>`_

@@ -71,3 +71,21 @@ vshader_restart,setup_slack_ns,0.177162
 vshader_restart,synth_cells,57683
 vshader_restart,timed_endpoints,41309
 vshader_restart,wire_length_um,4.79159e+06
+vshader_ringreset,bench_long_stall_vertex_instr_per_cycle,0.2015
+vshader_ringreset,bench_stall_vertex_instr_per_cycle,0.7448
+vshader_ringreset,bench_vertex_instr_per_cycle,1
+vshader_ringreset,bench_workload_end_ns,205571
+vshader_ringreset,bench_workload_start_ns,21331
+vshader_ringreset,cell_area_um2,1.20343e+06
+vshader_ringreset,core_area_um2,4.55261e+06
+vshader_ringreset,die_area_um2,4.64597e+06
+vshader_ringreset,excepted_endpoints,5356
+vshader_ringreset,exceptions,10
+vshader_ringreset,hold_slack_ns,0.114872
+vshader_ringreset,max_delays_ns,7.5
+vshader_ringreset,period_ns,7.5
+vshader_ringreset,power_mw,74.8405
+vshader_ringreset,setup_slack_ns,0.177162
+vshader_ringreset,synth_cells,57546
+vshader_ringreset,timed_endpoints,41365
+vshader_ringreset,wire_length_um,4.79672e+06
