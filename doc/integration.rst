@@ -271,10 +271,12 @@ perform. It keeps the outline, the pins and their order, the place of every cell
 core clock tree, as sign-off's ``frozen`` check confirms against the 1.2 DEF, so the chip takes 1.3
 in place of 1.2 with no change to its floorplan, grid or pin plan. The ECO adds ten ``ring_clk``
 flops and their gates in free sites beside the ring node, clocked from leaf buffers of the
-``ring_clk`` tree, and moves, resizes or removes no cell (RINGRESET_FIGURES).
+``ring_clk`` tree, and moves, resizes or removes no cell. Sign-off counts 60 cells added and 113
+nets rerouted (runs/20-ringreset-eco.rst).
 
-The core clock's figures are those of 1.2 (``make clock-report``: mean register arrival 2.213 ns,
-insertion 2.331 ns, skew 0.478 ns), so the neighbours keep their balance. The ``ring_clk`` chain
+The core clock's figures are those of 1.2 within a picosecond (``make clock-report``: mean register
+arrival 2.213 ns, insertion 2.331 ns, skew 0.479 ns against 0.478), so the neighbours keep their
+balance. The ``ring_clk`` chain
 grows from 542 to 552 flops, the ten new flops standing in it with the view's first stage directly
 ahead of its second. ``make ringreset-checks`` writes the hand-off views of 1.3 into
 build/ringreset/handoff/, in the same form as 1.2's, with the stall run and the net report, and

@@ -490,21 +490,22 @@ patched RTL.
 New gates take an existing net from the nearest leaf of its buffer tree, and a new flop takes its
 clock from the nearest leaf buffer of the ``ring_clk`` tree with room and ``scan_en`` from the flop
 that follows it in the chain. Repair may size and buffer only the nets that reach a new cell, with
-every cell of 1.2 locked. The reset synchronizers keep the test-mode bypass of 1.2, and the crossing check passes on its gates.
-The derivative's kit mux there answered a consensus term that only its own synthesis built. In the
-1.3 copy it led the synthesis of the equivalence reference to another multiplier structure, which
-shared 18% of its internal functions with the routed 1.2 datapath, against 90% without it, and the
-equivalence check left 248 registers undecided.
+every cell of 1.2 locked.
+
+The reset synchronizers keep the test-mode bypass of 1.2, and the crossing check passes on its
+gates. The derivative's kit mux there answered a consensus term that only its own synthesis built.
+In the 1.3 copy it led the synthesis of the equivalence reference to another multiplier structure,
+which shared 18% of its internal functions with the routed 1.2 datapath, against 90% without it,
+and the equivalence check left 248 registers undecided.
 
 The ring node and the request FIFO stand at the north centre, below the ring pins. The new gates and
 flops start at the centre of the pins they connect and go into free sites there, and no cell of
-1.2 moves or goes. Each new flop takes its clock from the nearest leaf buffer of the ``ring_clk``
-tree that has room under the library's fanout limit of eight, so the ``clk`` tree is untouched and
-the ``ring_clk`` tree only gains sinks. The ten flops join the ``ring_clk`` chain, which grows from
+1.2 moves or goes. The ``clk`` tree is untouched, and the ``ring_clk`` tree only gains sinks on
+leaf buffers that had room under the library's fanout limit of eight. The ten flops join the ``ring_clk`` chain, which grows from
 542 to 552 flops. Each goes ahead of the nearest flop of that chain that does not follow a
 synchronizer's first stage, and the view's first stage is followed directly by its second. The
-routing is incremental. Hold is repaired on extracted wires in both modes, and the shift mode is
-timed as well, because the reset pin reaches the ring logic through the bypass in ``test_mode``.
+routing is incremental. Both modes are timed and repaired on extracted wires, the shift mode because
+the reset pin reaches the ring logic through the bypass in ``test_mode``.
 
 Clock gates and SRAM enables
 ----------------------------
