@@ -210,7 +210,9 @@ Both cases fail on the 1.2 RTL with both seeds: in ``jointreset`` eight requests
 reset are not answered in their slot, and requests waiting in the FIFO are performed once the core
 leaves reset ("response to write of 1001: success, expected an error"); in ``corereset`` a request
 at the third ``ring_clk`` edge after ``rst_n`` falls is taken, and CTRL, START_PC and store writes
-that waited are performed. Both pass on 1.3. On scratch copies of 1.3 they failed as follows.
+that waited are performed. Both pass on 1.3 (runs/reports/20-ringreset-bench.txt, where the 1.2
+runs take the 1.3 bench through ``RINGRESET_BENCH``). On scratch copies of 1.3 they failed as
+follows.
 
 =========================================  ==============  ==============
 Fault                                      ``jointreset``  ``corereset``
