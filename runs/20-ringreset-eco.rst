@@ -55,7 +55,10 @@ buffer of the ``ring_clk`` tree with room, its ``scan_en`` from the flop it goes
 ``ring_clk`` chain, and every other new pin the nearest leaf of its net's tree. Repair then sizes and
 buffers the nets that reach a new cell, routing is incremental, and the stage checks that no cell of
 1.2 moved, changed or went. The shift stage times the ECO's cells under the shift constraints and
-repairs them the same way.
+repairs them the same way. Hold is repaired on the global routes and checked on the extracted wires
+in both modes. The block's worst functional hold stayed at 1.2's +0.116 ns in the flow, the paths
+through the new cells had +0.173 ns in shift, and no second round was needed. The spares of 1.1 and 1.2 stand beside the sequencer, the datapath and the
+stream FIFOs, far from the ring node, so none serves this logic and none is used.
 
 =====  ====================================================  =====  ===========  ==============
 Build  Change                                                Cells  Flow setup,  Through the new
