@@ -23,6 +23,18 @@ def read(path):
     return tag, float(idle), float(workload), float(gates), float(agreed[0].group(1))
 
 
+# The idle row of the report's table gives the power to a microwatt, where the summary line rounds
+# to 0.1 mW, more than a 1% bound at idle.
+IDLE_ROW = re.compile(r"^idle\s+[0-9.]+\s+[0-9.]+\s+([0-9.]+)\s")
+
+
+def precise_idle(path):
+    rows = [IDLE_ROW.match(line) for line in open(path).read().splitlines() if line.startswith("idle ")]
+    if len(rows) != 1 or rows[0] is None:
+        sys.exit(f"FAIL idle compare: {path} has no single idle row")
+    return float(rows[0].group(1))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before", help="report.txt of release 1.0, or the one report with --closed")
@@ -53,13 +65,15 @@ def main():
         print(f"IDLE {tag}: idle {idle:.1f} mW, workload {workload:.1f} mW (sign-off {signoff:.1f} mW), "
               f"{gates:.1f} gates per idle cycle")
     if args.within is not None:
-        bound = before[1] * (1 + args.within / 100)
-        if after[1] > bound:
-            print(f"FAIL idle compare: {after[0]} idles at {after[1]:.2f} mW, over {args.within:g}% above "
-                  f"{before[0]}'s {before[1]:.2f} mW")
+        idle_before = precise_idle(args.before)
+        idle_after = precise_idle(args.after)
+        change = 100 * (idle_after / idle_before - 1)
+        if change > args.within:
+            print(f"FAIL idle compare: {after[0]} idles at {idle_after:.3f} mW, {change:+.2f}% against "
+                  f"{before[0]}'s {idle_before:.3f} mW, over {args.within:g}%")
             sys.exit(1)
-        print(f"PASS idle compare: {after[0]} idles at {after[1]:.2f} mW, within {args.within:g}% of "
-              f"{before[0]}'s {before[1]:.2f} mW")
+        print(f"PASS idle compare: {after[0]} idles at {idle_after:.3f} mW, {change:+.2f}% against "
+              f"{before[0]}'s {idle_before:.3f} mW, within {args.within:g}%")
         return
     if args.not_above:
         if after[1] > before[1]:
