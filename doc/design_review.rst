@@ -593,7 +593,7 @@ Release 2.0 was built again from a clean clone on a machine slower than the one 
      - minor
      - Both figures are stated, with the benches that catch the four survivors
        (doc/verification.rst, Derivative vshader_l2).
-     - the mutant run of run 20
+     - a mutant run of the derivative with every bench (``--only mutants``), and run 21
      - fixed
 
 Release 1.3

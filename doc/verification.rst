@@ -511,8 +511,8 @@ was caught in full, 30 of 30 and 20 of 20 in the control units. The third draw w
 
 A release counts the main bench alone, and it catches 28 of 30 and 18 of 20 of that draw (93.3% and
 90.0%, above the bars of 26 and 14). The mutant run with every bench (``--only mutants`` on the 2.0
-sources, in run 20) gives those figures for the main bench and names the bench that catches each of
-the four that it leaves.
+sources, made beside run 20) gives those figures for the main bench and names the bench that
+catches each of the four that it leaves.
 
 ======  ======================================================  ======================================
 Mutant  Change                                                  Caught by

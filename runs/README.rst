@@ -290,3 +290,16 @@ and routing stages.
      - 1.203
      - 63.6%
      - `20-ringreset-eco.rst <20-ringreset-eco.rst>`_
+   * - 21
+     - 7dae805
+     - release 1.3: make release from a clean clone, all five configurations SIGNOFF PASS with
+       --release
+     - 73,383
+     - +0.177
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1.203
+     - 63.6%
+     - `21-release.rst <21-release.rst>`_
