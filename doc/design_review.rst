@@ -684,5 +684,5 @@ running, test mode and scan shift.
      - minor
      - The integration notes give 1.3's reset rule and its chain of 552 flops, and keep the host
        rule for 1.0 to 1.2.
-     - the hand-off check of 1.3, which reads the chains
+     - the scan flush of 1.3 through all seventeen chains, the ring chain at 552 flops
      - fixed
