@@ -50,8 +50,9 @@ for ``vshader``'s releases and 15.0 for the derivative here, against their limit
 minutes (doc/verification.rst, Time-outs).
 
 CI (``.ci/run``, empty HOME) passed on a clean clone of 7dae805 in 23 minutes, with all five routed
-netlists rebuilt to the checksums above, while the release run took most of the machine. It was not
-timed on an idle machine.
+netlists rebuilt to the checksums above, while the release run took most of the machine. On a clean
+clone of 78d5e7f, which differs from the tag in documents and the idle comparison only, it passed in
+19 minutes with nothing else running.
 
 Not run: the kit's extra DRC rules and density, as at every release over 10,000 cells.
 
