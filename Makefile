@@ -96,14 +96,20 @@ tables:
 	python3 scripts/gen_scalar_tables.py -o build/tables/vs_scalar_table_pkg.sv > /dev/null
 	cmp build/tables/vs_scalar_table_pkg.sv rtl/vs_scalar_table_pkg.sv
 
+UNIT_SCRIPTS := tb/model/run_selftest.sh tb/unit/run_vs_sequencer.sh tb/unit/run_pipe.sh tb/unit/run_ring.sh \
+    tb/unit/run_smoke.sh
+UNIT_PYTHON := tb/unit/run_vs_scalar.py tb/unit/run_arith.py
+TB_FILES := $(wildcard tb/*.sv tb/*/*.sv tb/*/*.sh tb/*/*.py tb/*/*.f tb/pending)
+
 unit: tables
-	sh tb/model/run_selftest.sh
-	python3 tb/unit/run_vs_scalar.py
-	python3 tb/unit/run_arith.py
-	sh tb/unit/run_vs_sequencer.sh
-	sh tb/unit/run_pipe.sh
-	sh tb/unit/run_ring.sh
-	sh tb/unit/run_smoke.sh
+	for script in $(UNIT_SCRIPTS); do sh $$script || exit 1; done
+	for script in $(UNIT_PYTHON); do python3 $$script || exit 1; done
+
+# The ring cases: requests during a core reset, response order and store reads in the wait, two
+# seeds each.
+.PHONY: ring-bench
+ring-bench:
+	DESIGN_JSON=design.json BUILD_DIR=$(CURDIR)/build/ring-bench sh tb/ringreset/run_ringreset.sh
 
 # FLOW CHECKS
 # The routed design: legal macros, connected supplies, every net routed, no router marker, nothing
@@ -139,58 +145,41 @@ ir-pitch: $(FLOW)/final.def $(FLOW)/final.gds
 include flow/backend.mk
 
 # CONTINUOUS INTEGRATION
-# The bench with coverage and mutants, the unit tests, the flow at full size to the routed database
-# and its GDS, and every check on them, then the ECOs of releases 1.1 and 1.2 and their checks. The
-# derivative vshader_l2 goes through detailed routing with its bench in l2-ci, which shares no build
-# folder with these, so .ci/run runs the two side by side.
+# The bench with coverage and mutants, the unit tests, the ring cases, the flow at full size to the
+# routed database and its GDS, and every check on them. The derivative vshader_l2 goes through
+# detailed routing with its bench in l2-ci, which shares no build folder with these, so .ci/run runs
+# the two side by side.
 .PHONY: ci-releases
-ci: ci-releases ringreset-ci l2-ci
-ci-releases: tools bench unit gds flow-check check-floorplan early equiv clock-report scan-flush reset-check \
-    net-report handoff-check eco-ci restart-ci
+ci: ci-releases l2-ci
+ci-releases: tools bench unit ring-bench gds flow-check check-floorplan early equiv clock-report \
+    scan-flush reset-check net-report handoff-check
 
 # SIGN-OFF
-# Every level from a clean checkout: the flow of 1.0, the ECO of release 1.1 on the routed 1.0
-# database, that of 1.2 on the routed 1.1 database, that of 1.3 on the routed 1.2 database and the
-# flow of the derivative vshader_l2 (release 2.0), the project's own checks on each database and the
-# whole sign-off command for each configuration. A release run holds all five to the release bars,
-# with nothing open and the figures of runs/signoff.csv. Every configuration runs even when one before
-# it fails.
+# Both levels from a clean checkout: the flow of vshader (release 1.4) and that of the derivative
+# vshader_l2 (release 2.1), the project's own checks on each database and the whole sign-off command
+# for each configuration. A release run holds both to the release bars, with nothing open and the
+# figures of runs/signoff.csv. Every configuration runs even when one before it fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
-    power-sources handoff-check
-SIGNOFF_CONFIGS := vshader vshader_idle vshader_restart vshader_ringreset vshader_l2
+    power-sources handoff-check ring-bench
+SIGNOFF_CONFIGS := vshader vshader_l2
 .PHONY: release
-signoff release: $(OWN_CHECKS) eco-checks restart-checks ringreset-checks l2-checks
+signoff release: $(OWN_CHECKS) l2-checks
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml $(if $(filter release,$@),--release) --out build/signoff/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory idle-compare || status=1; \
-	$(MAKE) --no-print-directory release-compare COMPARE_MODELS=build/signoff/vshader_restart/bench/models.sv || status=1; \
-	$(MAKE) --no-print-directory ringreset-compare RINGRESET_MODELS=build/signoff/vshader_ringreset/bench/models.sv || status=1; \
 	exit $$status
 
-include eco/eco.mk
-include eco/restart.mk
-include eco/ringreset.mk
 include l2/l2.mk
 include tools/idle_power.mk
 
 # IDLE POWER
-# The releases after a batch that ends on a MAD start instruction, each checked against its sign-off
-# power. The idle power of 1.1 must be below 1.0's, that of 1.2 not above 1.1's, and that of 1.3 at
-# most 1% above 1.2's. The derivative has its own clock tree, so its idle power is measured and held
-# to no open gate at idle, not to 1.2's.
+# Each level after a batch that ends on a MAD start instruction, checked against its sign-off power
+# and held to no open clock gate at idle.
 .PHONY: idle-compare
 idle-compare:
-	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.0 \
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.4 \
 	    IDLE_SIGNOFF=build/signoff/vshader/report.json
-	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(ECO_FLOW) IDLE_OUT=build/idle/v1.1 \
-	    IDLE_SIGNOFF=build/signoff/vshader_idle/report.json
-	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(RESTART_FLOW) IDLE_OUT=build/idle/v1.2 \
-	    IDLE_SIGNOFF=build/signoff/vshader_restart/report.json
-	python3 scripts/idle_compare.py build/idle/v1.0/report.txt build/idle/v1.1/report.txt
-	python3 scripts/idle_compare.py --not-above build/idle/v1.1/report.txt build/idle/v1.2/report.txt
-	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(RINGRESET_FLOW) IDLE_OUT=build/idle/v1.3 \
-	    IDLE_SIGNOFF=build/signoff/vshader_ringreset/report.json IDLE_DESIGN=$(RINGRESET_SRC)/design.json
-	python3 scripts/idle_compare.py --within 1 build/idle/v1.2/report.txt build/idle/v1.3/report.txt
+	python3 scripts/idle_compare.py --closed build/idle/v1.4/report.txt
 	$(MAKE) --no-print-directory l2-idle
 	python3 scripts/idle_compare.py --closed $(L2_IDLE)/report.txt

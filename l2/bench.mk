@@ -1,8 +1,8 @@
 # DERIVATIVE TESTBENCH
 # The unit tests run from the patched copy, as those of the releases do. The sequencer, pipe,
 # datapath and smoke benches hold at two lanes as l2/unit.patch adapts them.
-L2_UNIT_SCRIPTS ?= $(ECO_UNIT_SCRIPTS)
-L2_UNIT_PYTHON ?= $(ECO_UNIT_PYTHON)
+L2_UNIT_SCRIPTS ?= $(UNIT_SCRIPTS)
+L2_UNIT_PYTHON ?= $(UNIT_PYTHON)
 
 .PHONY: l2-bench l2-unit l2-stall-run
 l2-unit: $(L2_SRC)/design.json

@@ -4,6 +4,7 @@ module vs_datapath
 (
   input  logic         clk,
   input  logic         stall,
+  input  logic         busy,     // a slot is in flight
   input  logic         scan_en,
   input  logic [5:0]   op,       // operand registers, edge I+4
   input  logic [1:0]   comp,
@@ -59,6 +60,7 @@ module vs_datapath
     vs_lane u_lane (
       .clk(clk),
       .stall(stall),
+      .busy(busy),
       .scan_en(scan_en),
       .op(op),
       .a(a[32*lane +: 32]),
@@ -85,6 +87,7 @@ module vs_datapath
   vs_scalar u_scalar (
     .clk(clk),
     .stall(stall),
+    .busy(busy),
     .scan_en(scan_en),
     .func(op[1:0]),
     .x(scalar_operand),
@@ -101,7 +104,7 @@ module vs_datapath
 
   vs_clock_gate u_gate_lane_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_lane_control)
   );
@@ -120,6 +123,7 @@ module vs_datapath
   vs_dot_tree u_tree (
     .clk(clk),
     .stall(stall),
+    .busy(busy),
     .scan_en(scan_en),
     .valid(valid_pipe[4] & dot_pipe[4]),
     .dp3(dp3_pipe[4]),
@@ -140,7 +144,7 @@ module vs_datapath
 
   vs_clock_gate u_gate_result_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_result_control)
   );

@@ -2,6 +2,7 @@
 module vs_dot_tree (
   input  logic        clk,
   input  logic        stall,
+  input  logic        busy,    // a slot is in flight
   input  logic        scan_en,
   input  logic        valid,   // DP3 or DP4 products at edge I+9
   input  logic        dp3,
@@ -25,7 +26,7 @@ module vs_dot_tree (
 
   vs_clock_gate u_gate_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_control)
   );

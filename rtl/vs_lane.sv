@@ -4,6 +4,7 @@ module vs_lane
 (
   input  logic        clk,
   input  logic        stall,
+  input  logic        busy,       // a slot is in flight
   input  logic        scan_en,
   input  logic [5:0]  op,
   input  logic [31:0] a,
@@ -203,7 +204,7 @@ module vs_lane
 
   vs_clock_gate u_gate_e5_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_e5_control)
   );
@@ -307,7 +308,7 @@ module vs_lane
 
   vs_clock_gate u_gate_e6_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_e6_control)
   );
@@ -380,7 +381,7 @@ module vs_lane
 
   vs_clock_gate u_gate_e7_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_e7_control)
   );
@@ -444,7 +445,7 @@ module vs_lane
 
   vs_clock_gate u_gate_e8_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_e8_control)
   );

@@ -4,6 +4,7 @@ module vs_operand
 (
   input  logic         clk,
   input  logic         stall,
+  input  logic         busy,            // a slot is in flight
   input  logic         scan_en,
   input  logic         constant_load,   // vertex 0 leaves stage 2
   input  logic [127:0] issue_const,
@@ -88,13 +89,19 @@ module vs_operand
   // OPERAND REGISTERS
   vs_clock_gate u_gate_control (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_control)
   );
 
   always_ff @(posedge gclk_control) begin
-    op <= is_in ? OP_MOV : slot_op;
+    if (!slot_valid) begin
+      op <= OP_NOP;
+    end else if (is_in) begin
+      op <= OP_MOV;
+    end else begin
+      op <= slot_op;
+    end
     comp <= slot_comp;
   end
 
@@ -106,7 +113,7 @@ module vs_operand
 
     vs_clock_gate u_gate (
       .clk(clk),
-      .enable(advance),
+      .enable(advance & busy),
       .test_enable(scan_en),
       .gclk(gclk)
     );

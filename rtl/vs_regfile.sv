@@ -3,6 +3,7 @@ module vs_regfile (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         stall,
+  input  logic         busy,          // a slot is in flight
   input  logic         scan_en,
   input  logic [3:0]   read_vertex,   // issue register, edge I
   input  logic [4:0]   read_ra,
@@ -32,14 +33,14 @@ module vs_regfile (
   // READ ADDRESS REGISTERS
   vs_clock_gate u_gate_addr_a (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_addr_a)
   );
 
   vs_clock_gate u_gate_addr_b (
     .clk(clk),
-    .enable(advance),
+    .enable(advance & busy),
     .test_enable(scan_en),
     .gclk(gclk_addr_b)
   );
@@ -108,14 +109,14 @@ module vs_regfile (
     // CAPTURE REGISTERS
     vs_clock_gate u_gate_capture_a (
       .clk(clk),
-      .enable(advance),
+      .enable(advance & busy),
       .test_enable(scan_en),
       .gclk(gclk_capture_a)
     );
 
     vs_clock_gate u_gate_capture_b (
       .clk(clk),
-      .enable(advance),
+      .enable(advance & busy),
       .test_enable(scan_en),
       .gclk(gclk_capture_b)
     );

@@ -19,7 +19,14 @@ module vs_reset_sync (
     end
   end
 
-  // Scan needs the reset controllable from the pin
-  assign rst_n = test_mode ? rst_pin_n : released;
+  // Scan needs the reset controllable from the pin. The bypass is a kit mux so that synthesis
+  // cannot add a consensus term, which would let the pin reach the logic that the reset gates in
+  // functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0(released),
+    .A1(rst_pin_n),
+    .S(test_mode),
+    .X(rst_n)
+  );
 
 endmodule

@@ -33,6 +33,11 @@ module vs_ring #(
   logic              crossing_pin_n;
   logic              ring_crossing_rst_n;
   logic              core_crossing_rst_n;
+  logic              core_running;
+  logic              core_down;
+  logic [7:0]        request_void;
+  logic [2:0]        request_wr_index;
+  logic [2:0]        request_rd_index;
   logic              request_push;
   logic [54:0]       request_in;
   logic              request_full;
@@ -73,10 +78,26 @@ module vs_ring #(
     .rst_n(core_crossing_rst_n)
   );
 
+  // CORE RESET ON THE RING SIDE
+  // The ring side follows the core's synchronized reset, so with the core clock stopped it sees the
+  // reset until the core has left it. The synchronizer has no reset of its own: cleared with the
+  // crossing, it would show the core in reset for two ring_clk edges after both resets end and
+  // refuse the first request. In test mode the core takes its reset from the pin, and the node
+  // follows no core reset, so that the pin drives no synchronizer's data input while shifting.
+  vs_sync u_core_reset_view (
+    .clk(ring_clk),
+    .rst_n(1'b1),
+    .d(rst_n | test_mode),
+    .q(core_running)
+  );
+
+  assign core_down = ~core_running;
+
   // RING NODE
   vs_ring_node #(.NODE_ID(NODE_ID)) u_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .core_down(core_down),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -116,6 +137,27 @@ module vs_ring #(
     .data(request_out)
   );
 
+  // REFUSED REQUESTS
+  // Every request still in the FIFO when the ring side sees a core reset is marked, and the core
+  // answers a marked request with an error. The marks change only while the core is in reset, or
+  // for an entry that the core has not yet seen, as the FIFO words do.
+  assign request_wr_index[2] = ^request_wr_gray[3:2];
+  assign request_wr_index[1] = ^request_wr_gray[3:1];
+  assign request_wr_index[0] = ^request_wr_gray[3:0];
+  assign request_rd_index[2] = ^request_rd_gray[3:2];
+  assign request_rd_index[1] = ^request_rd_gray[3:1];
+  assign request_rd_index[0] = ^request_rd_gray[3:0];
+
+  always_ff @(posedge ring_clk or negedge ring_crossing_rst_n) begin
+    if (!ring_crossing_rst_n) begin
+      request_void <= '1;
+    end else if (core_down) begin
+      request_void <= '1;
+    end else if (request_push) begin
+      request_void[request_wr_index] <= 1'b0;
+    end
+  end
+
   // RESPONSE CROSSING
   vs_async_fifo_wr #(.WIDTH(55)) u_response_wr (
     .clk(clk),
@@ -149,6 +191,7 @@ module vs_ring #(
     .crossing_rst_n(core_crossing_rst_n),
     .request_count(request_count),
     .request_data(request_out),
+    .request_void(request_void[request_rd_index]),
     .request_pop(request_pop),
     .response_used(response_used),
     .response_push(response_push),

@@ -7,6 +7,7 @@ module vs_ring_handler #(
   input  logic        crossing_rst_n,   // crossing reset in this domain
   input  logic [3:0]  request_count,
   input  logic [54:0] request_data,     // read, tag, addr, data
+  input  logic        request_void,     // refused by the ring side during a core reset
   output logic        request_pop,
   input  logic [3:0]  response_used,
   output logic        response_push,
@@ -33,6 +34,7 @@ module vs_ring_handler #(
   logic        store_space;
   logic        register_space;
   logic        legal;
+  logic        live;
   logic        accepted;
   logic        serve;
   logic        store_read;
@@ -62,7 +64,9 @@ module vs_ring_handler #(
   assign legal = store_space | (register_space & (read | ~addr[1]));
 
   // Stores only while the shader is idle, nothing while the core is in reset
-  assign accepted = rst_n & legal & (idle | ~store_space);
+  // or that the ring side refused because it waited through a core reset
+  assign live = rst_n & ~request_void;
+  assign accepted = live & legal & (idle | ~store_space);
 
   // SERVICE
   // Every request leaves the FIFO when it is served. A store read is answered when its data
@@ -115,11 +119,13 @@ module vs_ring_handler #(
   assign refetch = write & (store_space | addr[0]);
 
   // RESPONSE
+  // STATUS reads busy in the cycle in which the sequencer reports an error, so that the first read
+  // that shows idle after the error also shows its code and PC.
   always_comb begin
     case (addr[1:0])
       2'd0: register_rdata = {31'd0, run_q};
       2'd1: register_rdata = {23'd0, start_pc};
-      2'd2: register_rdata = {7'd0, error_pc_q, 8'd0, error_code_q, 3'd0, idle};
+      2'd2: register_rdata = {7'd0, error_pc_q, 8'd0, error_code_q, 3'd0, idle & ~error_valid};
       default: register_rdata = batches;
     endcase
   end
@@ -130,7 +136,7 @@ module vs_ring_handler #(
 
   // CONTROL REGISTERS
   // The CTRL write is decoded without idle, so that run never depends on it.
-  assign ctrl_write = serve & rst_n & ~read & register_space & (addr[1:0] == 2'd0);
+  assign ctrl_write = serve & live & ~read & register_space & (addr[1:0] == 2'd0);
 
   // An END in the cycle of a CTRL write sees the written run bit.
   assign run = ctrl_write ? wdata[0] : run_q;

@@ -4,6 +4,7 @@ module vs_ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        core_down,        // the core is in reset, as the ring side sees it
   input  logic        ring_in_valid,
   input  logic [63:0] ring_in_data,
   output logic        ring_out_valid,
@@ -29,12 +30,13 @@ module vs_ring_node #(
   logic [63:0] response_flit;
 
   // INCOMING FLIT
+  // A request that finds the FIFO full or the core in reset is refused in its own slot.
   assign ours = ring_in_valid & ~ring_in_data[63] & (ring_in_data[61:56] == NODE_ID);
-  assign refuse = ours & request_full;
-  assign slot_free = ~ring_in_valid | (ours & ~request_full);
+  assign refuse = ours & (request_full | core_down);
+  assign slot_free = ~ring_in_valid | (ours & ~refuse);
 
   // The FIFO write pointer is not on this reset, so the push is gated by it.
-  assign request_push = ours & ~request_full & ring_rst_n;
+  assign request_push = ours & ~refuse & ring_rst_n;
   assign request_data = {ring_in_data[62], ring_in_data[55:48], ring_in_data[45:0]};
 
   assign refusal_flit = {KIND_ERROR, NODE_ID, ring_in_data[55:48], 2'b00, ring_in_data[45:32], 32'd0};

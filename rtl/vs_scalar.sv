@@ -2,6 +2,7 @@
 module vs_scalar (
   input  logic        clk,
   input  logic        stall,
+  input  logic        busy,     // a slot is in flight
   input  logic        scan_en,
   input  logic [1:0]  func,     // op[1:0]: 0 RCP, 1 RSQ, 2 EX2, 3 LG2
   input  logic [31:0] x,
@@ -30,35 +31,35 @@ module vs_scalar (
 
   vs_clock_gate u_reduce_gate (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall & busy),
     .test_enable(scan_en),
     .gclk(reduce_clk)
   );
 
   vs_clock_gate u_lookup_gate (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall & busy),
     .test_enable(scan_en),
     .gclk(lookup_clk)
   );
 
   vs_clock_gate u_multiply_gate (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall & busy),
     .test_enable(scan_en),
     .gclk(multiply_clk)
   );
 
   vs_clock_gate u_sum_gate (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall & busy),
     .test_enable(scan_en),
     .gclk(sum_clk)
   );
 
   vs_clock_gate u_result_gate (
     .clk(clk),
-    .enable(!stall),
+    .enable(!stall & busy),
     .test_enable(scan_en),
     .gclk(result_clk)
   );

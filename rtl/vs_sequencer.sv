@@ -6,6 +6,7 @@ module vs_sequencer
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic           stall,
+  input  logic           busy,             // a slot is in flight
   input  logic           attr_credit,
   input  logic           pred_we,
   input  logic [3:0]     pred_vertex,
@@ -37,7 +38,7 @@ module vs_sequencer
     ST_IDLE = 2'd0,
     ST_WAIT = 2'd1,   // first instruction of a batch fetched or on its way, no attribute word yet
     ST_RUN  = 2'd2,
-    ST_HALT = 2'd3    // stopped by an error until the run bit falls
+    ST_HALT = 2'd3    // stopped by an error until the pipe has drained
   } state_e;
 
   logic           advance;
@@ -358,7 +359,7 @@ module vs_sequencer
       end
       ST_HALT: begin
         slot_next = 4'd0;
-        if (!run) begin
+        if (!busy) begin
           state_next = ST_IDLE;
         end
       end
@@ -390,7 +391,7 @@ module vs_sequencer
   // CONTROL REGISTERS
   vs_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance & (busy | run | (state != ST_IDLE))),
     .test_enable (scan_en),
     .gclk        (control_clk)
   );
@@ -420,7 +421,7 @@ module vs_sequencer
   // They change only at the last slot of an instruction and at a batch start.
   vs_clock_gate u_gate_batch (
     .clk         (clk),
-    .enable      (advance & (last | (state == ST_WAIT))),
+    .enable      (advance & load),
     .test_enable (scan_en),
     .gclk        (batch_clk)
   );

@@ -27,7 +27,8 @@ module vs_writeback
   output logic         pred_we,         // stage 14, applied at edge I+15
   output logic [3:0]   pred_vertex,
   output logic [8:0]   write_addr,      // stage 15, written at edge I+16
-  output logic [3:0]   write_en
+  output logic [3:0]   write_en,
+  output logic         busy             // a slot is in flight, or the pipe is flushing
 );
 
   localparam int FRONT = 4;                              // stages 0 to 3 reach the operand stage
@@ -127,11 +128,29 @@ module vs_writeback
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     vs_clock_gate u_gate (
       .clk(clk),
-      .enable(advance),
+      .enable(advance & busy),
       .test_enable(scan_en),
       .gclk(gclk[s])
     );
   end
+
+  // SLOTS IN FLIGHT
+  // Counts the advancing edges since the last slot issued, and stops at 16, when every stage holds
+  // an empty slot. A core reset clears it, so the first 16 edges after a reset flush the registers
+  // that have no reset.
+  logic [4:0] drain;
+
+  always_ff @(posedge gclk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (issue_valid) begin
+      drain <= '0;
+    end else if (!drain[4]) begin
+      drain <= drain + 5'd1;
+    end
+  end
+
+  assign busy = issue_valid | ~drain[4];
 
   always_ff @(posedge gclk[0] or negedge rst_n) begin
     if (!rst_n) begin

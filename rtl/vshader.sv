@@ -101,6 +101,7 @@ module vshader #(
 
   // SEQUENCER
   logic           stall;
+  logic           pipe_busy;
   logic           attr_credit;
   logic           pred_we;
   logic [3:0]     pred_vertex;
@@ -119,6 +120,7 @@ module vshader #(
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .stall(stall),
+    .busy(pipe_busy),
     .attr_credit(attr_credit),
     .pred_we(pred_we),
     .pred_vertex(pred_vertex),
@@ -190,7 +192,8 @@ module vshader #(
     .pred_we(pred_we),
     .pred_vertex(pred_vertex),
     .write_addr(write_addr),
-    .write_en(write_en)
+    .write_en(write_en),
+    .busy(pipe_busy)
   );
 
   // REGISTER FILE
@@ -202,6 +205,7 @@ module vshader #(
     .clk(clk),
     .rst_n(core_reset_n),
     .stall(stall),
+    .busy(pipe_busy),
     .scan_en(scan_en),
     .read_vertex(read_vertex),
     .read_ra(read_ra),
@@ -229,6 +233,7 @@ module vshader #(
   vs_operand u_operand (
     .clk(clk),
     .stall(stall),
+    .busy(pipe_busy),
     .scan_en(scan_en),
     .constant_load(constant_load),
     .issue_const(issue_const),
@@ -255,6 +260,7 @@ module vshader #(
   vs_datapath u_datapath (
     .clk(clk),
     .stall(stall),
+    .busy(pipe_busy),
     .scan_en(scan_en),
     .op(op),
     .comp(comp),

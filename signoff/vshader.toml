@@ -41,7 +41,23 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [[extra_bench]]
 top = "vshader_tb"
 files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/vshader_tb.sv", "tb/vs_enable_probes.sv"]
-plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables"]
+plusargs = ["+test=control +enables", "+test=resets +enables", "+test=stalls +seed=1 +enables", "+test=runctl +enables", "+test=ring +enables", "+test=errors +enables"]
+
+# The restart after an error, with a CTRL write served at each edge from 1 to 20 after the error,
+# with and without stalls and for an error found in the wait. Its probes on the clock-gate cell time
+# the error and calibrate the ring's latency, so nothing inside the design is named.
+[[extra_bench]]
+top = "vs_restart_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/vs_restart_pkg.sv", "tb/vs_restart_probes.sv", "tb/vs_restart_tb.sv"]
+plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
+
+# Ring requests during a core reset, with both resets or the core reset alone and the core clock
+# stopped or running, none of which may be performed (doc/interface.rst, Ring requests during a core
+# reset).
+[[extra_bench]]
+top = "vs_ringreset_tb"
+files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/ringreset/vs_ringreset_pkg.sv", "tb/ringreset/vs_ringreset_tb.sv"]
+plusargs = ["+test=jointreset +seed=1", "+test=jointreset +seed=2", "+test=corereset +seed=1", "+test=corereset +seed=2"]
 
 # SCAN
 [[inserted]]

@@ -11,6 +11,7 @@ module vs_gate_probe (
 
 endmodule
 
+// Port A of the register file's macros is the read port and port B the write port.
 module vs_sram_2p_probe (
   input logic A_CLK,
   input logic A_MEN,
@@ -23,8 +24,10 @@ module vs_sram_2p_probe (
   initial index = vs_enable_pkg::add_sram($sformatf("%m"), 1'b1);
 
   always @(posedge A_CLK)
-    if (A_MEN)
+    if (A_MEN) begin
       vs_enable_pkg::sram_accesses[index]++;
+      vs_enable_pkg::sram_reads[index]++;
+    end
 
   always @(posedge B_CLK)
     if (B_MEN)
@@ -34,7 +37,8 @@ endmodule
 
 module vs_sram_1p_probe (
   input logic A_CLK,
-  input logic A_MEN
+  input logic A_MEN,
+  input logic A_REN
 );
 
   int index;
@@ -42,8 +46,11 @@ module vs_sram_1p_probe (
   initial index = vs_enable_pkg::add_sram($sformatf("%m"), 1'b0);
 
   always @(posedge A_CLK)
-    if (A_MEN)
+    if (A_MEN) begin
       vs_enable_pkg::sram_accesses[index]++;
+      if (A_REN)
+        vs_enable_pkg::sram_reads[index]++;
+    end
 
 endmodule
 
@@ -57,5 +64,13 @@ bind RM_IHPSG13_2P_512x32_c2_bm_bist vs_sram_2p_probe u_probe (
   .B_CLK(B_CLK),
   .B_MEN(B_MEN)
 );
-bind RM_IHPSG13_1P_512x64_c2_bm_bist vs_sram_1p_probe u_probe (.A_CLK(A_CLK), .A_MEN(A_MEN));
-bind RM_IHPSG13_1P_256x64_c2_bm_bist vs_sram_1p_probe u_probe (.A_CLK(A_CLK), .A_MEN(A_MEN));
+bind RM_IHPSG13_1P_512x64_c2_bm_bist vs_sram_1p_probe u_probe (
+  .A_CLK(A_CLK),
+  .A_MEN(A_MEN),
+  .A_REN(A_REN)
+);
+bind RM_IHPSG13_1P_256x64_c2_bm_bist vs_sram_1p_probe u_probe (
+  .A_CLK(A_CLK),
+  .A_MEN(A_MEN),
+  .A_REN(A_REN)
+);

@@ -4,6 +4,9 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/model
 mkdir -p "$build"
+# A patched copy of rtl/ and tb/ (make eco-src) has no scripts/, tests/ or model/: run from the
+# checkout's root, it takes them and the files of tb/model/vs_model.f from there.
+[ -d "$root/scripts" ] || root=$(pwd)
 cd "$root"
 
 # expected values of the hand-kept cases, by exact arithmetic

@@ -9,7 +9,10 @@ from fractions import Fraction
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parents[2]
-sys.path.insert(0, str(REPOSITORY / "scripts"))
+# A patched copy of rtl/ and tb/ (make eco-src) has no scripts/ or tests/: run from the checkout's
+# root, it takes them from there and the RTL and testbenches from the copy.
+TOOLS = REPOSITORY if (REPOSITORY / "scripts").is_dir() else Path.cwd()
+sys.path.insert(0, str(TOOLS / "scripts"))
 
 import fp_reference as fp  # noqa: E402
 
@@ -24,7 +27,7 @@ SCALAR_SOURCES = {
 LANE_OPS = ["MOV", "MUL", "ADD", "MAD", "DP3", "DP4", "MIN", "MAX", "SLT", "SGE", "SEQ", "SNE", "FRC", "FLR"]
 SCALAR_OPS = ["RCP", "RSQ", "EX2", "LG2"]
 IDLE_OPCODES = [0x00, 0x19, 0x20, 0x23, 0x25, 0x3F]
-HAND_CASES = REPOSITORY / "tests/cases/model_cases.txt"
+HAND_CASES = TOOLS / "tests/cases/model_cases.txt"
 
 
 # HAND-WRITTEN CASES

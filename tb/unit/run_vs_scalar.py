@@ -6,8 +6,11 @@ import sys
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent.parent
+# A patched copy of rtl/ and tb/ (make eco-src) has no scripts/: run from the checkout's root, it
+# takes them from there and the RTL and testbench from the copy.
+TOOLS = REPOSITORY if (REPOSITORY / "scripts").is_dir() else Path.cwd()
 sys.dont_write_bytecode = True
-sys.path.insert(0, str(REPOSITORY / "scripts"))
+sys.path.insert(0, str(TOOLS / "scripts"))
 
 import scalar_reference  # noqa: E402
 

@@ -25,6 +25,7 @@ module vs_datapath_tb;
   vs_datapath dut (
     .clk(clk),
     .stall(stall),
+    .busy(1'b1),
     .scan_en(scan_en),
     .op(op),
     .comp(comp),

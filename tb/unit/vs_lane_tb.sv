@@ -23,6 +23,7 @@ module vs_lane_tb;
   vs_lane dut (
     .clk(clk),
     .stall(stall),
+    .busy(1'b1),
     .scan_en(scan_en),
     .op(op),
     .a(a),

@@ -109,6 +109,7 @@ module vs_pipe_tb;
   logic           attr_write;
   logic [3:0]     attr_count;
   logic [3:0]     vary_count;
+  logic           pipe_busy;
 
   vs_writeback u_writeback (
     .clk(clk), .rst_n(rst_n), .stall(stall), .scan_en(scan_en),
@@ -118,17 +119,18 @@ module vs_pipe_tb;
     .constant_load(constant_load), .operand_valid(slot_valid), .operand_op(slot_op),
     .operand_comp(slot_comp), .operand_src0(slot_src0), .operand_src1(slot_src1),
     .operand_src2(slot_src2), .pred_we(pred_we), .pred_vertex(pred_vertex),
-    .write_addr(write_addr), .write_en(write_en)
+    .write_addr(write_addr), .write_en(write_en), .busy(pipe_busy)
   );
 
   vs_regfile u_regfile (
-    .clk(clk), .rst_n(rst_n), .stall(stall), .scan_en(scan_en), .read_vertex(read_vertex),
+    .clk(clk), .rst_n(rst_n), .stall(stall), .busy(pipe_busy), .scan_en(scan_en),
+    .read_vertex(read_vertex),
     .read_ra(read_ra), .read_rb(read_rb), .read_a(read_a), .read_b(read_b), .data_a(data_a),
     .data_b(data_b), .write_addr(write_addr), .write_en(write_en), .write_data(result)
   );
 
   vs_operand u_operand (
-    .clk(clk), .stall(stall), .scan_en(scan_en), .constant_load(constant_load),
+    .clk(clk), .stall(stall), .busy(pipe_busy), .scan_en(scan_en), .constant_load(constant_load),
     .issue_const(issue_const), .slot_valid(slot_valid), .slot_op(slot_op), .slot_comp(slot_comp),
     .slot_src0(slot_src0), .slot_src1(slot_src1), .slot_src2(slot_src2), .data_a(data_a),
     .data_b(data_b), .attr_word(attr_head), .attr_pop(attr_pop), .vary_push(vary_push),

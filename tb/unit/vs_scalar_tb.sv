@@ -17,6 +17,7 @@ module vs_scalar_tb;
   vs_scalar dut (
     .clk(clk),
     .stall(stall),
+    .busy(1'b1),
     .scan_en(scan_en),
     .func(func),
     .x(x),

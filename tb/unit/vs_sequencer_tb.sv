@@ -34,12 +34,14 @@ module vs_sequencer_tb;
   logic [3:0]     error_code;
   logic [8:0]     error_pc;
   logic           batch_done;
+  logic           busy;
 
   vs_sequencer dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .stall        (stall),
+    .busy         (busy),
     .attr_credit  (attr_credit),
     .pred_we      (pred_we),
     .pred_vertex  (pred_vertex),
@@ -217,6 +219,24 @@ module vs_sequencer_tb;
       stall <= next_valid && ((random_next() % 100) < stall_percent);
     end
   end
+
+  // PIPE BUSY
+  // As the specification gives it (release 1.1): busy while a slot issues or fewer than 16
+  // advancing edges have passed since the last one, and for the first 16 after a reset.
+  logic [4:0] drain;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= 5'd0;
+    end else if (!stall) begin
+      if (issue_valid)
+        drain <= 5'd0;
+      else if (!drain[4])
+        drain <= drain + 5'd1;
+    end
+  end
+
+  assign busy = issue_valid | ~drain[4];
 
   // PREDICATE STUB
   // A compare slot with setp writes its predicate 15 advancing edges after issue (edge I+15),

@@ -1,0 +1,569 @@
+package vs_ringreset_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vs_asm_pkg::*;
+  import vs_bench_pkg::*;
+  import vs_env_pkg::*;
+
+  // RING REQUESTS DURING A CORE RESET
+  class vs_ringreset_env extends vs_env;
+
+    function new(virtual vs_bench_if vif);
+      super.new(vif);
+    endfunction
+
+    virtual task run_other_test(string name);
+      case (name)
+        "jointreset": test_joint_reset();
+        "corereset": test_core_reset();
+        default:    fail($sformatf("unknown test '%s'", name));
+      endcase
+    endtask
+
+    // The program that both cases run after their resets: a LOOP of count 0 jumps over its body
+    // to a second IN, and r5 keeps what init_registers wrote.
+    function vs_program loop_program();
+      vs_program p;
+
+      p = new("IN after an empty loop", 100);
+      p.in_(0);
+      p.loop_begin(0);
+      p.add(alu(OP_ADD, 5'd5, ALL, 5'd0, 5'd0, 8'd16, src(SEL_A), src(SEL_C)));
+      p.loop_end();
+      p.in_(1);
+      p.out_reg(1);
+      p.out_reg(0);
+      p.out_reg(5);
+      p.finish();
+      return p;
+    endfunction
+
+    // FIRST ATTRIBUTE WORD
+    // A batch of attribute words is offered from the end of each core reset on, so that the first
+    // word moves at the first edge at which the port can take it, the fourth after rst_n rises.
+    // The edges are counted here because the environment's count restarts only at an edge that
+    // samples rst_n low, which a reset with the core clock stopped never gives.
+    int release_edges = 0;       // clk edges since rst_n rose, 0 in reset
+    int first_word_edge = 0;
+
+    // Called at every clk edge before core_edge, with the values that the block samples.
+    function void attr_watch(logic rst_n, logic attr_valid, logic attr_ready);
+      if (!rst_n)
+        release_edges = 0;
+      else if (core_reset_event)
+        release_edges = 1;
+      else if (release_edges < 1_000_000)
+        release_edges++;
+      if (release_edges > 0 && first_word_edge == 0 && attr_valid === 1'b1 && attr_ready === 1'b1)
+        first_word_edge = release_edges;
+    endfunction
+
+    function void offer_batch();
+      first_word_edge = 0;
+      for (int w = 0; w < 16; w++) begin
+        logic [127:0] word;
+
+        word = make_attr_word();
+        model_attr_q.push_back(word);
+        attr_send_q.push_back(word);
+      end
+    endfunction
+
+    // RING SLOTS
+    // Ring edges are counted from time zero. While watching, each request gets the edge at which
+    // the node took it and the edge at which its response was seen at ring_out, one edge after the
+    // node loaded it, so a refusal in the request's own slot is seen one edge after the request.
+    int ring_count = 0;
+    bit watching = 1'b0;
+    int taken_edge[int];
+    int answer_edge[int];
+
+    // Called at every ring_clk edge before the ring agent, with the flit that the node samples.
+    function void ring_watch(logic ring_in_valid);
+      ring_count++;
+      if (!watching)
+        return;
+      foreach (taken_edge[id])
+        if (!answer_edge.exists(id) && done.exists(id))
+          answer_edge[id] = ring_count - 1;
+      if (ring_in_valid === 1'b1 && in_is_request)
+        taken_edge[in_req.id] = ring_count;
+    endfunction
+
+    function void watch_start();
+      taken_edge.delete();
+      answer_edge.delete();
+      watching = 1'b1;
+    endfunction
+
+    function bit refused_at_once(int id);
+      return taken_edge.exists(id) && answer_edge.exists(id) && done_kind.exists(id)
+             && answer_edge[id] == taken_edge[id] + 1 && done_kind[id] == KIND_ERROR;
+    endfunction
+
+    task wait_answered(string what, int ids[$]);
+      int waited;
+
+      waited = 0;
+      foreach (ids[i])
+        while (!answer_edge.exists(ids[i])) begin
+          @(posedge vif.ring_clk);
+          waited++;
+          if (waited == 400) begin
+            fail($sformatf("%s: request %0d not answered after %0d ring cycles", what, i, waited));
+            return;
+          end
+        end
+    endtask
+
+    function string answer_text(int id);
+      string answer;
+
+      if (!taken_edge.exists(id))
+        return "never taken";
+      if (!answer_edge.exists(id) || !done_kind.exists(id))
+        return "not answered";
+      answer = done_kind[id] == KIND_ERROR ? "an error" : "a response";
+      return $sformatf("answered with %s at edge +%0d", answer, answer_edge[id] - taken_edge[id]);
+    endfunction
+
+    // Every request in ids must be refused in its own slot. Reports the first few and a count.
+    function void expect_refused(string what, int ids[$], int from_edge, string since);
+      int wrong;
+
+      wrong = 0;
+      foreach (ids[i])
+        if (!refused_at_once(ids[i])) begin
+          if (wrong < 3)
+            fail($sformatf("%s: request %0d taken at ring edge %0d after %s, %s, expected an error in its own slot",
+                           what, i, taken_edge.exists(ids[i]) ? taken_edge[ids[i]] - from_edge : -1,
+                           since, answer_text(ids[i])));
+          wrong++;
+        end
+      if (wrong > 0)
+        fail($sformatf("%s: %0d of %0d requests not refused in their own slot", what, wrong,
+                       ids.size()));
+    endfunction
+
+    // SCRATCH WORDS
+    // Store words that the reset cases write. Each holds a known value first, so that a write that
+    // was answered with an error but performed shows when the word is read back.
+    int scratch_next = 0;
+    logic [13:0] touched[$];
+
+    task prime_scratch();
+      for (int a = 0; a < 256; a++) begin
+        send(KIND_WRITE, 14'(SCRATCH_INSTR + a), rng.next(), EXPECT_OK);
+        send(KIND_WRITE, 14'(SCRATCH_CONST + a), rng.next(), EXPECT_OK);
+      end
+      ring_sync();
+    endtask
+
+    function logic [13:0] scratch(bit constant);
+      logic [13:0] addr;
+
+      addr = 14'((constant ? SCRATCH_CONST : SCRATCH_INSTR) + scratch_next % 256);
+      scratch_next++;
+      touched.push_back(addr);
+      return addr;
+    endfunction
+
+    task read_back();
+      foreach (touched[i])
+        send(KIND_READ, touched[i], 32'h0, EXPECT_OK, CHECK_SHADOW);
+      ring_sync();
+      touched.delete();
+    endtask
+
+    // A request of each kind that a host may send during a core reset, in turn: writes of START_PC,
+    // CTRL with the run bit and a word of each store while idle, and reads.
+    function int post_mixed(int i, int outcome);
+      case (i % 8)
+        0: return post(KIND_WRITE, ADDR_START_PC, 32'(60 + i), outcome);
+        1: return post(KIND_READ, ADDR_STATUS, 32'h0, outcome);
+        2: return post(KIND_WRITE, scratch(1'b0), rng.next(), outcome);
+        3: return post(KIND_WRITE, ADDR_CTRL, 32'h1, outcome);
+        4: return post(KIND_WRITE, scratch(1'b1), rng.next(), outcome);
+        5: return post(KIND_READ, ADDR_BATCHES, 32'h0, outcome);
+        6: return post(KIND_READ, 14'(SCRATCH_INSTR + scratch_next % 256), 32'h0, outcome);
+        default: return post(KIND_WRITE, scratch(1'b0), rng.next(), outcome);
+      endcase
+    endfunction
+
+    // THE END OF A CORE RESET
+    // A request goes out in every ring slot while the core leaves reset. A stopped core clock
+    // starts before rst_n rises, or after it with pin_first. The core leaves reset at the second
+    // clk edge after both, and the node's view of the reset ends at the second ring_clk edge after
+    // that, so the node must refuse every request that it takes up to that edge and serve those
+    // from the third on. The first attribute word must move at the fourth clk edge after rst_n
+    // rises.
+    task end_core_reset(string what, bit stopped, bit pin_first, real phase);
+      int stream[$];
+      bit is_read[$];
+      int left;
+      int first_slot;
+      int last_slot;
+      int refused;
+
+      offer_batch();
+      for (int i = 0; i < 20; i++) begin
+        is_read.push_back(i % 2 == 0);
+        if (i % 2 == 0)
+          stream.push_back(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER, CHECK_STATUS));
+        else
+          stream.push_back(post(KIND_WRITE, scratch(i % 4 == 3), rng.next(), EXPECT_EITHER));
+      end
+      repeat (4)
+        @(posedge vif.ring_clk);
+      if (stopped && pin_first) begin
+        at_phase(1'b1, phase * ring_period_ns);
+        vif.rst_n = 1'b1;
+        repeat (2)
+          @(posedge vif.ring_clk);
+        vif.clock_hold = 1'b0;
+      end else begin
+        if (stopped) begin
+          vif.clock_hold = 1'b0;
+          wait_cycles(12);
+        end
+        at_phase(1'b0, phase * period_ns);
+        vif.rst_n = 1'b1;
+      end
+      repeat (2)
+        @(posedge vif.clk);
+      left = ring_count;
+      ring_sync();
+
+      first_slot = 1000;
+      last_slot = -1000;
+      refused = 0;
+      foreach (stream[i]) begin
+        int id;
+        int slot;
+
+        id = stream[i];
+        if (!taken_edge.exists(id) || !done_kind.exists(id)) begin
+          fail($sformatf("%s: request %0d of the release stream %s", what, i, answer_text(id)));
+          continue;
+        end
+        slot = taken_edge[id] - left;
+        first_slot = slot < first_slot ? slot : first_slot;
+        last_slot = slot > last_slot ? slot : last_slot;
+        if (slot <= 2) begin
+          if (!refused_at_once(id))
+            fail($sformatf("%s: %s taken at ring edge %0d after the core left reset, %s, expected an error in its own slot",
+                           what, is_read[i] ? "STATUS read" : "store write", slot, answer_text(id)));
+          refused++;
+        end else if (done_kind[id] != KIND_OK) begin
+          fail($sformatf("%s: %s taken at ring edge %0d after the core left reset, %s, expected to be served",
+                         what, is_read[i] ? "STATUS read" : "store write", slot, answer_text(id)));
+        end else if (is_read[i] && done_data[id] !== 32'h1) begin
+          fail($sformatf("%s: STATUS read taken at ring edge %0d after the core left reset reads %08h, expected 00000001",
+                         what, slot, done_data[id]));
+        end
+      end
+      if (first_slot > 0 || last_slot < 4)
+        fail($sformatf("bench: %s: the release stream covers ring edges %0d to %0d after the core left reset, not 0 to 4",
+                       what, first_slot, last_slot));
+      if (first_word_edge != 4)
+        fail($sformatf("%s: first attribute word taken at clk edge %0d after rst_n rose, expected the fourth",
+                       what, first_word_edge));
+      $display("%s: %0d requests refused up to the second ring edge after the core left reset, served from edge 3 to %0d, first attribute word at clk edge %0d",
+               what, refused, last_slot, first_word_edge);
+    endtask
+
+    // BOTH RESETS TOGETHER
+    // Both resets are asserted and the ring reset released while the core clock is stopped, or
+    // in round 3 while it runs. The crossing pointers stand at a request count that is not a
+    // multiple of eight beforehand. The core is in reset, so the node must refuse every request at
+    // once in its own slot, from the third ring edge after its reset on, which carries the first
+    // request of round 0, and take none into the crossing. Once the core leaves reset none of
+    // their writes may show, and the crossing must be empty: with the core clock stopped again it
+    // takes exactly eight of twelve requests.
+    task test_joint_reset();
+      vs_program p;
+      longint cleared;
+
+      bring_up();
+      p = loop_program();
+      load_program(p);
+      prime_scratch();
+      cleared = 0;
+      for (int round = 0; round < 4; round++) begin
+        string what;
+        bit stopped;
+        int place;
+        int refused;
+        int released;
+        int ids[$];
+        logic [31:0] data;
+
+        stopped = round < 3;
+        what = $sformatf("joint reset %0d", round);
+        if (!stopped)
+          what = {what, ", clock running"};
+        place = (3 + 2 * round) % 8;
+        while ((responses - refusals - cleared) % 8 != place)
+          read_reg(ADDR_STATUS, data);
+        ring_sync();
+        cleared = responses - refusals;
+        if (stopped) begin
+          vif.clock_hold = 1'b1;
+          repeat (3)
+            @(posedge vif.ring_clk);
+        end
+        at_phase(1'b1, 3.1 + 5.0 * round);
+        vif.rst_n = 1'b0;
+        vif.ring_rst_n = 1'b0;
+        forget_core_state();
+        void'(forget_ring_requests());
+        repeat (2)
+          @(posedge vif.ring_clk);
+        watch_start();
+
+        // the first request at the node's first flit, or a few edges later
+        if (round == 0)
+          for (int i = 0; i < 12; i++)
+            ids.push_back(post_mixed(i, EXPECT_ERROR));
+        #(4.3);
+        vif.ring_rst_n = 1'b1;
+        released = ring_count;
+        if (round != 0) begin
+          repeat (round + 2)
+            @(posedge vif.ring_clk);
+          for (int i = 0; i < 12; i++)
+            ids.push_back(post_mixed(i, EXPECT_ERROR));
+        end
+        repeat (30)
+          @(posedge vif.ring_clk);
+        if (foreground_pending != 0)
+          fail($sformatf("%s: %0d requests not answered during the core reset", what,
+                         foreground_pending));
+        if (round == 0 && (!taken_edge.exists(ids[0]) || taken_edge[ids[0]] - released != 3))
+          fail($sformatf("%s: first request taken at ring edge %0d after the ring reset, expected the third",
+                         what, taken_edge.exists(ids[0]) ? taken_edge[ids[0]] - released : -1));
+        expect_refused(what, ids, released, "the ring reset");
+        refused = 0;
+        foreach (ids[i])
+          refused += refused_at_once(ids[i]);
+        $display("%s: first request taken at ring edge %0d after the ring reset, %0d of 12 refused in their own slot",
+                 what, taken_edge.exists(ids[0]) ? taken_edge[ids[0]] - released : -1, refused);
+
+        end_core_reset(what, stopped, round == 1, 0.15 + 0.3 * (round % 3));
+        watching = 1'b0;
+        after_core_reset(what);
+        read_back();
+
+        refused = refusals;
+        vif.clock_hold = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
+        for (int i = 0; i < 12; i++)
+          if (i % 3 == 1)
+            void'(post(KIND_WRITE, scratch(1'b0), rng.next(), EXPECT_EITHER));
+          else
+            void'(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_EITHER, CHECK_STATUS));
+        repeat (30)
+          @(posedge vif.ring_clk);
+        refused = refusals - refused;
+        vif.clock_hold = 1'b0;
+        ring_sync();
+        if (refused != 4)
+          fail($sformatf("%s: after the reset the request FIFO took %0d of 12 requests with the core clock stopped, expected 8",
+                         what, 12 - refused));
+        read_back();
+        init_registers();
+        run_program(p, 1);
+      end
+
+      // The core leaves reset while the ring reset holds, and the ring reset ends just after it.
+      // The node's first flit then comes at the third ring edge after the core left reset, when
+      // its view of the core reset has just ended, so it must be served.
+      begin
+        string what;
+        int released;
+        int ids[$];
+
+        what = "joint reset, core released first";
+        at_phase(1'b1, 7.7);
+        vif.rst_n = 1'b0;
+        vif.ring_rst_n = 1'b0;
+        forget_core_state();
+        void'(forget_ring_requests());
+        offer_batch();
+        repeat (4)
+          @(posedge vif.ring_clk);
+        at_phase(1'b0, 0.35 * period_ns);
+        vif.rst_n = 1'b1;
+        repeat (2)
+          @(posedge vif.clk);
+        watch_start();
+        for (int i = 0; i < 6; i++)
+          if (i % 2 == 0)
+            ids.push_back(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_OK, CHECK_STATUS));
+          else
+            ids.push_back(post(KIND_WRITE, scratch(i == 3), rng.next(), EXPECT_OK));
+        // Ring and core edges come no closer than 0.12 ns, so no ring edge falls in this delay.
+        #(0.05);
+        vif.ring_rst_n = 1'b1;
+        released = ring_count;
+        ring_sync();
+        watching = 1'b0;
+
+        if (!taken_edge.exists(ids[0]) || taken_edge[ids[0]] - released != 3)
+          fail($sformatf("%s: first request taken at ring edge %0d after both resets, expected the third",
+                         what, taken_edge.exists(ids[0]) ? taken_edge[ids[0]] - released : -1));
+        foreach (ids[i])
+          if (!done_kind.exists(ids[i]) || done_kind[ids[i]] != KIND_OK)
+            fail($sformatf("%s: request %0d taken at ring edge %0d after both resets, %s, expected to be served",
+                           what, i, taken_edge.exists(ids[i]) ? taken_edge[ids[i]] - released : -1,
+                           answer_text(ids[i])));
+          else if (i % 2 == 0 && done_data[ids[i]] !== 32'h1)
+            fail($sformatf("%s: STATUS read %0d reads %08h, expected 00000001", what, i,
+                           done_data[ids[i]]));
+        if (first_word_edge != 4)
+          fail($sformatf("%s: first attribute word taken at clk edge %0d after rst_n rose, expected the fourth",
+                         what, first_word_edge));
+        $display("%s: first request taken at ring edge %0d after both resets, first attribute word at clk edge %0d",
+                 what, taken_edge.exists(ids[0]) ? taken_edge[ids[0]] - released : -1, first_word_edge);
+        after_core_reset(what);
+        read_back();
+        init_registers();
+        run_program(p, 1);
+      end
+    endtask
+
+    // A CORE RESET ALONE
+    // Responses are held in the response FIFO by foreign flits in every free slot. Requests then
+    // wait in the crossing, with the core clock stopped or running, and rst_n falls with ring_clk
+    // running. Requests that arrive from the third ring edge after the fall must be refused in
+    // their own slot, and those that waited, or came at the first two edges, answered with an
+    // error in request order once the core serves them. With the clock stopped none can be
+    // served before it runs again. The held responses must leave as normal during the reset. No
+    // write answered with an error may show afterwards.
+    task core_reset_round(string what, bit stopped, bit pin_first, bit late, real fall_phase,
+                          real release_phase);
+      int queued[$];
+      int waiting[$];
+      int arriving[$];
+      int fall;
+      int after_fall;
+      int refused;
+      logic [13:0] word;
+
+      watch_start();
+      ring_other_percent = 100;
+      word = scratch(1'b0);
+      queued.push_back(post(KIND_WRITE, word, 32'hA5A5_0000 + 32'(scratch_next), EXPECT_OK));
+      queued.push_back(post(KIND_READ, word, 32'h0, EXPECT_OK, CHECK_SHADOW));
+      queued.push_back(post(KIND_READ, ADDR_STATUS, 32'h0, EXPECT_OK, CHECK_STATUS));
+      queued.push_back(post(KIND_WRITE, ADDR_START_PC, 32'h0AB, EXPECT_OK));
+      queued.push_back(post(KIND_READ, ADDR_START_PC, 32'h0, EXPECT_OK));
+      queued.push_back(post(KIND_READ, scratch(1'b1), 32'h0, EXPECT_OK, CHECK_SHADOW));
+      queued.push_back(post(KIND_READ, ADDR_BATCHES, 32'h0, EXPECT_OK));
+      repeat (40)
+        @(posedge vif.ring_clk);
+
+      // requests waiting in the crossing, then the reset
+      if (stopped) begin
+        vif.clock_hold = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
+      end
+      waiting.push_back(post(KIND_WRITE, ADDR_CTRL, 32'h1, stopped ? EXPECT_ERROR : EXPECT_EITHER));
+      waiting.push_back(post(KIND_WRITE, ADDR_START_PC, 32'h155, stopped ? EXPECT_ERROR : EXPECT_EITHER));
+      waiting.push_back(post(KIND_WRITE, scratch(1'b0), rng.next(), stopped ? EXPECT_ERROR : EXPECT_EITHER));
+      while (ring_send_q.size() > 0)
+        @(posedge vif.ring_clk);
+      #(1.0);
+      if (!late)
+        for (int i = 0; i < 8; i++)
+          arriving.push_back(post_mixed(i, EXPECT_ERROR));
+      at_phase(1'b1, fall_phase * ring_period_ns);
+      vif.rst_n = 1'b0;
+      fall = ring_count;
+      forget_core_state();
+      if (late) begin
+        repeat (2)
+          @(posedge vif.ring_clk);
+        for (int i = 0; i < 8; i++)
+          arriving.push_back(post_mixed(i, EXPECT_ERROR));
+      end
+      // the bench records the last refusal three edges after the last request leaves the queue
+      while (ring_send_q.size() > 0)
+        @(posedge vif.ring_clk);
+      repeat (4)
+        @(posedge vif.ring_clk);
+      ring_other_percent = 0;
+
+      // the held responses leave while the core is in reset
+      wait_answered(what, queued);
+      after_fall = 0;
+      foreach (queued[i])
+        if (answer_edge.exists(queued[i]) && answer_edge[queued[i]] > fall)
+          after_fall++;
+      if (done_data.exists(queued[4]) && done_data[queued[4]] !== 32'h0AB)
+        fail($sformatf("%s: START_PC reads %08h before the reset, expected 000000AB", what,
+                       done_data[queued[4]]));
+      if (after_fall == 0)
+        fail($sformatf("bench: %s: no held response left after rst_n fell", what));
+      if (ring_count - fall < 4)
+        fail($sformatf("bench: %s: rst_n low for only %0d ring edges", what, ring_count - fall));
+
+      foreach (waiting[i])
+        if (!taken_edge.exists(waiting[i]) || taken_edge[waiting[i]] > fall)
+          fail($sformatf("bench: %s: waiting request %0d taken after rst_n fell", what, i));
+      if (stopped)
+        foreach (waiting[i])
+          if (done.exists(waiting[i]))
+            fail($sformatf("%s: waiting request %0d %s while the core clock was stopped",
+                           what, i, answer_text(waiting[i])));
+      foreach (arriving[i]) begin
+        int at;
+
+        at = taken_edge.exists(arriving[i]) ? taken_edge[arriving[i]] - fall : -1;
+        if (at < 1)
+          fail($sformatf("bench: %s: request %0d taken at ring edge %0d after the fall", what, i, at));
+        else if (at >= 3 && !refused_at_once(arriving[i]))
+          fail($sformatf("%s: request %0d taken at ring edge %0d after rst_n fell, %s, expected an error in its own slot",
+                         what, i, at, answer_text(arriving[i])));
+      end
+      refused = 0;
+      foreach (arriving[i])
+        refused += refused_at_once(arriving[i]);
+      $display("%s: %0d held responses left after the fall, requests arriving from ring edge %0d after it, %0d of 8 refused in their own slot",
+               what, after_fall, taken_edge.exists(arriving[0]) ? taken_edge[arriving[0]] - fall : -1,
+               refused);
+
+      end_core_reset(what, stopped, pin_first, release_phase);
+      watching = 1'b0;
+      after_core_reset(what);
+      read_back();
+
+      // A batch takes the words offered at the release, so that a CTRL write served before the
+      // next fall starts no batch on them.
+      init_registers();
+    endtask
+
+    task test_core_reset();
+      vs_program p;
+
+      bring_up();
+      p = loop_program();
+      load_program(p);
+      prime_scratch();
+      core_reset_round("core reset, clock stopped, started in reset", 1'b1, 1'b0, 1'b0, 0.12, 0.4);
+      core_reset_round("core reset, clock stopped, started after rst_n", 1'b1, 1'b1, 1'b1, 0.55, 0.3);
+      core_reset_round("core reset, clock stopped, late arrivals", 1'b1, 1'b0, 1'b1, 0.81, 0.75);
+      core_reset_round("core reset, clock stopped, started after rst_n at another phase", 1'b1,
+                       1'b1, 1'b0, 0.33, 0.9);
+      core_reset_round("core reset, clock running", 1'b0, 1'b0, 1'b0, 0.27, 0.2);
+      core_reset_round("core reset, clock running, late arrivals", 1'b0, 1'b0, 1'b1, 0.68, 0.65);
+      run_program(p, 1);
+    endtask
+
+  endclass
+
+endpackage
