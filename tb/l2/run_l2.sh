@@ -5,7 +5,7 @@ set -eu
 root=$(pwd)
 design=${DESIGN_JSON:-build/l2/src/design.json}
 build=${BUILD_DIR:-$root/build/l2/bench}
-tests=${TESTS:-"distance swizzle dot branch starve streams drain fetch reads startpc branchstream loopreset lookahead jointreset corereset"}
+tests=${TESTS:-"distance swizzle dot branch starve streams drain fetch reads startpc branchstream loopreset lookahead jointreset corereset order waitreads"}
 # also run with the enable checks of the copy's enable bench
 enable_tests=${ENABLE_TESTS:-"dot streams"}
 seeds=${SEEDS:-"1 2"}

@@ -300,6 +300,8 @@ package vs_l2_pkg;
         "lookahead": test_lookahead();
         "jointreset": test_joint_reset();
         "corereset": test_core_reset();
+        "order":     test_order();
+        "waitreads": test_wait_reads();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
       $display("distance check: %s", distance.summary());
@@ -1222,26 +1224,37 @@ package vs_l2_pkg;
     // Ring edges are counted from time zero. While watching, each request gets the edge at which
     // the node took it and the edge at which its response was seen at ring_out, one edge after the
     // node loaded it, so a refusal in the request's own slot is seen one edge after the request.
+    // Both edges also get the number of clk edges before them.
     int ring_count = 0;
     bit watching = 1'b0;
     int taken_edge[int];
     int answer_edge[int];
+    longint taken_cycle[int];
+    longint answer_cycle[int];
+    longint edge_cycle = 0;      // clk edges before the last ring edge
 
     // Called at every ring_clk edge before the ring agent, with the flit that the node samples.
     function void ring_watch(logic ring_in_valid);
       ring_count++;
-      if (!watching)
-        return;
-      foreach (taken_edge[id])
-        if (!answer_edge.exists(id) && done.exists(id))
-          answer_edge[id] = ring_count - 1;
-      if (ring_in_valid === 1'b1 && in_is_request)
-        taken_edge[in_req.id] = ring_count;
+      if (watching) begin
+        foreach (taken_edge[id])
+          if (!answer_edge.exists(id) && done.exists(id)) begin
+            answer_edge[id] = ring_count - 1;
+            answer_cycle[id] = edge_cycle;
+          end
+        if (ring_in_valid === 1'b1 && in_is_request) begin
+          taken_edge[in_req.id] = ring_count;
+          taken_cycle[in_req.id] = cycle;
+        end
+      end
+      edge_cycle = cycle;
     endfunction
 
     function void watch_start();
       taken_edge.delete();
       answer_edge.delete();
+      taken_cycle.delete();
+      answer_cycle.delete();
       watching = 1'b1;
     endfunction
 
@@ -1868,6 +1881,397 @@ package vs_l2_pkg;
       if (errors_shown == 0)
         fail("drain: no STATUS read showed the error");
     endtask
+    // RESPONSE ORDER
+    // Each request of a round, with the response that the interface gives it.
+    typedef struct {
+      int id;
+      logic [7:0] tag;
+      string name;
+      logic [1:0] kind;
+      logic [31:0] data;
+    } answer_t;
+
+    localparam int ORDER_KINDS = 12;
+
+    answer_t round_q[$];
+    logic [31:0] start_pc_now;
+    int order_word = 0;
+
+    function string kind_text(logic [1:0] kind);
+      return kind == KIND_OK ? "a response" : kind == KIND_ERROR ? "an error" : "no answer";
+    endfunction
+
+    function answer_t queue(string name, logic [1:0] kind, logic [13:0] addr, logic [31:0] data,
+                            logic [1:0] answer_kind, logic [31:0] answer_data);
+      answer_t a;
+      int check;
+
+      check = kind == KIND_READ && is_store(addr) ? CHECK_SHADOW : CHECK_NONE;
+      a.id = post(kind, addr, data, answer_kind == KIND_OK ? EXPECT_OK : EXPECT_ERROR, check);
+      a.tag = ring_send_q[$].tag;
+      a.name = name;
+      a.kind = answer_kind;
+      a.data = answer_data;
+      return a;
+    endfunction
+
+    // Reads take the upper half of the scratch words and writes the lower, so that no read of a
+    // round meets a write of it.
+    function answer_t queue_store_read(bit constant, string name);
+      logic [13:0] addr;
+
+      addr = 14'((constant ? SCRATCH_CONST : SCRATCH_INSTR) + 128 + rng.range(0, 127));
+      if (!shadow.exists(int'(addr)))
+        fail($sformatf("bench: store word %04h has no known value", addr));
+      return queue($sformatf("%s of %04h", name, addr), KIND_READ, addr, 32'h0, KIND_OK,
+                   shadow[int'(addr)]);
+    endfunction
+
+    function answer_t queue_store_write(bit constant);
+      logic [13:0] addr;
+      string store;
+
+      addr = 14'((constant ? SCRATCH_CONST : SCRATCH_INSTR) + order_word % 128);
+      order_word++;
+      touched.push_back(addr);
+      store = "instruction";
+      if (constant)
+        store = "constant";
+      return queue($sformatf("%s-store write of %04h", store, addr), KIND_WRITE, addr, rng.next(),
+                   KIND_OK, 32'h0);
+    endfunction
+
+    function answer_t queue_kind(int k);
+      logic [31:0] value;
+      logic [13:0] addr;
+
+      value = rng.next();
+      addr = rng.chance(50) ? 14'(rng.range('h0C00, 'h0FFF)) : 14'(rng.range('h1004, 'h3FFF));
+      case (k)
+        0: return queue_store_write(1'b0);
+        1: return queue_store_write(1'b1);
+        2: return queue("START_PC read", KIND_READ, ADDR_START_PC, 32'h0, KIND_OK, start_pc_now);
+        3: begin
+          start_pc_now = value & 32'h1FF;
+          return queue($sformatf("START_PC write of %08h", value), KIND_WRITE, ADDR_START_PC, value,
+                       KIND_OK, 32'h0);
+        end
+        4: return queue("STATUS read", KIND_READ, ADDR_STATUS, 32'h0, KIND_OK, 32'h1);
+        5: return queue("CTRL read", KIND_READ, ADDR_CTRL, 32'h0, KIND_OK, 32'h0);
+        6: return queue($sformatf("read of unmapped %04h", addr), KIND_READ, addr, 32'h0,
+                        KIND_ERROR, 32'h0);
+        7: return queue($sformatf("write of unmapped %04h", addr), KIND_WRITE, addr, value,
+                        KIND_ERROR, 32'h0);
+        8: return queue_store_read(rng.chance(50), "second store read");
+        9: return queue("BATCHES read", KIND_READ, ADDR_BATCHES, 32'h0, KIND_OK,
+                        32'(batches_since_reset));
+        10: return queue("STATUS write", KIND_WRITE, ADDR_STATUS, value, KIND_ERROR, 32'h0);
+        default: return queue("CTRL write of 0", KIND_WRITE, ADDR_CTRL, 32'h0, KIND_OK, 32'h0);
+      endcase
+    endfunction
+
+    // Stops the core clock, low, with the ring idle. The caller then queues the round.
+    task order_hold(bit stopped);
+      ring_sync();
+      round_q.delete();
+      if (stopped) begin
+        vif.clock_hold = 1'b1;
+        repeat (3)
+          @(posedge vif.ring_clk);
+      end
+      watch_start();
+    endtask
+
+    // Restarts the core clock and checks that the round went out in consecutive slots, waited
+    // while the clock was stopped, and was answered in request order with the interface's kinds
+    // and data.
+    task order_check(string what, bit stopped);
+      int first;
+      int late;
+
+      while (ring_send_q.size() > 0)
+        @(posedge vif.ring_clk);
+      if (stopped) begin
+        repeat (8)
+          @(posedge vif.ring_clk);
+        foreach (round_q[i])
+          if (done.exists(round_q[i].id))
+            fail($sformatf("%s: %s (tag %02h) %s while the core clock was stopped, expected it to wait in the request FIFO",
+                           what, round_q[i].name, round_q[i].tag, answer_text(round_q[i].id)));
+        at_phase(1'b1, 3.3);
+        vif.clock_hold = 1'b0;
+      end
+      ring_sync();
+      @(posedge vif.ring_clk);
+      watching = 1'b0;
+
+      first = taken_edge.exists(round_q[0].id) ? taken_edge[round_q[0].id] : -1;
+      foreach (round_q[i])
+        if (!taken_edge.exists(round_q[i].id) || taken_edge[round_q[i].id] != first + i)
+          fail($sformatf("bench: %s: request %0d not taken in slot %0d of the round", what, i, i));
+
+      late = 0;
+      foreach (round_q[i]) begin
+        answer_t a;
+
+        a = round_q[i];
+        if (!answer_edge.exists(a.id) || !done_kind.exists(a.id)) begin
+          fail($sformatf("%s: %s (tag %02h) %s", what, a.name, a.tag, answer_text(a.id)));
+          continue;
+        end
+        if (i > 0 && answer_edge.exists(round_q[i - 1].id)
+            && answer_edge[a.id] < answer_edge[round_q[i - 1].id]) begin
+          fail($sformatf("%s: the %s (tag %02h) was answered at ring edge +%0d, before the %s (tag %02h) queued ahead of it, answered at +%0d",
+                         what, a.name, a.tag, answer_edge[a.id] - first, round_q[i - 1].name,
+                         round_q[i - 1].tag, answer_edge[round_q[i - 1].id] - first));
+          late++;
+        end
+        if (done_kind[a.id] != a.kind || done_data[a.id] !== a.data)
+          fail($sformatf("%s: the %s (tag %02h) got %s with data %08h, expected %s with %08h",
+                         what, a.name, a.tag, kind_text(done_kind[a.id]), done_data[a.id],
+                         kind_text(a.kind), a.kind == KIND_OK ? a.data : 32'h0));
+      end
+      if (late == 0)
+        $display("%s: %0d responses in request order, from ring edge +%0d to +%0d", what,
+                 round_q.size(), answer_edge[round_q[0].id] - first,
+                 answer_edge[round_q[round_q.size() - 1].id] - first);
+    endtask
+
+    task test_order();
+      string front[2];
+      string article[2];
+      int kinds[$];
+
+      bring_up();
+      prime_scratch();
+      start_pc_now = 32'h0AB;
+      write_reg(ADDR_START_PC, start_pc_now);
+      write_reg(14'h0005, 32'h5A5A_0005);
+
+      // an instruction-store read of 0005 and a write of 004D to 0006 behind it
+      order_hold(1'b1);
+      round_q.push_back(queue("instruction-store read of 0005", KIND_READ, 14'h0005, 32'h0,
+                              KIND_OK, 32'h5A5A_0005));
+      round_q.push_back(queue("instruction-store write of 0006", KIND_WRITE, 14'h0006, 32'h4D,
+                              KIND_OK, 32'h0));
+      order_check("order, write behind a read of 0005", 1'b1);
+
+      // each kind behind a read of either store with the core clock stopped, then running
+      front = '{"instruction-store read", "constant-store read"};
+      article = '{"an", "a"};
+      for (int round = 0; round < 3; round++)
+        for (int k = 0; k < ORDER_KINDS; k++) begin
+          bit stopped;
+          bit constant;
+          string clock;
+
+          stopped = round < 2;
+          constant = 1'((k + round) % 2);
+          clock = "stopped";
+          if (!stopped)
+            clock = "running";
+          order_hold(stopped);
+          round_q.push_back(queue_store_read(constant, front[constant]));
+          round_q.push_back(queue_kind(k));
+          order_check($sformatf("order, %s behind %s %s, clock %s", round_q[1].name,
+                                article[constant], front[constant], clock), stopped);
+        end
+
+      // seven behind one, a full request FIFO
+      kinds = '{0, 3, 2, 5, 6, 1, 8};
+      order_hold(1'b1);
+      round_q.push_back(queue_store_read(1'b0, front[0]));
+      foreach (kinds[i])
+        round_q.push_back(queue_kind(kinds[i]));
+      order_check("order, seven requests behind an instruction-store read", 1'b1);
+      kinds = '{2, 4, 7, 9, 10, 11, 8};
+      order_hold(1'b1);
+      round_q.push_back(queue_store_read(1'b1, front[1]));
+      foreach (kinds[i])
+        round_q.push_back(queue_kind(kinds[i]));
+      order_check("order, seven requests behind a constant-store read", 1'b1);
+
+      // every accepted write happened
+      expect_reg(14'h0006, 32'h4D, "order: instruction-store word 0006");
+      expect_reg(ADDR_START_PC, start_pc_now, "order: START_PC after the rounds");
+      read_back();
+      init_registers();
+    endtask
+
+    // STORE READS IN THE WAIT
+    // The CTRL write that sets the run bit goes out at the same phase of the clocks' common 60 ns
+    // period in every run, so without reads the start repeats to the cycle. A ring read can take a
+    // single-port store in a cycle that the prefetch wants. The prefetch uses four cycles and the
+    // reads come at most every 8/3 cycles, so two cycles may be lost there and one where the
+    // start is decided.
+    localparam int WAIT_MARGIN = 3;
+    localparam int WAIT_READ_SLOTS = 800;     // 2133 clk cycles
+    localparam int WAIT_IN_CYCLES = 16 * SLOT_CYCLES;   // IN of 16 vertices before the first OUT
+
+    function vs_program wait_program();
+      vs_program p;
+
+      p = new("store reads in the wait", 200);
+      p.in_(1);
+      p.out_reg(1);
+      p.finish();
+      return p;
+    endfunction
+
+    // The instruction reads cycle through the program's own words, the constant reads through
+    // every loaded constant from c0, which the first instruction broadcasts.
+    function logic [13:0] wait_read_address(vs_program p, bit constant, int n);
+      if (constant)
+        return 14'('h800 + n % 512);
+      return 14'(p.base * 4 + n % (4 * p.size()));
+    endfunction
+
+    // Runs one batch of p with its first attribute word already in the FIFO, reading a store in
+    // every spacing-th slot from the one after the CTRL write, and gives the clk cycles from that
+    // write's ring edge to the first varying word. A read answered well before the batch starts,
+    // or taken after it has ended, must be served.
+    task wait_start(vs_program p, string what, int store, int spacing, output longint latency);
+      int code;
+      int unsigned err_pc;
+      int first;
+      int ctrl;
+      int reads[$];
+      logic [127:0] held[$];
+      longint start_word;
+      longint last_word;
+      int served;
+      int wrong;
+
+      latency = -1;
+      ring_sync();
+      wait_cycles(20);
+      first = batch_number;
+      model_batches(p, p.base, 1, code, err_pc);
+      if (attr_send_q.size() != 16)
+        fail($sformatf("bench: %s: %0d attribute words queued, expected 16", what,
+                       attr_send_q.size()));
+      while (attr_send_q.size() > 1)
+        held.push_front(attr_send_q.pop_back());
+      while (attr_send_q.size() > 0)
+        @(posedge vif.clk);
+      wait_cycles(10);
+      write_reg(ADDR_START_PC, 32'(p.base));
+
+      watch_start();
+      do
+        @(negedge vif.ring_clk);
+      while (ring_count % 3 != 0);
+      idle_from = -1;
+      ctrl = post(KIND_WRITE, ADDR_CTRL, 32'h1, EXPECT_OK);
+      foreach (held[i])
+        attr_send_q.push_back(held[i]);
+      last_word = -1;
+      fork
+        begin
+          wait_outputs(20000, what);
+          last_word = cycle;
+        end
+        for (int slot = 0; slot < WAIT_READ_SLOTS; slot++) begin
+          @(negedge vif.ring_clk);
+          if (store > 0 && slot % spacing == 0) begin
+            logic [13:0] addr;
+
+            if (foreground_pending >= 64) begin
+              fail($sformatf("%s: %0d reads not answered", what, foreground_pending));
+              break;
+            end
+            addr = wait_read_address(p, store == 2, reads.size());
+            if (!shadow.exists(int'(addr)))
+              fail($sformatf("bench: store word %04h has no known value", addr));
+            reads.push_back(post(KIND_READ, addr, 32'h0, EXPECT_EITHER, CHECK_SHADOW));
+          end
+        end
+      join
+      ring_sync();
+      @(posedge vif.ring_clk);
+      watching = 1'b0;
+      if (!mark_cycle.exists(first) || !taken_cycle.exists(ctrl) || last_word < 0) begin
+        fail($sformatf("bench: %s: no start measured", what));
+        return;
+      end
+      start_word = mark_cycle[first];
+      latency = start_word - taken_cycle[ctrl];
+
+      foreach (reads[i])
+        if (!taken_edge.exists(reads[i]) || taken_edge[reads[i]] != taken_edge[ctrl] + 1 + i * spacing) begin
+          fail($sformatf("bench: %s: read %0d not taken in slot %0d after the CTRL write", what, i,
+                         1 + i * spacing));
+          break;
+        end
+
+      // Once IN has issued for 16 vertices OUT issues, and its first word reaches the port
+      // at least five edges later.
+      served = 0;
+      wrong = 0;
+      foreach (reads[i]) begin
+        int id;
+
+        id = reads[i];
+        if (!done_kind.exists(id) || !answer_cycle.exists(id)) begin
+          fail($sformatf("%s: read %0d not answered", what, i));
+          continue;
+        end
+        if (done_kind[id] == KIND_OK)
+          served++;
+        else if (answer_cycle[id] < start_word - WAIT_IN_CYCLES - 8 || taken_cycle[id] > last_word + 24) begin
+          if (wrong < 3)
+            fail($sformatf("%s: read %0d taken at clk cycle %0d answered with an error at %0d, while the shader waited (first varying word at %0d, last at %0d)",
+                           what, i, taken_cycle[id], answer_cycle[id], start_word, last_word));
+          wrong++;
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("%s: %0d reads in the wait answered with an error", what, wrong));
+      $display("%s: first varying word %0d clk cycles after the CTRL write was taken, %0d of %0d reads served, %0d refused while the batch ran",
+               what, latency, served, reads.size(), reads.size() - served);
+      stop(p.name);
+      check_batches(p.name);
+    endtask
+
+    task test_wait_reads();
+      vs_program p;
+      string stores[3];
+      longint quiet;
+      longint latency;
+
+      bring_up();
+      p = wait_program();
+      load_program(p);
+      stores = '{"", "instruction-store", "constant-store"};
+
+      wait_start(p, "waitreads, no reads", 0, 1, quiet);
+      if (quiet < 0 || quiet > 400) begin
+        fail($sformatf("bench: waitreads: the batch started %0d clk cycles after the run bit without reads",
+                       quiet));
+        return;
+      end
+      for (int store = 1; store <= 2; store++)
+        for (int spacing = 1; spacing <= 2; spacing++) begin
+          string what;
+
+          what = $sformatf("waitreads, %s reads in every slot", stores[store]);
+          if (spacing == 2)
+            what = $sformatf("waitreads, %s reads in every second slot", stores[store]);
+          wait_start(p, what, store, spacing, latency);
+          if (latency > quiet + WAIT_MARGIN)
+            fail($sformatf("%s: first varying word %0d clk cycles after the CTRL write, expected at most %0d (%0d without reads, plus %0d)",
+                           what, latency, quiet + WAIT_MARGIN, quiet, WAIT_MARGIN));
+        end
+      wait_start(p, "waitreads, instruction-store reads in every third slot", 1, 3, latency);
+      if (latency > quiet + WAIT_MARGIN)
+        fail($sformatf("waitreads, instruction-store reads in every third slot: first varying word %0d clk cycles after the CTRL write, expected at most %0d (%0d without reads, plus %0d)",
+                       latency, quiet + WAIT_MARGIN, quiet, WAIT_MARGIN));
+      wait_start(p, "waitreads, no reads again", 0, 1, latency);
+      if (latency < quiet - WAIT_MARGIN || latency > quiet + WAIT_MARGIN)
+        fail($sformatf("bench: waitreads: without reads the start moved from %0d to %0d clk cycles",
+                       quiet, latency));
+    endtask
+
   endclass
 
 endpackage

@@ -1,13 +1,13 @@
 #!/bin/sh
-# Builds the directed bench of release 1.3 on a patched copy and runs its cases.
+# Builds the directed ring bench and runs its cases.
 set -eu
 
 root=$(pwd)
-design=${DESIGN_JSON:-build/ringreset/src/design.json}
-build=${BUILD_DIR:-$root/build/ringreset/bench}
+design=${DESIGN_JSON:-design.json}
+build=${BUILD_DIR:-$root/build/ring-bench}
 # RINGRESET_BENCH runs the bench of one copy on the design of another
 bench_dir=${RINGRESET_BENCH:-$(dirname "$design")/tb/ringreset}
-tests=${TESTS:-"jointreset corereset"}
+tests=${TESTS:-"jointreset corereset order waitreads"}
 seeds=${SEEDS:-"1 2"}
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
