@@ -183,3 +183,22 @@ idle-compare:
 	python3 scripts/idle_compare.py --closed build/idle/v1.4/report.txt
 	$(MAKE) --no-print-directory l2-idle
 	python3 scripts/idle_compare.py --closed $(L2_IDLE)/report.txt
+
+# RESET PATHS
+# Paths from an asynchronously asserted reset into logic, on each level's synthesized netlist. The
+# synchronizer stages are named here, because their data inputs may take a reset of another domain.
+# The whole report stays in the level's logs.
+RESET_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)
+RESET_SYNC := u_core_reset* u_core_port_reset* u_ring_reset* u_ring_edge_reset* u_ring.u_*_crossing_reset* \
+    u_ring.u_core_reset_view* u_ring.u_node.live_sample* \
+    *.u_wr_sync.* *.u_rd_sync.*
+RESET_PATHS = python3 scripts/reset_paths.py $< $(addprefix --liberty ,$(RESET_LIBS)) \
+    $(foreach pattern,$(RESET_SYNC),--sync '$(pattern)') > $(<D)/logs/reset_paths.log; \
+    status=$$?; awk '/^sources / { done = 1 } NR <= 20 || done' $(<D)/logs/reset_paths.log; exit $$status
+.PHONY: reset-paths l2-reset-paths
+reset-paths: $(FLOW)/synth.v
+	$(RESET_PATHS)
+
+l2-reset-paths: $(L2_FLOW)/synth.v
+	$(RESET_PATHS)
