@@ -151,7 +151,7 @@ include flow/backend.mk
 # the two side by side.
 .PHONY: ci-releases
 ci: ci-releases l2-ci
-ci-releases: tools bench unit ring-bench gds flow-check check-floorplan early equiv clock-report \
+ci-releases: tools bench unit ring-bench reset-paths gds flow-check check-floorplan early equiv clock-report \
     scan-flush reset-check net-report handoff-check
 
 # SIGN-OFF
@@ -160,7 +160,7 @@ ci-releases: tools bench unit ring-bench gds flow-check check-floorplan early eq
 # for each configuration. A release run holds both to the release bars, with nothing open and the
 # figures of runs/signoff.csv. Every configuration runs even when one before it fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
-    power-sources handoff-check ring-bench
+    power-sources handoff-check ring-bench reset-paths
 SIGNOFF_CONFIGS := vshader vshader_l2
 .PHONY: release
 signoff release: $(OWN_CHECKS) l2-checks

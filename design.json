@@ -20,6 +20,7 @@
     "rtl/vs_operand.sv",
     "rtl/vs_prefetch.sv",
     "rtl/vs_regfile.sv",
+    "rtl/vs_reset_clocked.sv",
     "rtl/vs_reset_sync.sv",
     "rtl/vs_ring.sv",
     "rtl/vs_ring_handler.sv",

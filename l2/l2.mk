@@ -103,7 +103,8 @@ L2_MAKE = $(L2_ENV) $(MAKE) --no-print-directory FLOW=$(L2_FLOW) HANDOFF=$(L2_HA
 L2_CHECKS := flow-check check-floorplan equiv clock-report scan-flush reset-check net-report handoff-check
 
 .PHONY: l2-checks l2-early l2-ci l2-power-sources
-l2-checks: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json l2-unit l2-stall-run l2-power-sources
+l2-checks: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json l2-unit l2-bench l2-reset-paths l2-stall-run \
+    l2-power-sources
 	$(L2_MAKE) $(L2_CHECKS)
 
 l2-early: $(L2_FLOW)/8_detail.def $(L2_SRC)/design.json
@@ -112,7 +113,7 @@ l2-early: $(L2_FLOW)/8_detail.def $(L2_SRC)/design.json
 # CI takes the derivative through detailed routing and GDS, with the checks that take minutes, the
 # unit tests, and the sign-off command's bench groups on the derivative's sources, whose extra benches
 # hold the directed cases.
-l2-ci: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json l2-early l2-unit
+l2-ci: $(L2_FLOW)/final.gds $(L2_FLOW)/synth.v $(L2_SRC)/design.json l2-early l2-unit l2-bench l2-reset-paths
 	$(SIGNOFF) run signoff/vshader_l2.toml --only lock,design,bench,coverage,mutants --out $(L2)/signoff-bench
 	$(L2_MAKE) flow-check check-floorplan equiv
 

@@ -5,7 +5,7 @@ module vs_async_fifo_rd #(
   input  logic                   clk,
   input  logic                   rst_n,        // crossing reset in this domain
   input  logic                   advance,      // release the oldest entry
-  input  logic                   offset,       // read the entry after the oldest
+  input  logic [1:0]             offset,       // read the entry this many after the oldest
   input  logic [3:0]             wr_gray,      // from the write half, not yet synchronized
   input  logic [7:0][WIDTH-1:0]  storage,
   output logic [3:0]             rd_gray,
@@ -50,7 +50,7 @@ module vs_async_fifo_rd #(
   // READ DATA
   // An entry is written at the edge that moves wr_gray, two edges of this
   // clock before count shows it, so the storage is stable when it is read.
-  assign index = rd_bin[2:0] + 3'(offset);
+  assign index = rd_bin[2:0] + {1'b0, offset};
   assign data = storage[index];
 
   // CHECKS

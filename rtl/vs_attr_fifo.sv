@@ -2,6 +2,7 @@
 module vs_attr_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,   // core reset asserted at once, for attr_ready
   input  logic         scan_en,
   input  logic         attr_valid,
   input  logic [127:0] attr_data,
@@ -83,11 +84,12 @@ module vs_attr_fifo (
 
   // READY
   // A word may be taken at this edge while attr_ready is high and another at the next edge,
-  // so ready stays high only if both still fit behind the entries held after this edge.
+  // so ready stays high only if both still fit behind the entries held after this edge. Ready
+  // falls as soon as the reset pin does, so no word is taken while the core is in reset.
   assign committed = next_count + 5'(attr_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       attr_ready <= 1'b0;
     end else begin
       attr_ready <= committed < 5'(DEPTH);

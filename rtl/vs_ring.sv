@@ -4,9 +4,11 @@ module vs_ring #(
   parameter int STORE_READ_LATENCY = 1      // cycles from a store read request to store_rdata
 ) (
   input  logic        ring_clk,
-  input  logic        ring_rst_n,       // synchronized ring reset
+  input  logic        ring_rst_n,       // ring reset, asserted at once
+  input  logic        ring_edge_rst_n,  // ring reset, asserted at a ring_clk edge
   input  logic        clk,
-  input  logic        rst_n,            // synchronized core reset
+  input  logic        rst_n,            // core reset, asserted at a clk edge
+  input  logic        core_rst_n,       // core reset, asserted at once
   input  logic        rst_pin_n,
   input  logic        ring_rst_pin_n,
   input  logic        test_mode,
@@ -30,7 +32,8 @@ module vs_ring #(
   input  logic        batch_done
 );
 
-  logic              crossing_pin_n;
+  logic              crossing_request_n;
+  logic              crossing_test_n;
   logic              ring_crossing_rst_n;
   logic              core_crossing_rst_n;
   logic              core_running;
@@ -40,7 +43,7 @@ module vs_ring #(
   logic [2:0]        request_rd_index;
   logic              request_push;
   logic [54:0]       request_in;
-  logic              request_full;
+  logic [3:0]        request_used;
   logic [3:0]        request_wr_gray;
   logic [3:0]        request_rd_gray;
   logic [7:0][54:0]  request_storage;
@@ -54,40 +57,47 @@ module vs_ring #(
   logic [3:0]        response_rd_gray;
   logic [7:0][54:0]  response_storage;
   logic              response_advance;
-  logic              response_offset;
+  logic [1:0]        response_offset;
   logic [3:0]        response_count;
   logic [54:0]       response_out;
 
   // CROSSING RESET
-  // The crossing pointers clear only while both pins are low, each half
-  // through a synchronizer on its own clock, so a reset of one domain alone
-  // never moves a pointer that the other domain is reading.
-  assign crossing_pin_n = rst_pin_n | ring_rst_pin_n;
+  // One ring_clk register decides that both resets are low, from the ring reset taken at an edge
+  // and the ring side's view of the core reset below, so every pulse clears both halves or
+  // neither. The ring half takes the register as it is, and the core half through a synchronizer
+  // asserted at once and released at a clk edge. A core reset alone or a ring reset alone never
+  // moves a pointer that the other domain is reading. In test mode both halves take the pins, as
+  // every other reset does.
+  always_ff @(posedge ring_clk) begin
+    crossing_request_n <= ring_edge_rst_n | core_running;
+  end
 
-  vs_reset_sync u_ring_crossing_reset (
-    .clk(ring_clk),
-    .rst_pin_n(crossing_pin_n),
-    .test_mode(test_mode),
-    .rst_n(ring_crossing_rst_n)
+  assign crossing_test_n = rst_pin_n | ring_rst_pin_n;
+
+  sg13g2_mux2_1 u_crossing_bypass (
+    .A0(crossing_request_n),
+    .A1(crossing_test_n),
+    .S(test_mode),
+    .X(ring_crossing_rst_n)
   );
 
   vs_reset_sync u_core_crossing_reset (
     .clk(clk),
-    .rst_pin_n(crossing_pin_n),
+    .rst_pin_n(ring_crossing_rst_n),
     .test_mode(test_mode),
     .rst_n(core_crossing_rst_n)
   );
 
   // CORE RESET ON THE RING SIDE
-  // The ring side follows the core's synchronized reset, so with the core clock stopped it sees the
-  // reset until the core has left it. The synchronizer has no reset of its own: cleared with the
+  // The ring side follows the core reset that is asserted at once, so with the core clock stopped
+  // it sees the reset until the core has left it. The synchronizer has no reset of its own: cleared with the
   // crossing, it would show the core in reset for two ring_clk edges after both resets end and
   // refuse the first request. In test mode the core takes its reset from the pin, and the node
   // follows no core reset, so that the pin drives no synchronizer's data input while shifting.
   vs_sync u_core_reset_view (
     .clk(ring_clk),
     .rst_n(1'b1),
-    .d(rst_n | test_mode),
+    .d(core_rst_n | test_mode),
     .q(core_running)
   );
 
@@ -104,7 +114,7 @@ module vs_ring #(
     .ring_out_data(ring_out_data),
     .request_push(request_push),
     .request_data(request_in),
-    .request_full(request_full),
+    .request_used(request_used),
     .response_advance(response_advance),
     .response_offset(response_offset),
     .response_count(response_count),
@@ -119,8 +129,8 @@ module vs_ring #(
     .push(request_push),
     .data(request_in),
     .rd_gray(request_rd_gray),
-    .full(request_full),
-    .used(),
+    .full(),
+    .used(request_used),
     .wr_gray(request_wr_gray),
     .storage(request_storage)
   );
@@ -129,7 +139,7 @@ module vs_ring #(
     .clk(clk),
     .rst_n(core_crossing_rst_n),
     .advance(request_pop),
-    .offset(1'b0),
+    .offset(2'd0),
     .wr_gray(request_wr_gray),
     .storage(request_storage),
     .rd_gray(request_rd_gray),

@@ -39,6 +39,7 @@ module vs_ring_handler #(
   logic        serve;
   logic        store_read;
   logic        reading;        // store read data arrives this cycle
+  logic        reads_waiting;  // store reads served and not yet answered
   logic [1:0]  pending;        // store reads waiting for data, by age
   logic        write;
   logic        error;
@@ -71,8 +72,8 @@ module vs_ring_handler #(
   // SERVICE
   // Every request leaves the FIFO when it is served. A store read is answered when its data
   // arrives, from the tag and address held beside it, so that reads back to back keep up with one
-  // request per ring_clk cycle. Any other request is answered at once, in a cycle in which no read
-  // data arrives, and only with room in the response FIFO for it and every read in flight.
+  // request per ring_clk cycle. Any other request is answered at once, and so is served only once
+  // every store read before it has been answered, with room in the response FIFO for it.
   logic       head_read;
   logic [4:0] claimed;
   logic       room;
@@ -84,7 +85,7 @@ module vs_ring_handler #(
   assign head_read = accepted & store_space & read;
   assign claimed = {1'b0, response_used} + {4'd0, pending[0]} + {4'd0, pending[1] & (STORE_READ_LATENCY == 2)};
   assign room = claimed < 5'd8;
-  assign serve = (request_count != 4'd0) & room & (head_read | ~reading);
+  assign serve = (request_count != 4'd0) & room & (head_read | ~reads_waiting);
   assign store_read = serve & head_read;
   assign write = serve & accepted & ~read;
 
@@ -105,6 +106,7 @@ module vs_ring_handler #(
   end
 
   assign reading = pending[STORE_READ_LATENCY-1];
+  assign reads_waiting = pending[0] | (pending[1] & (STORE_READ_LATENCY == 2));
   assign answer_tag = held_tag[STORE_READ_LATENCY-1];
   assign answer_addr = held_addr[STORE_READ_LATENCY-1];
 

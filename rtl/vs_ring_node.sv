@@ -3,7 +3,7 @@ module vs_ring_node #(
   parameter logic [5:0] NODE_ID = 6'd1
 ) (
   input  logic        ring_clk,
-  input  logic        ring_rst_n,
+  input  logic        ring_rst_n,       // asserted at once, released at a ring_clk edge
   input  logic        core_down,        // the core is in reset, as the ring side sees it
   input  logic        ring_in_valid,
   input  logic [63:0] ring_in_data,
@@ -11,9 +11,9 @@ module vs_ring_node #(
   output logic [63:0] ring_out_data,
   output logic        request_push,
   output logic [54:0] request_data,     // read, tag, addr, data
-  input  logic        request_full,
+  input  logic [3:0]  request_used,
   output logic        response_advance,
-  output logic        response_offset,
+  output logic [1:0]  response_offset,
   input  logic [3:0]  response_count,
   input  logic [54:0] response_data     // error, tag, addr, data
 );
@@ -22,32 +22,53 @@ module vs_ring_node #(
   localparam logic [1:0] KIND_ERROR = 2'd3;
 
   logic        ours;
+  logic        request_full;
   logic        refuse;
   logic        slot_free;
+  logic        taken;
+  logic [54:0] taken_data;
+  logic        live_sample;
   logic        send;
   logic        sent;
+  logic        delivered;
   logic [63:0] refusal_flit;
   logic [63:0] response_flit;
 
   // INCOMING FLIT
-  // A request that finds the FIFO full or the core in reset is refused in its own slot.
+  // A request that finds the FIFO full or the core in reset is refused in its own slot. A request
+  // taken at one edge is pushed at the next, so that FIFO is full with the one on its way too.
   assign ours = ring_in_valid & ~ring_in_data[63] & (ring_in_data[61:56] == NODE_ID);
+  assign request_full = ({1'b0, request_used} + {4'd0, request_push}) >= 5'd8;
   assign refuse = ours & (request_full | core_down);
   assign slot_free = ~ring_in_valid | (ours & ~refuse);
 
-  // The FIFO write pointer is not on this reset, so the push is gated by it.
-  assign request_push = ours & ~refuse & ring_rst_n;
-  assign request_data = {ring_in_data[62], ring_in_data[55:48], ring_in_data[45:0]};
+  // REQUEST PUSH
+  // The push waits one edge for a sample of the ring reset taken at the edge of the flit, so that
+  // a reset falling just before that edge drops the request and the FIFO's pointer and clock gates
+  // see only signals that change at ring_clk edges. The sample settles in that cycle.
+  always_ff @(posedge ring_clk) begin
+    taken <= ours & ~refuse;
+    taken_data <= {ring_in_data[62], ring_in_data[55:48], ring_in_data[45:0]};
+    live_sample <= ring_rst_n;
+  end
+
+  assign request_push = taken & live_sample;
+  assign request_data = taken_data;
 
   assign refusal_flit = {KIND_ERROR, NODE_ID, ring_in_data[55:48], 2'b00, ring_in_data[45:32], 32'd0};
 
   // OUTGOING RESPONSE
-  // A response is taken from the FIFO one edge after it is loaded, when the
-  // next node has captured it. A ring reset in between clears sent, so the
-  // response is sent again after the reset instead of being lost.
-  assign send = slot_free & (response_count > {3'b000, sent});
-  assign response_advance = sent;
-  assign response_offset = sent;
+  // A response is loaded at one edge, passed on at the next, and taken from the FIFO at the edge
+  // after, from a sample of sent that settles in between. A ring reset that clears the register
+  // stage before the response is passed on clears sent, so the response is sent again after the
+  // reset instead of being lost, and the FIFO's read pointer changes only at clean edges.
+  assign send = slot_free & (response_count > ({3'b000, sent} + {3'b000, delivered}));
+  assign response_advance = delivered;
+  assign response_offset = {1'b0, sent} + {1'b0, delivered};
+
+  always_ff @(posedge ring_clk) begin
+    delivered <= sent;
+  end
 
   assign response_flit = {
     response_data[54] ? KIND_ERROR : KIND_RESPONSE,

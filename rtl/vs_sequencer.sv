@@ -319,8 +319,15 @@ module vs_sequencer
       ST_WAIT: begin
         if (!run) begin
           state_next = ST_IDLE;
-        end else if (disturbed) begin
+        end else if (refetch) begin
           slot_next = 4'd0;
+        end else if (store_req) begin
+          // A store read takes the store ports for one cycle and changes neither capture register
+          // that the start uses, so only a read step that it blocked is repeated, and the batch
+          // does not start in that cycle.
+          if (slot == 4'd1 || slot == 4'd3 || slot == 4'd15) begin
+            slot_next = slot;
+          end
         end else if (fetched && attr_credit) begin
           load = 1'b1;
           slot_next = 4'd0;

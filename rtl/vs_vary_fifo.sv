@@ -2,6 +2,7 @@
 module vs_vary_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,   // core reset asserted at once, for vary_valid
   input  logic         scan_en,
   input  logic         push,
   input  logic [127:0] push_data,
@@ -67,13 +68,20 @@ module vs_vary_fifo (
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      vary_valid <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 3'd1;
       end
       read_pointer <= vary_ready ? pointer_ready : pointer_held;
       count <= vary_ready ? count_ready : count_held;
+    end
+  end
+
+  // vary_valid falls as soon as the reset pin does, so no word leaves while the core is in reset.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      vary_valid <= 1'b0;
+    end else begin
       vary_valid <= vary_ready ? filled : (filled | vary_valid);
     end
   end

@@ -29,14 +29,27 @@ module vshader #(
   end
 
   // RESETS
+  // The core and the ring node take their resets at clock edges, so that a reset pin falling at
+  // any moment changes no SRAM pin, FIFO pointer or clock-gate enable between edges. The copies
+  // asserted at once drive the stream ports' valid and ready, the ring node's register stage and the
+  // ring side's view of the core reset.
   logic core_reset_n;
+  logic core_port_reset_n;
   logic ring_reset_n;
+  logic ring_edge_reset_n;
 
-  vs_reset_sync u_core_reset (
+  vs_reset_clocked u_core_reset (
     .clk(clk),
     .rst_pin_n(rst_n),
     .test_mode(test_mode),
     .rst_n(core_reset_n)
+  );
+
+  vs_reset_sync u_core_port_reset (
+    .clk(clk),
+    .rst_pin_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_port_reset_n)
   );
 
   vs_reset_sync u_ring_reset (
@@ -44,6 +57,13 @@ module vshader #(
     .rst_pin_n(ring_rst_n),
     .test_mode(test_mode),
     .rst_n(ring_reset_n)
+  );
+
+  vs_reset_clocked u_ring_edge_reset (
+    .clk(ring_clk),
+    .rst_pin_n(ring_rst_n),
+    .test_mode(test_mode),
+    .rst_n(ring_edge_reset_n)
   );
 
   // SCAN
@@ -74,8 +94,10 @@ module vshader #(
   ) u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_reset_n),
+    .ring_edge_rst_n(ring_edge_reset_n),
     .clk(clk),
     .rst_n(core_reset_n),
+    .core_rst_n(core_port_reset_n),
     .rst_pin_n(rst_n),
     .ring_rst_pin_n(ring_rst_n),
     .test_mode(test_mode),
@@ -279,6 +301,7 @@ module vshader #(
   vs_attr_fifo u_attr_fifo (
     .clk(clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .scan_en(scan_en),
     .attr_valid(attr_valid),
     .attr_data(attr_data),
@@ -292,6 +315,7 @@ module vshader #(
   vs_vary_fifo u_vary_fifo (
     .clk(clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .scan_en(scan_en),
     .push(vary_push),
     .push_data(vary_word),

@@ -73,15 +73,31 @@ from = ["u_ring.u_request_wr.wr_gray", "u_ring.u_request_rd.rd_gray", "u_ring.u_
 reason = "Gray-coded pointers of the request and response FIFOs between ring_clk and clk, one bit changing per push or pop"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_port_reset.released"]
+reason = "the core reset asserted at once, followed on the ring side so that the node refuses requests during a core reset whether or not the core clock runs (doc/interface.rst, Ring requests during a core reset)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_request_wr.g_entry*", "u_ring.u_response_wr.g_entry*"]
 reason = "FIFO words, read only once the write pointer that covers them has passed the reader's synchronizer"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_void*"]
+reason = "marks on the request FIFO's entries, cleared with the entry's word before the write pointer covers it and set only while the ring side sees the core in reset, when the core performs no request"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.crossing_request_n"]
+modes = ["func"]
+reason = "the crossing reset, decided on ring_clk from both resets, clears the core half at once and is released there through a two-flop synchronizer on clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through two-flop synchronizers on the clock of every domain it reaches"
+reason = "asynchronous reset pins, each taken through synchronizers on the clock of every domain it reaches"
 
 [[crossing]]
 scheme = "other"

@@ -13,11 +13,11 @@ kit="$stdcell/sg13g2_stdcell.v $stdcell/sg13g2_udp.v"
 macros="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-wrappers="$root/rtl/vs_clock_gate.sv $root/rtl/vs_sync.sv $root/rtl/vs_reset_sync.sv
+wrappers="$root/rtl/vs_clock_gate.sv $root/rtl/vs_sync.sv $root/rtl/vs_reset_sync.sv $root/rtl/vs_reset_clocked.sv
   $root/rtl/vs_sram_2p_512x32.sv $root/rtl/vs_sram_1p_512x64.sv $root/rtl/vs_sram_1p_256x64.sv"
 ring="$root/rtl/vs_ring.sv $root/rtl/vs_ring_node.sv $root/rtl/vs_ring_handler.sv
   $root/rtl/vs_async_fifo_wr.sv $root/rtl/vs_async_fifo_rd.sv $root/rtl/vs_sync.sv
-  $root/rtl/vs_reset_sync.sv $root/rtl/vs_clock_gate.sv"
+  $root/rtl/vs_reset_sync.sv $root/rtl/vs_reset_clocked.sv $root/rtl/vs_clock_gate.sv"
 options="--binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL"
 
 # BUILD

@@ -138,13 +138,13 @@ module vs_pipe_tb;
   );
 
   vs_attr_fifo u_attr_fifo (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .attr_valid(attr_valid), .attr_data(attr_data),
+    .clk(clk), .rst_n(rst_n), .port_rst_n(rst_n), .scan_en(scan_en), .attr_valid(attr_valid), .attr_data(attr_data),
     .attr_ready(attr_ready), .pop(attr_pop), .head(attr_head), .write(attr_write),
     .count(attr_count)
   );
 
   vs_vary_fifo u_vary_fifo (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .push(vary_push), .push_data(vary_word),
+    .clk(clk), .rst_n(rst_n), .port_rst_n(rst_n), .scan_en(scan_en), .push(vary_push), .push_data(vary_word),
     .count(vary_count), .vary_valid(vary_valid), .vary_data(vary_data), .vary_ready(vary_ready)
   );
 

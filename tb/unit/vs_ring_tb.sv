@@ -48,13 +48,22 @@ module vs_ring_tb #(
   logic rst_pin_n = 1'b0;
   logic ring_rst_pin_n = 1'b0;
   logic rst_n;
+  logic core_port_rst_n;
   logic ring_rst_n;
+  logic ring_edge_rst_n;
 
-  vs_reset_sync u_core_reset (
+  vs_reset_clocked u_core_reset (
     .clk(clk),
     .rst_pin_n(rst_pin_n),
     .test_mode(1'b0),
     .rst_n(rst_n)
+  );
+
+  vs_reset_sync u_core_port_reset (
+    .clk(clk),
+    .rst_pin_n(rst_pin_n),
+    .test_mode(1'b0),
+    .rst_n(core_port_rst_n)
   );
 
   vs_reset_sync u_ring_reset (
@@ -62,6 +71,13 @@ module vs_ring_tb #(
     .rst_pin_n(ring_rst_pin_n),
     .test_mode(1'b0),
     .rst_n(ring_rst_n)
+  );
+
+  vs_reset_clocked u_ring_edge_reset (
+    .clk(ring_clk),
+    .rst_pin_n(ring_rst_pin_n),
+    .test_mode(1'b0),
+    .rst_n(ring_edge_rst_n)
   );
 
   // DEVICE UNDER TEST
@@ -90,8 +106,10 @@ module vs_ring_tb #(
   ) dut (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .ring_edge_rst_n(ring_edge_rst_n),
     .clk(clk),
     .rst_n(rst_n),
+    .core_rst_n(core_port_rst_n),
     .rst_pin_n(rst_pin_n),
     .ring_rst_pin_n(ring_rst_pin_n),
     .test_mode(1'b0),
@@ -147,6 +165,7 @@ module vs_ring_tb #(
   int          dropped_writes [longint];
   int          refetch_seen = 0;
   int          refetch_expected = 0;
+  int          refetch_grace = 0;     // clk edges in which a dropped write may still refetch
   bit          idle_random = 1'b0;
   logic [31:0] read_stage [2];
 
@@ -172,8 +191,13 @@ module vs_ring_tb #(
       read_stage[0] <= store_mem[store_addr];
     end
     read_stage[1] <= read_stage[0];
-    if (refetch) begin
+    // The core takes its reset at the second clk edge after the pin falls, so a write that it
+    // serves before then is performed although both resets drop its response.
+    if (refetch && refetch_grace == 0) begin
       refetch_seen++;
+    end
+    if (refetch_grace > 0) begin
+      refetch_grace--;
     end
     if (idle_random) begin
       idle <= below(3) != 0;
@@ -520,6 +544,7 @@ module vs_ring_tb #(
     end
     refetch_seen = 0;
     refetch_expected = 0;
+    refetch_grace = 3;
   endtask
 
   // TESTS
