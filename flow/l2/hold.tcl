@@ -41,7 +41,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set drc_report $build_dir/12_hold_drc.rpt
+# This route is the one handed off, so its markers replace those of the first route in the report
+# that the flow check reads.
+set drc_report $build_dir/11_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
 set markers 0
