@@ -80,7 +80,8 @@ scan, shift mode      10 ns in and out             both clocks at 40 ns
 ====================  ===========================  ============================================
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. The block synchronizes both resets itself;
-``rst_n`` and ``ring_rst_n`` may be driven from any domain.
+``rst_n`` and ``ring_rst_n`` may be driven from any domain. Either clock may stop outside a reset, on
+the terms that the interface document gives under "Ring".
 
 Hand-off views
 --------------

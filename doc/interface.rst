@@ -45,8 +45,8 @@ Both streams transfer a word at each rising edge of ``clk`` at which valid and r
 Attribute stream
     ``attr_ready`` is registered. Every word offered while it is high is taken and kept, in order.
     The word goes to a pin register at every edge and into the FIFO one edge later, so
-    ``attr_ready`` falls while two entries are still free. The sender may drop ``attr_valid`` at any
-    time.
+    ``attr_ready`` falls while two entries are still free. An idle block takes eight words before
+    ``attr_ready`` stays low. The sender may drop ``attr_valid`` at any time.
 
 Varying stream
     ``vary_valid`` and ``vary_data`` come from the output register, which holds the oldest word. A
@@ -87,6 +87,10 @@ at one per ``ring_clk`` cycle never fill them while the core is running its cloc
 returns its entry within about five ``ring_clk`` cycles (the pointer crossing, the access and the
 return crossing).
 
+Outside the reset rules below, either clock may stop low and restart at its rated period, and the
+block goes on where it stopped. Requests that arrive while ``clk`` is stopped wait in the request
+FIFO, and one that finds it full is refused in its own slot.
+
 Address map
 ~~~~~~~~~~~
 
@@ -101,7 +105,8 @@ Address             Access    Contents
 0x1000              RW        CTRL: bit 0 run
 0x1001              RW        START_PC: bits 8:0
 0x1002              RO        STATUS: bit 0 idle, bits 7:4 error code, bits 24:16 error PC
-0x1003              RO        BATCHES: completed batches since the core reset
+0x1003              RO        BATCHES: bits 31:0, completed batches since the core reset,
+                              wrapping to 0
 ==================  ========  ================================================================
 
 Unlisted bits read as zero. Every other address, and a write to a read-only register, gets an error
@@ -120,6 +125,8 @@ The stores can be read and written only while the shader is idle, which includes
 first attribute word of a batch. At other times a store access is refused with an error response and
 changes nothing. A store or START_PC write accepted during the wait makes the sequencer fetch the
 first instruction and its constant again before the batch starts, so the batch runs the new code.
+The batch then starts no sooner than six core cycles after the write is performed, so writes six or
+fewer cycles apart hold it off. Store reads during the wait delay the start by at most one cycle each.
 CTRL, START_PC, STATUS and BATCHES can be accessed at any time. Requests are served in order, one at a
 time; the core performs a write in the same cycle in which it sends its response.
 

@@ -302,10 +302,13 @@ out of a loop stays inactive until that loop's ENDLOOP restores the entry mask.
 Errors
 ~~~~~~
 
-An error is found when an instruction becomes current, before its first vertex issues; for the
-first instruction of a batch that is when the batch would start. Error 7 reports PC 511. That
-instruction issues nothing; the slots already issued drain, the shader goes idle, the run bit is
-cleared, and the status keeps the code and the PC.
+An error is found when an instruction becomes current, before its first vertex issues, and that
+instruction issues nothing. For the first instruction of a batch that is when the batch would start.
+Error 7 is found when the instruction after PC 511 would become current, so the instruction at 511
+has run, and the status shows PC 511. The slots already issued drain, the shader goes idle, the run
+bit is cleared, and the status keeps the code and the PC. An error leaves in the attribute FIFO the
+words that the failed batch did not take, and the next batch takes them first. Only a core reset
+empties the FIFO.
 
 ====  =================================================================================
 Code  Cause
@@ -344,7 +347,10 @@ the run bit set fetches the instruction at the start PC with its constant, and s
 the attribute FIFO holds a word that no IN in flight has claimed. While it waits it counts as idle:
 the stores can be accessed, and a cleared run bit sends it idle. A store write or a start PC write
 accepted during the wait discards the prefetched instruction and constant, which are fetched again
-before the batch may start. END with the run bit set moves on to the next batch at once under the
+before the batch may start. After such a write served in cycle c the batch starts at edge c+6 at the
+earliest, so writes served six or fewer cycles apart hold it off. A store read takes the store ports
+for one cycle and repeats only the fetch step that it blocked, and the batch does not start in the
+cycle of a store access. END with the run bit set moves on to the next batch at once under the
 same rule; after the last slot of END has issued, the first slot of the next batch issues in the next
 cycle when the FIFO already holds its word. The status keeps a count of completed batches.
 
