@@ -149,9 +149,9 @@ include flow/backend.mk
 # routed database and its GDS, and every check on them. The derivative vshader_l2 goes through
 # detailed routing with its bench in l2-ci, which shares no build folder with these, so .ci/run runs
 # the two side by side.
-.PHONY: ci-releases
-ci: ci-releases l2-ci
-ci-releases: tools bench unit ring-bench reset-paths gds flow-check check-floorplan early equiv clock-report \
+.PHONY: ci-vshader
+ci: ci-vshader l2-ci
+ci-vshader: tools bench unit ring-bench reset-paths gds flow-check check-floorplan early equiv clock-report \
     scan-flush reset-check net-report handoff-check
 
 # SIGN-OFF
