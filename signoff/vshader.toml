@@ -97,7 +97,8 @@ reason = "the crossing reset, decided on ring_clk from both resets, clears the c
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken through synchronizers on the clock of every domain it reaches"
+gated_by = ["u_core_reset.released", "u_ring_edge_reset.released"]
+reason = "asynchronous reset pins, each taken through synchronizers on the clock of every domain it reaches; the synchronizers that assert at a clock edge ignore their pulse catcher while their own output holds the domain in reset"
 
 [[crossing]]
 scheme = "other"

@@ -53,12 +53,13 @@ plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
 # The derivative's directed cases: read-to-write distances on the register-file SRAMs, swizzles that
 # read the destination, the dot product across its passes, branches after a compare of vertex 15,
 # streams by pass, the drain window, fetch and read counts, START_PC between batches, the timing of
-# a starved IN or OUT that a branch chooses, and ring requests during a core reset, with both resets
-# or the core reset alone and the core clock stopped or running, none of which may be performed.
+# a starved IN or OUT that a branch chooses, ring requests during a core reset, with both resets or
+# the core reset alone and the core clock stopped or running, none of which may be performed, the
+# order of responses behind a store read, and the batch start under store reads in the wait.
 [[extra_bench]]
 top = "vs_l2_tb"
 files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/l2/src/tb/vs_enable_pkg.sv", "build/l2/src/tb/vs_env_pkg.sv", "tb/l2/vs_l2_pkg.sv", "tb/l2/vs_l2_probes.sv", "tb/l2/vs_l2_tb.sv", "build/l2/src/tb/vs_enable_probes.sv"]
-plusargs = ["+test=distance", "+test=swizzle", "+test=dot", "+test=branch", "+test=starve", "+test=streams", "+test=drain", "+test=fetch", "+test=reads", "+test=startpc", "+test=branchstream", "+test=loopreset", "+test=lookahead", "+test=jointreset", "+test=corereset", "+test=dot +enables", "+test=streams +enables", "+test=workload", "+test=random +seed=3"]
+plusargs = ["+test=distance", "+test=swizzle", "+test=dot", "+test=branch", "+test=starve", "+test=streams", "+test=drain", "+test=fetch", "+test=reads", "+test=startpc", "+test=branchstream", "+test=loopreset", "+test=lookahead", "+test=jointreset", "+test=corereset", "+test=order", "+test=waitreads", "+test=dot +enables", "+test=streams +enables", "+test=workload", "+test=random +seed=3"]
 
 # SCAN
 [[inserted]]
@@ -75,8 +76,8 @@ reason = "Gray-coded pointers of the request and response FIFOs between ring_clk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.released"]
-reason = "the core's synchronized reset, followed on the ring side so that the node refuses requests during a core reset whether or not the core clock runs (doc/interface.rst, Ring requests during a core reset)"
+from = ["u_core_port_reset.released"]
+reason = "the core reset asserted at once, followed on the ring side so that the node refuses requests during a core reset whether or not the core clock runs (doc/interface.rst, Ring requests during a core reset)"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,9 +91,16 @@ reason = "marks on the request FIFO's entries, cleared with the entry's word bef
 
 [[crossing]]
 scheme = "reset"
+from = ["u_ring.crossing_request_n"]
+modes = ["func"]
+reason = "the crossing reset, decided on ring_clk from both resets, clears the core half at once and is released there through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through two-flop synchronizers on the clock of every domain it reaches"
+gated_by = ["u_core_reset.released", "u_ring_edge_reset.released"]
+reason = "asynchronous reset pins, each taken through synchronizers on the clock of every domain it reaches; the synchronizers that assert at a clock edge ignore their pulse catcher while their own output holds the domain in reset"
 
 [[crossing]]
 scheme = "other"
