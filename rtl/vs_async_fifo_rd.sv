@@ -54,6 +54,7 @@ module vs_async_fifo_rd #(
   assign data = storage[index];
 
   // CHECKS
-  advance_when_empty : assert property (@(posedge clk) disable iff (!rst_n) !(advance && count == 4'd0));
+  // Off until the crossing reset is known high, since it comes from registers without reset.
+  advance_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(advance && count == 4'd0));
 
 endmodule

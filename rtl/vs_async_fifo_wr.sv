@@ -71,6 +71,7 @@ module vs_async_fifo_wr #(
   end
 
   // CHECKS
-  push_when_full : assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
+  // Off until the crossing reset is known high, since it comes from registers without reset.
+  push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
 
 endmodule

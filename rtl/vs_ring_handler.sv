@@ -179,6 +179,7 @@ module vs_ring_handler #(
   end
 
   // CHECKS
-  read_without_room : assert property (@(posedge clk) disable iff (!crossing_rst_n) !(response_push && response_used == 4'd8));
+  // Off until the crossing reset is known high, since it comes from registers without reset.
+  read_without_room : assert property (@(posedge clk) disable iff (crossing_rst_n !== 1'b1) !(response_push && response_used == 4'd8));
 
 endmodule

@@ -4,6 +4,7 @@ module vs_ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,       // asserted at once, released at a ring_clk edge
+  input  logic        test_mode,
   input  logic        core_down,        // the core is in reset, as the ring side sees it
   input  logic        ring_in_valid,
   input  logic [63:0] ring_in_data,
@@ -45,11 +46,12 @@ module vs_ring_node #(
   // REQUEST PUSH
   // The push waits one edge for a sample of the ring reset taken at the edge of the flit, so that
   // a reset falling just before that edge drops the request and the FIFO's pointer and clock gates
-  // see only signals that change at ring_clk edges. The sample settles in that cycle.
+  // see only signals that change at ring_clk edges. The sample settles in that cycle. In test mode
+  // the reset comes from the pin, which must not reach a data input while shifting.
   always_ff @(posedge ring_clk) begin
     taken <= ours & ~refuse;
     taken_data <= {ring_in_data[62], ring_in_data[55:48], ring_in_data[45:0]};
-    live_sample <= ring_rst_n;
+    live_sample <= ring_rst_n | test_mode;
   end
 
   assign request_push = taken & live_sample;
