@@ -117,7 +117,11 @@ if {[file exists $drc_report]} {
 verdict router-drc [expr {$markers == 0}] [expr {$markers < 0 ? "no router report" : "$markers markers"}]
 
 # TIMING ON EXTRACTED WIRES
+# The ports' delays follow the mean clock arrival when the constraints are read, so they are read
+# again on the extracted wires, as the hand-off views and sign-off read them.
 extract_as_signoff $build_dir/check_flow.spef {slow slow fast fast}
+read_constraints
+set_propagated_clock [all_clocks]
 # check_setup warns with counts and prints nothing when the constraints have no gap.
 with_output_to_variable gaps { check_setup -unconstrained_endpoints -no_clock -loops }
 set gaps [string trim [join [lsearch -all -inline -not [split $gaps \n] {\[INFO*}] \n]]
