@@ -12,7 +12,7 @@ package vs_enable_pkg;
   localparam int GATES = 129;
   localparam int SRAMS = 12;
 
-  // The groups of the table of release 1.1 (specification, "Gates at idle from release 1.1")
+  // The groups of the gate table (specification, "Clock gates and SRAM enables")
   localparam int PIPELINE_GATES = 55;
   localparam int DATAPATH_GATES = 33;
   localparam int FETCH_GATES = 6;        // the sequencer and fetch group less the batch and
