@@ -233,7 +233,7 @@ margin where a metal-only change would land, and the timing margins.
 Review of release 1.1
 ---------------------
 
-The ECO of release 1.1 (specification, "Gates at idle from release 1.1") was reviewed by a reader
+The ECO of release 1.1 (specification, "Clock gates and SRAM enables") was reviewed by a reader
 who had no part in it, with the specification, the RTL patch, the ECO scripts and the locked bench.
 The review ran the 1.0 and patched RTL side by side on every locked test and on directed cases of its
 own, compared every output on every cycle, and checked the table with a second checker bound to the
@@ -333,7 +333,7 @@ not give, and no gate opened or closed against the table. These were found:
 Review of release 1.2
 ---------------------
 
-Release 1.2 (specification, "Restart after an error from release 1.2") was reviewed by a reader who
+Release 1.2 (specification, "Restart after an error") was reviewed by a reader who
 had no part in it, with the specification, eco/restart/rtl.patch and the patched copy. We ran the 1.1
 and 1.2 copies side by side on directed cases (tests/cases/restart_review/) that place a CTRL write,
 a store access, a stall, a core reset or a ring reset at every edge around an error: mid-batch, at END
@@ -599,10 +599,9 @@ Release 2.0 was built again from a clean clone on a machine slower than the one 
 Release 1.3
 -----------
 
-Before the ECO stage was written, the specification section "Ring requests during a core reset
-from release 1.3", the derivative's "Ring node and the core reset" and the interface were read by a
-reader who had no part in the change, working reset edges against requests in flight with both clocks stopped and
-running, test mode and scan shift.
+Before the ECO stage was written, the specification's sections on the ring node of 1.3 and of the
+derivative and the interface were read by a reader who had no part in the change, working reset
+edges against requests in flight with both clocks stopped and running, test mode and scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -621,13 +620,21 @@ running, test mode and scan shift.
        which feed registers on the crossing reset, change inside their setup window. The response
        pointer can take a partial update, and the read can be answered twice or never. The same
        holds for ``ring_rst_n`` falling just before a ``ring_clk`` edge with a request on
-       ``ring_in``. Every release since 1.0 has this reset-domain crossing.
+       ``ring_in``. Every release up to 1.3 and 2.0 has this reset-domain crossing.
      - serious
-     - None in 1.3. The fix takes the handler's and the node's decisions from copies of the resets
-       that change only at their clock edges, which changes both ring units beyond the derivative's
-       node, and needs its own review.
-     - none: the simulator does not model a register caught in its setup window
-     - open in every release
+     - The core and the ring node's crossing logic take resets that change only at their clock's
+       edges (``vs_reset_clocked``), and only ``attr_ready``, ``vary_valid``, the node's register
+       stage and the ring side's view of the core reset take the reset asserted at once. The node
+       pushes a request one edge after taking it, if a sample of the ring reset shows it released,
+       and releases a response one edge after passing it on (specification, "Resets and modes" and
+       "Ring node").
+     - the reset-path check (``make reset-paths``, ``l2-reset-paths``): 371 findings on the 1.3
+       netlist, 339 from the core reset through the handler's decisions into the stores' enables and
+       addresses, the response FIFO and the crossing pointers, 24 from the ring reset through the
+       node's push, and 8 through the OR of both pins into the crossing synchronizers' clears; none
+       on 1.4. The ring bench's cases and the unit ring test cover the new timing. Simulation
+       without delays cannot show the fault itself.
+     - fixed in 1.4 and 2.1
    * - J2
      - ``rst_n`` falls 1 ns before a ``ring_clk`` edge, and the core's synchronized reset reaches the
        view 2.5 ns later, so the view starts at the fourth edge and a request at the third is pushed
@@ -686,3 +693,62 @@ running, test mode and scan shift.
        rule for 1.0 to 1.2.
      - the scan flush of 1.3 through all seventeen chains, the ring chain at 552 flops
      - fixed
+
+Releases 1.4 and 2.1
+--------------------
+
+The faults below were found in releases 1.3 and 2.0, and each failing case was run on them. The
+fixes are new RTL, so 1.4 and 2.1 are new runs of the flow from the sources. J1 above is fixed in the
+same releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - A write queued behind a store read of 0x0005: the write is answered at once when it is
+       served, the read two cycles later when its data arrive, so the write's response (tag 92,
+       ring edge +15) leaves before the read's (tag 91, +16), against the interface's request order.
+     - serious
+     - A request that is answered at once is served only when every store read before it has been
+       answered (``reads_waiting`` in the ring handler).
+     - ``order`` in the ring bench (tb/ringreset) and in tb/l2: fails on 1.3 and 2.0, passes on 1.4
+       and 2.1
+     - fixed
+   * - K2
+     - Store reads in every ring slot, or every second slot, during the wait for the first attribute
+       word: each access restarts the fetch, and the first varying word comes 2,166 cycles after the
+       CTRL write instead of 32.
+     - serious
+     - A store read in the wait repeats only the fetch step that it blocked, and only a store or
+       START_PC write fetches again (specification, "Run control").
+     - ``waitreads``: the start within three cycles of the start without reads; fails on 1.3 and 2.0,
+       passes on 1.4 and 2.1
+     - fixed
+   * - K3
+     - Each half of the crossing takes its clear from the OR of the two raw pins through its own
+       synchronizer, so a runt overlap of both resets can clear one half and not the other, and the
+       pointers then disagree.
+     - serious
+     - One ``ring_clk`` register (``u_ring.crossing_request_n``) decides that both resets are
+       asserted and clears the ring half directly and the core half through a synchronizer, so every
+       pulse clears both halves or neither (interface, "Both resets together").
+     - the reset-path check (its kind D findings); the joint resets of the main bench's ``resets``
+       run, of the unit ring test and of ``jointreset``
+     - fixed
+   * - K4
+     - The derivative's flow check read the router's report of the route before the hold repair,
+       so markers left by the second route would pass.
+     - minor
+     - flow/l2/hold.tcl deletes the first route's 11_route_drc.rpt and writes the markers of its own
+       route there, so the flow check reads the route that is handed off.
+     - ``make l2-ci`` and ``l2-checks`` (``flow-check``); a check run on a copy of the report with one
+       marker added (the 2.1 run record)
+     - fixed
+

@@ -204,7 +204,8 @@ Test
 
 Scan has seventeen chains: ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` (572 flops each in
 release 1.0, and 573 in five chains of release 1.1) and ``scan_in[16]`` to ``scan_out[16]`` on
-``ring_clk`` (542, and 552 from release 1.3). ``scan_en`` high shifts, opens
+``ring_clk`` (542, and 552 in release 1.3); release 1.4 stitches its chains anew. ``scan_en`` high
+shifts, opens
 every clock gate and holds every SRAM enable off. ``scan_out`` is low while ``scan_en`` is low.
 ``test_mode`` high takes both resets straight from their pins. The chain order is written by the flow
 to build/flow/scan_chains.txt.
@@ -213,16 +214,17 @@ Release 1.1
 -----------
 
 Release 1.1 is a functional ECO on the routed database of release 1.0 that closes the clock gates
-while the shader is idle (specification, "Gates at idle from release 1.1"). It keeps the outline, the
+while the shader is idle (specification, "Clock gates and SRAM enables"). It keeps the outline, the
 pins and their order, the place of every cell it does not remove and the clock tree, as sign-off's
 ``frozen`` check confirms against the 1.0 DEF, so the chip takes it in place of 1.0 without a change
 to its floorplan, grid or pin plan. The ECO added 354 cells (the counter, 30 gates of the new enables,
 40 spare gates with their four tie cells, and buffers of the repair), removed 8, resized or moved none,
 and rerouted 734 nets.
 
-``make eco-checks`` writes the hand-off views of 1.1 into build/eco/handoff/, in the same form as
-1.0's, and checks them alone as for 1.0. The stall run and the net report are rebuilt on the ECO's
-netlist there too.
+At tag v1.3, ``make eco-checks`` writes the hand-off views of 1.1 into build/eco/handoff/, in the
+same form as 1.0's, and checks them alone as for 1.0. The stall run and the net report are rebuilt
+on the ECO's netlist there too. Release 1.0 leaves 56 gates open on every idle edge, and after a
+batch that ends on an arithmetic instruction about 26 datapath gates too.
 
 Four groups of ten spare gates (two NAND2, two NOR2, two inverters, AOI21, OAI21, MUX2 and a buffer),
 with their inputs tied low by a tie cell of their own, sit beside the sequencer's control gate, the
@@ -238,15 +240,15 @@ Release 1.2
 -----------
 
 Release 1.2 is a metal-only ECO on the routed database of release 1.1 that keeps the sequencer in
-HALT until the failed batch has drained (specification, "Restart after an error from release 1.2").
+HALT until the failed batch has drained (specification, "Restart after an error").
 Six of the sequencer's spare gates of 1.1 take the new logic, and only wires change: sign-off's
 ``frozen`` check confirms against the 1.1 DEF that every cell, fill cell and clock-tree cell stands as
 it was, with the ports, pins, pin order and outline, so the chip takes 1.2 in place of 1.1 with new
 masks for the routing layers alone. The cells added, removed, resized and moved are 0, and the nets
 rerouted are given in runs/13-restart-eco.rst.
 
-``make restart-checks`` writes the hand-off views of 1.2 into build/restart/handoff/, and the stall
-run and the net report are rebuilt on its netlist there too.
+At tag v1.3, ``make restart-checks`` writes the hand-off views of 1.2 into build/restart/handoff/,
+and the stall run and the net report are rebuilt on its netlist there too.
 
 With 1.2 the host rule after an error goes. The host may set the run bit at any time after it has
 seen the error. The sequencer leaves HALT once the pipe has drained, 17 core cycles after the error
@@ -265,7 +267,7 @@ Release 1.3
 -----------
 
 Release 1.3 is a functional ECO on the routed database of release 1.2 that gives ``vshader`` the
-ring node of ``vshader_l2`` (specification, "Ring requests during a core reset from release 1.3").
+ring node of ``vshader_l2`` (interface, "Ring requests during a core reset").
 The node follows the core reset on ``ring_clk``, refuses requests while it sees the core in reset,
 and marks those waiting in the request FIFO, which the core answers with an error and does not
 perform. It keeps the outline, the pins and their order, the place of every cell of 1.2 and the
@@ -279,9 +281,36 @@ The core clock's figures are those of 1.2 within a picosecond (``make clock-repo
 arrival 2.213 ns, insertion 2.331 ns, skew 0.479 ns against 0.478), so the neighbours keep their
 balance. The ``ring_clk`` chain
 grows from 542 to 552 flops, the ten new flops standing in it with the view's first stage directly
-ahead of its second. ``make ringreset-checks`` writes the hand-off views of 1.3 into
+ahead of its second. At tag v1.3, ``make ringreset-checks`` writes the hand-off views of 1.3 into
 build/ringreset/handoff/, in the same form as 1.2's, with the stall run and the net report, and
 checks them alone.
+
+Releases 1.4 and 2.1
+--------------------
+
+Release 1.4 of ``vshader`` and release 2.1 of ``vshader_l2`` are new runs of their flows from the
+sources, not ECOs. The floorplan, pin and grid scripts are those of 1.0 and 2.0, but the cells and
+the clock tree are placed anew, so the chip takes every view again and balances the neighbours to
+the clock arrival of the new hand-off. Their run records give the figures. They carry no spare
+gates, because those of 1.1 to 1.3 came from the ECO stage of 1.1. At the ports they differ
+from the releases before them as follows (design review K1 to K3 and J1):
+
+- A request behind a store read is answered after the read. In 1.0 to 1.3 and 2.0 a request served
+  right behind a store read can be answered one ``ring_clk`` edge before it.
+- In 1.0 to 1.3 and 2.0 every store access during the wait for the first attribute word, reads
+  included, makes the sequencer fetch the first instruction again, so reads in every ring slot can
+  hold the batch off (2,166 cycles instead of 32 in the ring bench).
+- The core and the ring crossing take their resets at clock edges, so a reset may be asserted at any
+  moment. The core goes on for up to two ``clk`` edges after ``rst_n`` falls, and a request that it
+  serves then is performed and answered normally. In 1.0 to 1.3 and 2.0 a reset asserted within a
+  setup window of an edge that serves or takes a ring request can leave that request's answer or
+  the crossing's pointers undefined.
+- The crossing clears in both halves or in neither, by the rule of the interface's "Both resets
+  together". In 1.0 to 1.3 and 2.0 each half takes the OR of the two pins, so a short overlap of the
+  two resets can clear one half alone.
+- A request gives its FIFO entry back one ``ring_clk`` cycle later than before, at the fourth or
+  fifth edge after the node takes it, which still lets requests come in every ring slot without
+  filling the request FIFO.
 
 Ring requests and a core reset
 ------------------------------
@@ -292,17 +321,10 @@ core leaves reset is served normally, and with the core clock stopped through th
 that waits or arrives is (doc/design_review.rst, G1). So a host of these releases must have every
 request to the node answered before it asserts ``rst_n``, and must send the node no request from then
 until the core has left reset, which is the second ``clk`` edge after ``rst_n`` rises, with ``clk``
-running. Release 1.3 and ``vshader_l2`` refuse such requests on the ring side, whether or not the
-core clock runs (doc/interface.rst, "Ring requests during a core reset"), and need only that
-``rst_n`` stays low for at least four ``ring_clk`` cycles with ``ring_clk`` running. The host rule
-does not apply to them. In every release the ring carries no defined transfer in ``test_mode``.
-
-A core reset asserted within a setup window of a ``clk`` edge at which the core serves a request, or
-a ring reset asserted so near a ``ring_clk`` edge that takes a request, can leave the crossing's
-pointers or the answer to that request undefined in every release (doc/design_review.rst, J1). A
-host that asserts ``rst_n`` with no request outstanding, and ``ring_rst_n`` with the ring idle,
-avoids it.
-
+running. From release 1.3, and in ``vshader_l2``, the node refuses such requests on the ring side,
+whether or not the core clock runs (interface, "Ring requests during a core reset"), and needs only
+that ``rst_n`` stays low for at least four ``ring_clk`` cycles with ``ring_clk`` running. The host
+rule does not apply to them. In every release the ring carries no defined transfer in ``test_mode``.
 
 Derivative vshader_l2
 ---------------------
@@ -311,8 +333,8 @@ Derivative vshader_l2
 chip takes it in place of ``vshader`` when half the vertex rate is enough, and the program, the ring
 map, the stream protocol and every port stay as they are. A batch takes 32 core cycles for each
 instruction, so with the streams open the block runs 0.5 vertex instructions per cycle, and vertex
-fetch and primitive assembly see a word every second cycle at most in steady flow. It carries the
-function of release 1.2.
+fetch and primitive assembly see a word every second cycle at most in steady flow. Release 2.0
+carries the function of ``vshader`` 1.2 with the ring node of 1.3, and release 2.1 that of 1.4.
 
 It is a flat hard macro of 2334.72 x 1803.06 um (4.210 mm²), with the core 2314.56 x 1780.38 um, 10
 um inside the die on each side. The layers, the supply straps' width and pitch, and the clock and
@@ -349,7 +371,7 @@ from that of ``vshader`` 1.2 (2.21 ns), so a chip that swaps one for the other b
 neighbours again.
 
 Scan has the seventeen chains of ``vshader``, 447 or 448 flops on each ``clk`` chain and 552 on the
-``ring_clk`` chain (ten more than before the fix of G1). ``make l2-checks`` writes the hand-off views
+``ring_clk`` chain in release 2.0 (ten more than before the fix of G1). ``make l2-checks`` writes the hand-off views
 into build/l2/handoff/ under the name ``vshader_l2`` (LEF, Liberty and SPEF for each corner, netlist,
 GDS, the two constraint files, the net report and the stall run) and checks them alone, as for
 ``vshader``.

@@ -77,14 +77,14 @@ whose node field is ``NODE_ID`` (1) is consumed: it leaves an empty slot, which 
 one is waiting. Every other flit passes unchanged, one cycle later. Responses name our node, return
 the request's tag and address, and carry the read data of a successful read or else zero.
 
-A request is accepted when it enters the request FIFO, and from release 1.3 only if it enters
-unmarked (see "Ring requests during a core reset"). Every request to the node is answered exactly
-once, unless both resets empty the crossing while it waits (see "Both resets together"). Responses
-leave in the order of their requests, except refusals in the request's own slot, which are answered
-at once with an error. A request is refused so when it finds the request FIFO full and, from release
-1.3, when the node sees the core in reset. With the request and response FIFOs eight entries deep, requests
-at one per ``ring_clk`` cycle never fill them while the core is running its clock, because a request
-returns its entry within about five ``ring_clk`` cycles (the pointer crossing, the access and the
+A request is accepted when it enters the request FIFO unmarked (see "Ring requests during a core
+reset"). Every request to the node is answered exactly once, unless both resets empty the crossing
+while it waits (see "Both resets together"). Responses leave in the order of their requests, except
+refusals in the request's own slot, which are answered at once with an error. A request is refused so
+when it finds the request FIFO full or when the node sees the core in reset. With the request and
+response FIFOs eight entries deep, requests at one per ``ring_clk`` cycle never fill them while the
+core is running its clock, because a request gives its entry back at the fourth or fifth ``ring_clk``
+edge after the node takes it (the push at the next edge, the pointer crossing, the access and the
 return crossing).
 
 Outside the reset rules below, either clock may stop low and restart at its rated period, and the
@@ -115,8 +115,8 @@ response and changes nothing.
 Writing CTRL with the run bit set clears the error code and error PC and starts the shader when it is
 idle. Clearing the run bit lets the current batch finish, after which the shader goes idle. START_PC
 takes effect at the next batch start. An error clears the run bit, and a CTRL write served in the cycle
-that reports the error loses to it. From release 1.2 a run bit set after the error starts the next
-batch once the failed batch has drained (specification, "Restart after an error from release 1.2").
+that reports the error loses to it. A run bit set after the error starts the next batch once the
+failed batch has drained (specification, "Restart after an error").
 
 Store access and the shader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,58 +133,66 @@ time; the core performs a write in the same cycle in which it sends its response
 Resets
 ------
 
-Each reset is asserted asynchronously and released at the second rising edge of its own clock after
-its pin rises. The ring node takes its first flit at the third ``ring_clk`` edge. ``attr_ready`` rises
-at the third ``clk`` edge, so the first attribute word moves at the fourth. The stores' contents and
-the registers of the register file survive every reset.
+Each reset pin is synchronized on its own clock, and each domain leaves reset at the second rising
+edge of its clock after its pin rises. The core takes its reset at the second ``clk`` edge after
+``rst_n`` falls, or at the third when the synchronizer resolves late, and a pulse of any width, also
+one while ``clk`` is stopped, holds it in reset for at least one cycle once the clock runs.
+``attr_ready``, ``vary_valid`` and the ring node's register stage take their reset as soon as their
+pin falls. The ring node takes its first flit at the third ``ring_clk`` edge after ``ring_rst_n``
+rises. ``attr_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, so the first attribute
+word moves at the fourth. The stores' contents and the registers of the register file survive a
+reset asserted at any moment, with ``rst_n`` held low as "Ring requests during a core reset" asks.
 
 Core reset alone (``rst_n``)
-    Both stream FIFOs are emptied, the sequencer stops, CTRL, START_PC, STATUS and BATCHES clear, and
-    ``attr_ready`` and ``vary_valid`` stay low until the core leaves reset. The ring node goes on
-    running: a request waiting for the core, or arriving during the reset, is answered with an error,
-    and responses already queued leave as normal. A write answered with an error did not happen.
-    In releases 1.0 to 1.2 the core makes this decision when it serves a request, so it holds only
-    for the requests that the core serves while its clock runs in reset. A request still in the
-    crossing when the core leaves reset is served normally, and the integration notes give the host
-    rule that avoids it. From release 1.3, and in ``vshader_l2``, the node decides on the ring side
-    (below).
+    ``attr_ready`` and ``vary_valid`` fall at once, so no stream word moves until the core leaves
+    reset. The core goes on for up to two ``clk`` edges, and a ring request that it serves in those
+    edges is performed and answered normally. From its reset on, both stream FIFOs are emptied, the
+    sequencer stops, CTRL, START_PC, STATUS and BATCHES clear, and the core answers every request
+    that it serves with an error and performs nothing. The ring node goes on running: a request
+    waiting for the core, or arriving during the reset, is answered with an error (below), and
+    responses already queued leave as normal. A write answered with an error did not happen.
 
 Ring reset alone (``ring_rst_n``)
-    The node's register stage clears and ``ring_out_valid`` stays low. Flits arriving during the reset
-    are dropped, so the ring must carry no valid flit until the third ``ring_clk`` edge after
-    ``ring_rst_n`` rises. The shader goes on running. Requests accepted before the reset are still
-    answered, after it.
+    The node's register stage clears at once and ``ring_out_valid`` stays low. A flit that the node
+    takes at an edge before which ``ring_rst_n`` fell is dropped, so the ring must carry no valid flit
+    until the third ``ring_clk`` edge after ``ring_rst_n`` rises. A request taken before the fall is
+    answered after the reset, and so is a response that the reset clears from the register stage
+    before the stage has passed it on. The shader goes on running.
 
 Both resets together
-    The request and response FIFOs of the crossing are emptied too. They clear only when both resets
-    are low at once, so neither domain alone can move a crossing pointer under the other. Requests
-    waiting in the request FIFO and responses waiting in the response FIFO at that moment are
-    dropped, and never answered or sent. This holds however the two resets overlap, a ring reset
-    during a longer core reset included.
+    The request and response FIFOs of the crossing are emptied too. The crossing clears for certain
+    when both pins are low together for four ``ring_clk`` cycles with ``ring_clk`` running, never
+    when one pin rises more than three ``ring_clk`` cycles before the other falls, and otherwise in
+    both halves or in neither. It clears only while ``ring_clk`` runs. Requests waiting in the
+    request FIFO and responses waiting in the response FIFO when it clears are dropped, and never
+    answered or sent. A write that the core performed before the clear stays performed, although its
+    response is dropped. When the crossing does not clear, each reset acts as it does alone.
 
-In ``test_mode`` the resets reach the logic straight from the pins, and the ring carries no defined
-transfer. The tester moves data only through the scan chains.
+In ``test_mode`` the resets reach the logic straight from their pins, the crossing clears while both
+pins are low, and the ring carries no defined transfer. The tester moves data only through the scan
+chains.
 
 Ring requests during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.3 of ``vshader``, and in ``vshader_l2``, the node follows the core reset through a
-two-flop synchronizer on ``ring_clk`` that samples the core's own synchronized reset. The view starts
-at the third ``ring_clk`` edge after ``rst_n`` falls, or at the fourth when the first edge comes
-before the reset has reached the synchronizer, which the constraints allow to take up to one ``clk``
-period (7.5 ns) after the fall. A request
-that the node takes before the view starts may enter the crossing, where it is marked. The view ends
-at the second ``ring_clk`` edge after the core leaves reset, or at the third on the same condition,
-and the node takes a request normally from the edge after. So a request at the one edge at each end
-that can fall either way is refused, or marked, or served normally. Without wire delays, as in
-simulation, the view starts exactly at the third edge and ends exactly at the second. With the core clock stopped the core leaves reset only once the
-clock runs again, so the view lasts until then. A ring reset does not clear the view, so ``ring_clk``
-must run through a ring reset for the node to follow the core. In ``test_mode`` the node follows no
-core reset.
+The node follows the core reset through a two-flop synchronizer on ``ring_clk`` that samples the
+core reset asserted at once. This view starts at the third ``ring_clk`` edge after ``rst_n`` falls,
+or at the fourth when the first edge comes before the reset has reached the synchronizer, which the
+constraints allow to take up to one ``clk`` period (7.5 ns) after the fall. A request that the node
+takes before the view starts may enter the crossing, where it is marked. The view ends at the second
+``ring_clk`` edge after the core leaves reset, or at the third on the same condition, and the node
+takes a request normally from the edge after. So a request at the one edge at each end that can fall
+either way is refused, or marked, or served normally. Without wire delays, as in simulation, the view
+starts exactly at the third edge and ends exactly at the second. With the core clock stopped the core
+leaves reset only once the clock runs again, so the view lasts until then. A ring reset does not
+clear the view, so ``ring_clk`` must run through a ring reset for the node to follow the core. In
+``test_mode`` the node follows no core reset.
 
 ==============================================  ================================================
 Request                                         Outcome
 ==============================================  ================================================
+Served by the core before it takes its reset    performed and answered normally
+Served by the core during its reset             answered with an error and not performed
 Arrives while the view holds                    refused at once in its own slot with an error,
                                                 as one that finds the request FIFO full; it
                                                 never enters the crossing
@@ -196,14 +204,16 @@ Response already in the response FIFO           leaves as normal
 Accepted after the view ends                    served normally
 ==============================================  ================================================
 
-So no request that waits for the core or arrives during a core reset is performed, whether or not
-the core clock runs. A marked request is answered while the core clock runs in reset, and otherwise
-once the clock runs again, because only the core can take a request out of the crossing. Responses
-still leave in the order of their requests, except refusals, which are sent at once. The node sees a
-core reset only while ``ring_clk`` runs, so ``rst_n`` must stay low for at least four ``ring_clk``
-cycles with ``ring_clk`` running. A shorter pulse, or one with ``ring_clk`` stopped, can set the marks
-after the core has left reset, while it reads them, and the outcome of the requests waiting then and
-the state of the crossing are undefined.
+So no request that the core serves from its reset on, or that waits or arrives while the view holds,
+is performed, whether or not the core clock runs. A marked request is answered while the core clock
+runs in reset, and otherwise once the clock runs again, because only the core can take a request out
+of the crossing. Responses still leave in the order of their requests, except refusals, which are
+sent at once. The node sees a core reset only while ``ring_clk`` runs, so ``rst_n`` must stay low for
+at least four ``ring_clk`` cycles with ``ring_clk`` running. A shorter pulse, or one with
+``ring_clk`` stopped, can set the marks after the core has left reset, while it reads them, and can
+clear the crossing under "Both resets together", which follows the same view, while the core serves
+a request. The outcome of the requests waiting then, and of a store write served at that moment, is
+undefined. Both halves of the crossing still clear together or not at all.
 
 Where requests meet
 -------------------
@@ -220,13 +230,13 @@ Varying FIFO push and pop in one cycle        both happen; a full FIFO stalls th
                                               stream
 Requests faster than the core serves them     queued in the request FIFO; one that finds it
                                               full is refused at once with an error
+Request behind a store read                   served once the read has been answered, so the
+                                              responses leave in request order
 Write to CTRL and END in one cycle            the write wins; END reads the run bit after it
 Write to CTRL and an error in one cycle       the error wins: the run bit is cleared and the code
                                               and PC are kept
 Write of START_PC while a batch runs          used at the next batch start
-CTRL write setting the run bit during HALT    kept; from 1.2 the next batch starts after the
-                                              drain (1.0 and 1.1: see doc/design_review.rst, E1
-                                              and E2)
+CTRL write setting the run bit during HALT    kept; the next batch starts after the drain
 Store access or START_PC write during HALT    accepted, as while idle; the next batch runs the
                                               new contents
 ============================================  ==================================================
@@ -235,7 +245,7 @@ Derivative vshader_l2
 ---------------------
 
 ``vshader_l2`` has the ports, clocks, budgets, resets, stream protocol, ring flits, address map and
-meeting rules of ``vshader`` release 1.2, as given above. Only these differ:
+meeting rules of ``vshader``, as given above. Only these differ:
 
 ===================================  ===============================================================
 Item                                 vshader_l2
@@ -246,8 +256,6 @@ Rate                                 32 core cycles for each instruction of a ba
                                      gives at most one word every two cycles in steady flow
 Pin positions                        the same edges and layers, at positions along each edge that
                                      the integration notes give
-Ring requests during a core reset    refused on the ring side, whether or not the core clock runs,
-                                     as in ``vshader`` from release 1.3
 ===================================  ===============================================================
 
 The order of the stream words, the outcome of every request and the values written are those of

@@ -44,10 +44,14 @@ Write-back         ``vs_writeback``              result select, write mask, acti
 Stream FIFOs       ``vs_attr_fifo``,             8 x 128-bit each, valid/ready on the stream side
                    ``vs_vary_fifo``
 Stall              ``vs_stall``                  one registered stall for the whole core
-Ring node          ``vs_ring_node``              ring register stage, request and response crossings
+Ring unit          ``vs_ring``,                  ring register stage, request and response crossings,
+                   ``vs_ring_node``,             request server (`Ring node`_)
+                   ``vs_ring_handler``
 Wrappers           ``vs_sram_*``,                SRAMs, clock gates and synchronizers
                    ``vs_clock_gate``,
-                   ``vs_sync``
+                   ``vs_sync``,
+                   ``vs_reset_sync``,
+                   ``vs_reset_clocked``
 =================  ============================  =====================================================
 
 Instruction set
@@ -354,12 +358,11 @@ cycle of a store access. END with the run bit set moves on to the next batch at 
 same rule; after the last slot of END has issued, the first slot of the next batch issues in the next
 cycle when the FIFO already holds its word. The status keeps a count of completed batches.
 
-Restart after an error from release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Restart after an error
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is a metal-only ECO on the routed 1.1 design that changes what the sequencer does after
-an error. Let edge E be the edge at which the sequencer finds the error and enters HALT. No slot
-issues from edge E on, and the status is written at edge E+1, which also clears the run bit.
+Let edge E be the edge at which the sequencer finds an error and enters HALT. No slot issues from
+edge E on, and the status is written at edge E+1, which also clears the run bit.
 
 - The sequencer stays in HALT while the pipe is busy, whatever the run bit, and goes to IDLE at the
   first advancing edge at which the pipe is no longer busy. After an error in the middle of a batch
@@ -375,15 +378,6 @@ issues from edge E on, and the status is written at edge E+1, which also clears 
   error also shows the error. After an error found in the wait, where STATUS already read idle, only
   the read served at E+1 reads busy. The stores can be read and written during HALT, as in the wait.
   CTRL reads back the written run bit at once, and a batch counts only when its END completes.
-
-In 1.0 and 1.1 HALT ends when the run bit reads clear, which is edge E+2. A run bit set 3 to 9 edges
-after the error then starts a batch while the failed batch's predicate writes are still in the pipe,
-and a run bit set by a write served at edge E+2 keeps the shader in HALT for good, because HALT never
-sees the run bit clear. A STATUS read served at edge E+1 of 1.0 and 1.1 reads idle with the code
-of the last error before, or none. In a run without an error every output of 1.2 equals that of 1.1 on every cycle, and
-the gate table of 1.1, the throughput, the one-cycle predicate-to-next-instruction latency and the
-14-cycle read-to-write bound are unchanged. The fix uses the busy signal of 1.1 and six of its
-spare gates, so no register or cell is added.
 
 Pipeline
 --------
@@ -439,136 +433,175 @@ idle, so a stall never blocks them.
 Resets and modes
 ----------------
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer
-on its own clock. In ``test_mode`` the resets come straight from their pins. The outcome of each reset
-alone, and what the ring crossing does through it, are given in the interface document.
+Each reset pin feeds two synchronizers on its own clock:
 
-In scan shift (``scan_en`` high) every clock gate is open and every SRAM enable is held off.
+- ``vs_reset_clocked`` asserts the reset at the second rising edge after the pin falls, or at the
+  third when its first stage resolves late, and releases it at the second edge after the pin rises.
+  A catcher flop cleared by the pin feeds two flops without reset, so a pulse of any width, also one
+  while the clock is stopped, holds the domain in reset for at least one cycle once the clock runs.
+- ``vs_reset_sync`` asserts the reset at once and releases it at the second edge after the pin rises.
 
-Ring requests during a core reset from release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+=================================  ============  ====================  ======================================
+Instance                           Clock         Synchronizer          Registers
+=================================  ============  ====================  ======================================
+``u_core_reset``                   ``clk``       ``vs_reset_clocked``  every core register: sequencer,
+                                                                       datapath, register-file control,
+                                                                       stream FIFOs, ring handler, CTRL,
+                                                                       START_PC, STATUS and BATCHES
+``u_core_port_reset``              ``clk``       ``vs_reset_sync``     ``attr_ready`` and ``vary_valid``;
+                                                                       sampled by the ring side's view of
+                                                                       the core reset
+``u_ring_reset``                   ``ring_clk``  ``vs_reset_sync``     the node's register stage
+                                                                       (``ring_out_valid``,
+                                                                       ``ring_out_data``, ``sent``);
+                                                                       sampled for each request push
+``u_ring_edge_reset``              ``ring_clk``  ``vs_reset_clocked``  the crossing register
+                                                                       ``u_ring.crossing_request_n``
+``u_ring.u_core_crossing_reset``   ``clk``       ``vs_reset_sync``     the core halves of both crossing
+                                                                       FIFOs and the handler's store reads
+                                                                       in flight
+=================================  ============  ====================  ======================================
 
-Releases 1.0 to 1.2 decide in the core, when it serves a request, whether the core reset took it, so
-a request that waits in the crossing until the core leaves reset is performed
-(doc/design_review.rst, G1). Release 1.3 gives ``vshader`` the ring node of ``vshader_l2``, as a
-functional ECO on the routed 1.2 design. Its outcome is the interface's "Ring requests during a core
-reset", and its logic is that of the derivative (section "Ring node and the core reset" below).
+The core reset in this document is ``u_core_reset``. It changes the core only at ``clk`` edges, and
+``attr_ready`` and ``vary_valid`` fall as soon as ``rst_n`` does, so no stream word moves in the up
+to two edges in between. No SRAM pin, FIFO pointer or clock-gate enable sees a reset between clock
+edges, so the stores' contents and the register file survive a reset asserted at any moment, and the
+reset-path check holds the synthesized netlist to this (verification notes). What each reset does at
+the ports is given in the interface document.
 
-The ECO adds this logic to the ``vs_ring`` unit.
+In ``test_mode`` every synchronizer passes its pin through a kit mux (``sg13g2_mux2_1``), so that the
+tester controls the resets. The mux keeps synthesis from building a consensus term through which the
+pin would reach the logic in functional mode. In scan shift (``scan_en`` high) every clock gate is
+open and every SRAM enable is held off.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 60
+Ring node
+---------
 
-   * - Logic
-     - Flops
-     - Function
-   * - ``u_ring.u_core_reset_view``
-     - 2
-     - two-flop synchronizer on ``ring_clk`` of the core's synchronized reset, input held high in
-       ``test_mode``, with no reset of its own
-   * - ``u_ring.request_void[7:0]``
-     - 8
-     - one mark for each request FIFO entry, on the ring-side crossing reset, all set while the view
-       shows the core in reset, one cleared by each push
-   * - node refusal and push
-     - 0
-     - a request to the node is refused in its slot when the request FIFO is full or the core is in
-       reset, and only a request that is not refused is pushed
-   * - mark select and ``live``
-     - 0
-     - the core reads the mark of the entry at the read pointer, and a marked request is answered
-       with an error and performs nothing, as one served in reset
+The ring unit (``vs_ring``) holds the node's register stage (``vs_ring_node``), the request and
+response FIFOs of the crossing, eight entries each with Gray-coded pointers, and the request server
+on the core side (``vs_ring_handler``).
 
-Every gate of 1.2 stays, and the new logic enters at five of its pins. The two loads of the request
-FIFO's inverted full flag take that flag ANDed with the view, two gates of the handler's accepted
-term take live in place of the core reset, and the gate of the CTRL write term that read the
-inverted core reset takes the inverse of live. The other data loads of the core reset keep it,
-among them the error bit of a store read answered during a reset. The gates of the marks and of the
-view's input are those of the synthesized netlist of the patched RTL. Live is built apart: the mark
-of the head entry is chosen by two four-way muxes and a two-way mux, and the core reset enters at a
-last AND gate, because in ``test_mode`` the reset pin's path through live to the stall register is
-timed in the shift mode, and the three-input gate of synthesis cost it about 0.4 ns. A script
-(scripts/ringreset_patch.py) checks by simulation that every endpoint that the five pins reach
-equals the new netlist, and the equivalence check then proves the routed netlist equal to the
-patched RTL.
+A request for the node that finds the request FIFO full, or the core in reset as the ring side sees
+it, is refused in its own slot. Any other is taken at a ``ring_clk`` edge and pushed at the next
+edge, and only if a sample of the ring reset taken at the edge of the flit showed it released. The
+FIFO counts as full with the request on its way. A response is loaded into the register stage at one
+edge, passed on at the next, and released from the response FIFO one edge after that, from a sample
+of the stage's ``sent`` flag. A ring reset that clears the stage before the response is passed on
+clears ``sent``, so the response is sent again after the reset. The FIFOs' pointers and clock gates
+thus see only signals that change at ``ring_clk`` edges.
 
-New gates take an existing net from the nearest leaf of its buffer tree, and a new flop takes its
-clock from the nearest leaf buffer of the ``ring_clk`` tree with room and ``scan_en`` from the flop
-that follows it in the chain. Repair may size and buffer only the nets that reach a new cell, with
-every cell of 1.2 locked.
+The handler serves the request at the head of the request FIFO and takes it out as it serves it. A
+store read is answered two cycles later, when its data arrive, from the tag and address held beside
+it, so that reads back to back keep up with one request per ``ring_clk`` cycle. Every other request
+is answered in the cycle in which it is served, so it is served only once every store read served
+before it has been answered (``reads_waiting``), and only with room in the response FIFO for it and
+every read in flight. Responses therefore leave in request order. A write takes effect at the edge
+that pushes its response. During the core reset, and for a marked request, the handler answers with
+an error and performs nothing.
 
-The reset synchronizers keep the test-mode bypass of 1.2, and the crossing check passes on its
-gates. The derivative's kit mux there answered a consensus term that only its own synthesis built.
-In the 1.3 copy it led the synthesis of the equivalence reference to another multiplier structure,
-which shared 18% of its internal functions with the routed 1.2 datapath, against 90% without it,
-and the equivalence check left 248 registers undecided.
+The ring side follows the core reset through a two-flop synchronizer on ``ring_clk``
+(``u_ring.u_core_reset_view``) that samples ``u_core_port_reset``, so it sees a core reset from two
+``ring_clk`` edges after ``rst_n`` falls until two edges after the core has left reset, however long
+the core clock stops. While it sees the reset, the node refuses requests and sets a mark on every
+entry of the request FIFO (``u_ring.request_void``), and a push clears its entry's mark. The core
+reads the mark of the head entry beside its word. The marks change only while the core is in reset,
+or for an entry that the core has not yet seen, so they cross to the core as the FIFO words do. The
+view has no reset, because cleared with the crossing it would show the core in reset for two more
+``ring_clk`` edges after both resets end. In ``test_mode`` its input is held high, so that the reset
+pin drives no synchronizer's data input while the chains shift.
 
-The ring node and the request FIFO stand at the north centre, below the ring pins. The new gates and
-flops start at the centre of the pins they connect and go into free sites there, and no cell of
-1.2 moves or goes. The ``clk`` tree is untouched, and the ``ring_clk`` tree only gains sinks on
-leaf buffers that had room under the library's fanout limit of eight. The ten flops join the ``ring_clk`` chain, which grows from
-542 to 552 flops. Each goes ahead of the nearest flop of that chain that does not follow a
-synchronizer's first stage, and the view's first stage is followed directly by its second. The
-routing is incremental. Both modes are timed and repaired on extracted wires, the shift mode because
-the reset pin reaches the ring logic through the bypass in ``test_mode``.
+One ``ring_clk`` register, ``u_ring.crossing_request_n``, is asserted at an edge at which both the
+ring reset as taken at ring edges (``u_ring_edge_reset``) and the view of the core reset are
+asserted. It clears the ring halves of both FIFOs and the marks directly, and the core halves through
+``u_ring.u_core_crossing_reset``, which releases at the second ``clk`` edge after the register does.
+Every pulse therefore clears both halves or neither, and neither reset alone moves a pointer that
+the other domain reads. In ``test_mode`` both halves take the OR of the two pins through a kit mux.
 
 Clock gates and SRAM enables
 ----------------------------
 
 The pipeline and FIFO registers sit behind 129 clock gates (``vs_clock_gate``), and the twelve
 SRAMs are enabled only for an access. Both are part of the function, and the testbench checks them.
-An edge at which the stall register is clear is an advancing edge. The core is idle from a core
-reset, or from the 16th edge after the last slot of a batch issued, until the run bit is set again.
+An edge at which the stall register is clear is an advancing edge. A stage gate opens at the
+advancing edge that moves a slot into its stage, and a slot moves one stage per advancing edge, so
+the next stage's gate opens at the next advancing edge.
 
-The gates fall into four groups. A stage gate opens at the advancing edge that moves a slot into its
-stage, and a slot moves one stage per advancing edge, so the next stage's gate opens at the next
-advancing edge. The datapath's valid bits come from the opcode in the operand registers, which take
-the current instruction at every advancing edge whether a slot is valid or not. They are not reset.
+A counter beside the write-back pipe, ``drain``, counts the advancing edges since the last slot
+issued and stops at 16, when every stage holds an empty slot. The pipe is busy while a slot issues
+or ``drain`` is below 16. A core reset clears the counter, so the pipe also counts as busy during a
+core reset and for the first 16 advancing edges after it. Those edges flush the datapath's valid
+bits, which have no reset. The operand registers take ``NOP`` as the opcode of an empty slot, so the
+datapath's valid bits follow a valid slot and not the opcode alone.
+
+The core is waiting while the sequencer has the run bit set but no batch running, and idle once the
+run bit is clear and the pipe is no longer busy. A wait can start with slots still in the pipe, after
+END with the run bit set or after an error, and the pipe then drains first. In the table below, edge
+S is the advancing edge at which a batch starts (the current instruction register takes its first
+instruction) and edge I is the issue edge of its first slot, one advancing edge later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 12 12 12 12 12
+   :widths: 22 14 14 12 10 14 14 6
 
    * - Gates
      - Running
+     - Waiting
      - Idle
      - Stalled edge
-     - Core reset
-     - First edge after reset
+     - Core reset, and 16 edges after it
+     - Opens again at
      - Count
-   * - Stall only: lane ``e5`` to ``e8`` control, datapath lane and result control, dot-tree control,
-       scalar unit, operand registers, register-file read addresses and capture, sequencer control,
+   * - Pipeline: lane ``e5`` to ``e8`` control, datapath lane and result control, dot-tree
+       control, scalar unit, operand registers, register-file read addresses and capture,
        write-back stages
-     - open
-     - open
+     - open while the pipe is busy
+     - closed once the pipe is no longer busy
+     - closed
      - closed
      - open
+     - edge I
+     - 55
+   * - Sequencer control
      - open
-     - 56
+     - open, since the slot counter times the fetch and the state watches the run bit and the
+       attribute credit
+     - closed, but open at the advancing edge that serves a CTRL write setting the run bit, and
+       while the run bit stays set
+     - closed
+     - open
+     - the edge that serves the CTRL write
+     - 1
    * - Datapath stages: lane ``e5`` to ``e9``, dot-tree adders and pair, held results 0 to 4,
        result register
-     - open for a slot in the stage
-     - as the opcode held in the operand registers gives
+     - open for a valid slot in the stage
+     - closed once the pipe is no longer busy
      - closed
-     - as idle
-     - as idle
+     - closed
+     - as the flush gives, closed by its end
+     - edge I+5 for a slot that needs the stage
      - 33
    * - Sequencer and fetch: batch, current instruction, broadcast constant, five prefetch capture
        groups
      - open for their step
+     - target fetch once, batch and current instruction only at edge S
      - closed, but a ring read of a store loads the fall-through capture registers
      - closed
      - closed
-     - closed
+     - edge S, or the fetch step
      - 8
    * - Free running: attribute and varying FIFO entries, ring request and response FIFO entries
      - open for each word written
      - as running
      - as running
-     - attribute and varying closed, ring as running
      - as running
+     - attribute and varying closed, ring as running
+     - a word written
      - 32
+
+Whenever the pipe is busy, every pipeline gate opens at an advancing edge and none at a stalled
+edge. The batch gate of the sequencer opens exactly when the current instruction gate does: at the
+last slot of an instruction, at edge S, or at the edge at which the wait finds an error in the first
+instruction.
 
 Within the datapath the rules are exact. A lane's ``e6`` to ``e9`` gates and the result register's
 gate open at an advancing edge if and only if the stage before opened at the previous advancing edge
@@ -577,7 +610,8 @@ gate at the same edges, and the two first-level adders of the dot tree open toge
 
 The SRAM enables are the memory enables of the twelve macros. A read of copy A or copy B is the read
 port's enable at edge I+2 of a slot that names ``ra`` or ``rb``, and a register write is the write
-port's enable at edge I+16 of an active slot with a write mask.
+port's enable at edge I+16 of an active slot with a write mask. The wait counts as idle here, and the
+stores also take the fetch of its first instruction.
 
 .. list-table::
    :header-rows: 1
@@ -611,92 +645,6 @@ port's enable at edge I+16 of an active slot with a write mask.
 These hold for a core reset of any length. In test mode the core reset comes straight from its pin
 and can be shorter than a clock cycle. The read requests of the issue stage are reset together with
 the read enables beside the SRAMs, so no read follows such a pulse either.
-
-Gates at idle from release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.0 leaves 56 gates open on every idle advancing edge, and the datapath stage gates follow
-whatever opcode the operand registers last took, so after a batch that ends on an arithmetic
-instruction about 26 of them open on each idle cycle too. Release 1.1 is a functional ECO on the
-routed 1.0 design that closes them. It adds a five-bit counter, whose registers join five of the core
-scan chains, and changes the enables of 57 gates and the opcode register of the operand stage. The
-outputs of the block are the same on every cycle, and so are the throughput, the one-cycle
-predicate-to-next-instruction latency and the 14-cycle read-to-write bound.
-
-A counter beside the write-back pipe, ``drain``, counts the advancing edges since the last slot
-issued and stops at 16, when every stage holds an empty slot. The pipe is busy while a slot issues
-or ``drain`` is below 16. A core reset clears the counter, so the pipe also counts as busy during a
-core reset and for the first 16 advancing edges after it. Those edges flush the datapath's valid
-bits, which have no reset. The operand registers take ``NOP`` as the opcode of an empty slot, so the
-datapath's valid bits follow a valid slot and not the opcode alone.
-
-The core is waiting while the sequencer has the run bit set but no batch running, and idle once the
-run bit is clear and the pipe is no longer busy. A wait can start with slots still in the pipe, after
-END with the run bit set or after an error, and the pipe then drains first. Both count as idle in the 1.0 table above. In the
-table below, edge S is the advancing edge at which a batch starts (the current instruction register
-takes its first instruction) and edge I is the issue edge of its first slot, one advancing edge
-later.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 14 12 10 14 14 6
-
-   * - Gates
-     - Running
-     - Waiting
-     - Idle
-     - Stalled edge
-     - Core reset, and 16 edges after it
-     - Opens again at
-     - Count
-   * - Pipeline: the stall-only group of 1.0 without the sequencer's control gate
-     - open while the pipe is busy
-     - closed once the pipe is no longer busy
-     - closed
-     - closed
-     - open
-     - edge I
-     - 55
-   * - Sequencer control
-     - open
-     - open, since the slot counter times the fetch and the state watches the run bit and the
-       attribute credit
-     - closed, but open at the advancing edge that serves a CTRL write setting the run bit, and
-       while the run bit stays set
-     - closed
-     - open
-     - the edge that serves the CTRL write
-     - 1
-   * - Datapath stages
-     - open for a valid slot in the stage
-     - closed once the pipe is no longer busy
-     - closed
-     - closed
-     - as the flush gives, closed by its end
-     - edge I+5 for a slot that needs the stage
-     - 33
-   * - Sequencer and fetch
-     - open for their step
-     - target fetch once, batch and current instruction only at edge S
-     - closed, but a ring read of a store loads the fall-through capture registers
-     - closed
-     - closed
-     - edge S, or the fetch step
-     - 8
-   * - Free running
-     - as in 1.0
-     - as in 1.0
-     - as in 1.0
-     - as in 1.0
-     - as in 1.0
-     - a word written
-     - 32
-
-The stall-only rule of 1.0 still holds whenever the pipe is busy: at an advancing edge every pipeline
-gate opens, and at a stalled edge none does. The batch gate of the sequencer now opens exactly when
-the current instruction gate does: at the last slot of an instruction, at edge S, or at the edge at
-which the wait finds an error in the first instruction. In 1.0 it opened at every edge of the wait.
-The datapath's chain rules and the SRAM enables are those of 1.0.
 
 Clocks and scan
 ---------------
@@ -794,8 +742,8 @@ Derivative vshader_l2 (LANES = 2)
 
 ``vshader_l2`` is the same shader at LANES = 2, hardened as a second macro for a chip that trades half
 the vertex rate for area. The chip takes one of the two. It has the ports, clocks, modes, budgets,
-instruction set, number formats, ring map and twelve SRAMs of ``vshader``, and the function of
-release 1.2, the idle gates of 1.1 and the restart after an error included. A program gives the same
+instruction set, number formats, ring map and twelve SRAMs of ``vshader``, and its run control,
+gates, resets and ring node. A program gives the same
 varying words on both, and a batch advances every 32 cycles, so with the streams open the block runs
 0.5 vertex instructions per cycle. Everything in this document holds for ``vshader_l2`` except where
 this chapter says otherwise.
@@ -803,15 +751,12 @@ this chapter says otherwise.
 Sources
 ~~~~~~~
 
-The derivative is built from a copy. Make copies the 1.0 RTL, applies the patches of releases 1.1 and
-1.2, and then the derivative's own patch (l2/rtl.patch), as the releases' ECOs are built. We chose the
-copy over LANES = 2 branches in the shared RTL for two reasons. The 1.0 sources are frozen and rebuilt
-for every release, so a branch added to them would have to be shown to leave the LANES = 4 netlist
-bit-identical at every change. Also, the idle gates and the restart exist only as patches on 1.0, so
-branches in the shared sources would not carry them. The patch lists in one place what the derivative
-changes. The top module is ``vshader_l2`` (rtl/vshader_l2.sv in the copy). Its elaboration check
-accepts LANES = 2 only: 4 is ``vshader``, and 3 would need three-component passes that give the rate
-of 2 with more cells.
+The derivative is built from a copy: make copies rtl/ and tb/ and applies the patches in l2/ (RTL,
+benches and unit tests). We keep the copy rather than LANES = 2 branches in the shared RTL, so that
+the sources of ``vshader`` hold no branch that it does not build, and so that the patch lists in one
+place what the derivative changes. The top module is ``vshader_l2`` (rtl/vshader_l2.sv in the copy).
+Its elaboration check accepts LANES = 2 only: 4 is ``vshader``, and 3 would need three-component
+passes that give the rate of 2 with more cells.
 
 Passes
 ~~~~~~
@@ -938,40 +883,20 @@ halves of a dot product, without changing a result.
 Run control, errors and gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run control, the wait for the first attribute word, errors and status are those of ``vshader``
-release 1.2. A batch counts as one when its END completes, and STATUS reads as in 1.2. The last slot
-of an instruction is pass 1 of vertex 15. The ``drain`` counter of 1.1 counts the advancing edges
-since the last slot issued and stops at 16, when every stage holds an empty slot, so the restart
-after an error keeps the edges of 1.2. HALT ends at the first advancing edge at which the pipe is not
-busy: E+17 after an error in the middle of a batch with no stall, E+1 for an error found in a wait
-with the pipe already drained, and E+17 for one found in a wait that follows END at once.
-
-Ring node and the core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ring node differs from that of the releases in one respect (doc/design_review.rst, G1). A
-two-flop synchronizer on ``ring_clk`` samples the core's synchronized reset, so the ring side sees a
-core reset from two ``ring_clk`` edges after ``rst_n`` falls until two edges after the core has left
-reset, however long the core clock stops. While it sees the reset, the node refuses a request to it
-in the request's own slot, as it does one that finds the request FIFO full, and sets a mark on every
-entry of the request FIFO. A push clears its entry's mark. The core reads the mark of the entry at
-the head beside its word, and a marked request is answered with an error and changes nothing, as a
-request served during the reset is. The marks change only while the core is in reset, or for an
-entry that the core has not yet seen, so they cross to the core as the FIFO words do. The
-synchronizer has no reset, because cleared with the crossing it would show the core in reset for two
-more ``ring_clk`` edges after both resets end. In ``test_mode`` its input is held high, so that the
-reset pin, which then reaches the core directly, drives no synchronizer's data input while the chains
-shift. The change adds ten flops to the ``ring_clk`` domain.
-
-The test-mode bypass of each reset synchronizer is a kit mux, not logic that synthesis may
-restructure, so that the reset pin reaches no logic in functional mode.
+Run control, the wait for the first attribute word, errors and status are those of ``vshader``. A
+batch counts as one when its END completes. The last slot of an instruction is pass 1 of vertex 15.
+The ``drain`` counter counts the advancing edges since the last slot issued and stops at 16, when
+every stage holds an empty slot, so the restart after an error keeps the edges of ``vshader``. HALT ends at the first advancing edge at which
+the pipe is not busy: E+17 after an error in the middle of a batch with no stall, E+1 for an error
+found in a wait with the pipe already drained, and E+17 for one found in a wait that follows END at
+once.
 
 Gates and SRAM enables
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The gate tables of 1.0 and 1.1 hold with their groups and opening edges, where a slot is a pass, and
-the stall-only rule holds as it does there. In the datapath a stage's gate opens at an advancing edge
-exactly when a pass that needs the stage moves into it. A pass needs the stages below, and the chain
+The gate table of ``vshader`` holds with its groups and opening edges, where a slot is a pass, and
+every pipeline gate opens at each advancing edge while the pipe is busy, as there. In the datapath a
+stage's gate opens at an advancing edge exactly when a pass that needs the stage moves into it. A pass needs the stages below, and the chain
 rules follow from it.
 
 ==============================  ===============================  ===============================
@@ -993,7 +918,7 @@ DP3 or DP4, and each later stage at the edge after the one before it. The hold r
 edge after the first adder's last stage took pass 0, and the final adder's register at the edge
 after that stage took pass 1. The result register opens at the edge after held result 4 or the
 final adder's register opened. Pass 1 of DP3 and DP4 and pass 0 of the scalar opcodes leave the
-result register closed. The scalar unit's gates stay in the pipeline group, as in 1.1.
+result register closed. The scalar unit's gates stay in the pipeline group, as in ``vshader``.
 
 The register-file SRAMs are enabled as in ``vshader``, for each pass: the read port of a copy at edge
 I+2 of a pass that reads it (`Register reads`_), and the write port of component k at the write edge
@@ -1044,7 +969,7 @@ merged stage read -1.02 ns before repair, within the lane stages' -0.88 to -1.35
 The derivative has 107 clock gates, against 129 in ``vshader``.
 
 =======================  ===========  ===========
-Group of the 1.1 table   vshader_l2   vshader
+Group                    vshader_l2   vshader
 =======================  ===========  ===========
 Pipeline                 45           55
 Sequencer control        1            1

@@ -49,10 +49,19 @@ The clock gates and SRAM enables are specified like ports (specification, "Clock
 enables"), and a second bench checks them. It is the same testbench with tb/vs_enable_probes.sv
 added and ``+enables`` given. The probes are bound to the kit's cells, ``sg13g2_slgcp_1`` and the
 three SRAM macros, and count each gate's openings and each SRAM's enabled edges. After every core
-edge the bench checks these counts:
+edge the bench checks these counts against the gate table, and its failures name the group:
 
-- the 56 stall-only gates open together at every advancing edge, and always during a core reset and
-  while idle;
+- the 55 pipeline gates open all together or none, and the sequencer's control gate opens with them;
+- during a core reset and the 16 advancing edges after it the pipeline and control gates are open,
+  and the fetch and stream FIFO gates closed; after the flush the pipeline stays closed until a batch
+  starts;
+- while idle no gate opens but the free-running ones and a fall-through capture at the edge after a
+  ring read of its store;
+- the batch gate opens exactly when the current-instruction gate does;
+- no datapath stage gate opens while the pipeline is closed, nor before edge I+5 of a batch that
+  starts from a drained pipe;
+- while a slot seen at the register-file read or in lane stage ``e5`` is short of edge I+16, an edge
+  with the pipeline closed is a stalled edge;
 - at a stalled edge no gate opens but the FIFO entries and the ring's, and no SRAM is enabled;
 - in the datapath a stage's gate opens exactly when the stage before opened at the previous
   advancing edge, the four lanes open the same gates at the same edges, and so do the two
@@ -62,9 +71,10 @@ edge the bench checks these counts:
 
 The bench also fails when the probes are missing, because it expects 129 gates and 12 SRAMs. Built
 without tb/vs_enable_probes.sv and run with ``+enables``, it stopped with "0 SRAMs bound, 12
-expected". It runs ``control``, ``resets`` and ``stalls`` with seed 1, in about 3.4 s together.
+expected". Sign-off runs it with ``control``, ``resets``, ``stalls`` (seed 1), ``runctl``, ``ring``
+and ``errors``.
 
-The ``resets`` run of both benches now ends, in test mode, with three core reset pulses that fall
+The ``resets`` run of both benches ends, in test mode, with three core reset pulses that fall
 between two clock edges while every slot reads copy B. A read request without a reset shows only
 in that case.
 
@@ -90,30 +100,15 @@ netlist of the main line's routed design (24 of 24).
 Enable checks of release 1.1
 ----------------------------
 
-The ECO's copy of the enable bench (eco/tb.patch, applied to the copy under build/eco/src) checks the
-table "Gates at idle from release 1.1" in place of the 1.0 one. Its failures name the group:
-
-- the 55 pipeline gates open all together or none, and the sequencer's control gate opens with them;
-- during a core reset and the 16 advancing edges after it the pipeline and control gates are open,
-  and the fetch and stream FIFO gates closed; after the flush the pipeline stays closed until a batch
-  starts;
-- while idle no gate opens but the free-running ones and a fall-through capture at the edge after a
-  ring read of its store;
-- the batch gate opens exactly when the current-instruction gate does;
-- no datapath stage gate opens while the pipeline is closed, nor before edge I+5 of a batch that
-  starts from a drained pipe;
-- while a slot seen at the register-file read or in lane stage ``e5`` is short of edge I+16, an edge
-  with the pipeline closed is a stalled edge;
-- the 1.0 chain rules of the datapath and the SRAM rules stay.
-
-The ECO's sign-off runs it with ``control``, ``resets``, ``stalls`` (seed 1), ``runctl``, ``ring`` and
-``errors``. Built on the 1.0 RTL the patched bench fails in every run, naming the pipeline gates
-(55 opened while idle), the sequencer control gate, the batch gate and the datapath stages (26 of 33
-opened while idle); on the patched RTL all runs pass (runs/reports/11-enable-bench.txt). Of twelve
-mutants planted in the ECO's RTL, nine were caught in all five runs tried, a constant gate that ignores
-the stall in two, a drain of 17 edges in one (``resets``), and a drain counter on the free clock in
-none. The error test was added because only a batch that ends on an error shows the drain's length:
-a drain cut to 12 edges passed every other locked test.
+The checks of the idle gates were written for release 1.1 as a patch of the bench (eco/tb.patch,
+which runs at tag v1.3), and tb/ now holds them. Built on the 1.0 RTL the patched bench failed in
+every run, naming the pipeline gates (55 opened while idle), the sequencer control gate, the batch
+gate and the datapath stages (26 of 33 opened while idle); on the 1.1 RTL all runs passed
+(runs/reports/11-enable-bench.txt). Of twelve mutants planted in the 1.1 RTL, nine were caught in all
+five runs tried, a constant gate that ignores the stall in two, a drain of 17 edges in one
+(``resets``), and a drain counter on the free clock in none. The error test was added because only a
+batch that ends on an error shows the drain's length: a drain cut to 12 edges passed every other
+locked test.
 
 The monitor sees only the probes and the two flags of the locked environment, so some rules are
 checked loosely. It cannot tell a stalled edge from an idle one unless it has seen a slot in flight,
@@ -127,9 +122,9 @@ Comparison of releases
 ----------------------
 
 Release 1.2 changes only what the sequencer does after an error, and in a run without an error every
-output of 1.2 must equal that of 1.1 on every cycle. ``make release-compare`` checks this on the RTL
-with the locked environment. The top, tb/compare/vs_compare_tb.sv, is a copy of the locked one with
-a second shader, ``reference``, on the same inputs beside ``dut``:
+output of 1.2 must equal that of 1.1 on every cycle. ``make release-compare``, which runs at tag
+v1.3, checks this on the RTL with the locked environment. The top, tb/compare/vs_compare_tb.sv, is
+a copy of the locked one with a second shader, ``reference``, on the same inputs beside ``dut``:
 
 - scripts/prefix_modules.py gives every module of the first copy (1.1) the prefix ``reference_``,
   in declarations and instantiations. The packages are shared and must be equal in both copies, and
@@ -159,8 +154,8 @@ the renaming refused to share the package.
 Restart checks of release 1.2
 -----------------------------
 
-The 1.2 sign-off runs a restart bench (eco/restart/tb.patch, tb/vs_restart_*.sv in the copy) as an
-extra bench, written from the specification's section "Restart after an error from release 1.2". It
+Sign-off runs a restart bench (tb/vs_restart_*.sv) as an extra bench, written for release 1.2 from
+the specification's section "Restart after an error". It
 has its own copy of the locked top and drives the locked environment and model. Each trial runs a
 batch that sets the predicates of vertices 10 to 15 by a compare and then fails on an illegal opcode,
 and serves a CTRL write that sets the run bit at one edge from E+1 to E+20 after the error. The next
@@ -180,39 +175,66 @@ to the kit's clock-gate cell sees the sequencer's batch gate open at the error, 
 open at a CTRL write served while the core is idle, which calibrates the ring-to-core latency of a
 request for each phase of ``ring_clk`` (3 core edges at every phase in the bench).
 
-On 1.1 it fails with seeds 1 and 2, naming the offsets: stale predicates at E+3 to E+8, starts before
-the drain at E+9 to E+11, and HALT kept with the run bit set at E+2. On 1.2 with HALT ending also on
-a clear run bit it fails at E+3 to E+11. On 1.2 it passes (runs/reports/13-restart-bench.txt). A run
-takes about 0.4 s.
+On 1.1 it failed with seeds 1 and 2, naming the offsets: stale predicates at E+3 to E+8, starts
+before the drain at E+9 to E+11, and HALT kept with the run bit set at E+2. On 1.2 with HALT ending
+also on a clear run bit it failed at E+3 to E+11. On 1.2 it passed (runs/reports/13-restart-bench.txt).
+A run takes about 0.4 s.
 
 The review's cases in tests/cases/restart_review/ and ``halt_restart`` of tests/cases/idle_gates/
-(``SOURCES=build/restart/src``) peek inside the RTL, so they stay out of sign-off. Their results are
+(``SOURCES=build/restart/src`` at tag v1.3) peek inside the RTL, so they stay out of sign-off. Their results are
 in doc/design_review.rst.
 
-Ring requests during a core reset, release 1.3
-----------------------------------------------
+Ring bench
+----------
 
-The 1.3 sign-off runs the derivative's cases ``jointreset`` and ``corereset`` on ``vshader`` as an
-extra bench (eco/ringreset/tb.patch, tb/ringreset/ in the copy), written from the interface's
-section "Ring requests during a core reset" and ported from tb/l2 where the two read the same. It
-has its own copy of the locked top and checks only the pins. ``jointreset`` takes both resets with
-the core clock stopped and running, in both orders of release, and ``corereset`` the core reset
-alone with the clock stopped and running, with the reset falling before, among and after the
-requests. Each request must be refused in its own slot, answered with an error in order, or served
-normally, exactly as the interface gives for the edge at which the node takes it, and scratch words
-are read back so that no write answered with an error may have changed anything. Each reset ends
-with an access in its first cycle: the first attribute word at the fourth ``clk`` edge, and in
-``jointreset`` the node's first request at the third ``ring_clk`` edge. ``make ringreset-bench``
-runs both cases with seeds 1 and 2 (about 35 s, mostly the build), and ``RINGRESET_BENCH`` takes
-the bench of one copy onto the design of another.
+The ring bench (tb/ringreset/, top ``vs_ringreset_tb``) holds the ring's rules of the interface to
+the pins, with its own copy of the locked top. It records the ring edge at which the node took each
+request and the edge at which its answer left, so a refusal in the request's own slot is told apart
+from an error sent later, and it reads scratch words back so that no write answered with an error
+may have changed anything. ``make ring-bench`` builds it on design.json and runs its four cases with
+seeds 1 and 2, and ``make l2-bench`` runs the same cases in the derivative's directed bench. The
+seeds change only the data, so both give the same edges. Sign-off runs ``jointreset`` and
+``corereset`` as an extra bench of ``vshader`` and among the derivative's directed runs, and
+``order`` and ``waitreads`` run only through make.
 
-Both cases fail on the 1.2 RTL with both seeds: in ``jointreset`` eight requests taken during the
-reset are not answered in their slot, and requests waiting in the FIFO are performed once the core
-leaves reset ("response to write of 1001: success, expected an error"); in ``corereset`` a request
-at the third ``ring_clk`` edge after ``rst_n`` falls is taken, and CTRL, START_PC and store writes
-that waited are performed. Both pass on 1.3 (runs/reports/20-ringreset-bench.txt, where the 1.2
-runs take the 1.3 bench through ``RINGRESET_BENCH``). On scratch copies of 1.3 they failed as
-follows.
+=================  ================================================================================
+Case               Content
+=================  ================================================================================
+``jointreset``     both resets with the core clock stopped and running, in both orders of release:
+                   every request from the node's first flit on refused in its own slot, none
+                   performed, and the emptied crossing taking exactly eight of twelve requests
+                   with the core clock stopped again
+``corereset``      the core reset alone in six rounds, four with the core clock stopped, with the
+                   reset falling before, among and after the requests: requests taken from the
+                   third ring edge after the fall refused in their own slot, waiting ones answered
+                   with an error in request order (or served, with the clock running, when the
+                   core reaches them before it takes its reset), a held response leaving as normal
+``order``          each kind of request (store writes, START_PC read and write, STATUS, CTRL and
+                   BATCHES reads, unmapped and read-only accesses, a second store read) queued
+                   behind a store read, with the core clock stopped and running, and seven behind
+                   one with the FIFO full: every response in request order, with its kind and data
+``waitreads``      the batch start after the CTRL write that sets the run bit, with reads of either
+                   store in every ring slot or every second slot (and instruction-store reads in
+                   every third) for 800 slots, against the start without reads plus three cycles,
+                   and every read's data
+=================  ================================================================================
+
+Each reset ends with an access in its first cycle: the first attribute word at the fourth ``clk``
+edge, and in ``jointreset`` the node's first request at the third ``ring_clk`` edge. Requests that the
+node takes up to the second ring edge after the core leaves reset must be refused, and those from
+the third edge on served.
+
+In ``waitreads`` the CTRL write goes out at the same phase of the two clocks' common period of 60 ns
+in every run, so without reads the start repeats to the cycle. The margin of three cycles covers two
+cycles lost to the store ports, because the prefetch reads in slots 1 and 3 and the reads come at
+most every 8/3 cycles, and one cycle for the start decision.
+
+``order`` and ``waitreads`` fail on ``vshader`` 1.3 and ``vshader_l2`` 2.0 with both seeds: a write
+queued behind a read of 0x0005 is answered one ring edge before it (tag 92 at ring edge +15, tag 91
+at +16), and with reads in every slot the first varying word comes 2,166 cycles after the CTRL write
+instead of 32. Both pass on 1.4 and 2.1. The runs of ``jointreset`` and ``corereset`` at tag v1.3
+(``make ringreset-bench``) failed on the 1.2 RTL with both seeds and passed on 1.3
+(runs/reports/20-ringreset-bench.txt). On scratch copies of 1.3 they failed as follows.
 
 =========================================  ==============  ==============
 Fault                                      ``jointreset``  ``corereset``
@@ -224,12 +246,36 @@ ring reset clears the view                 fails           passes
 ``attr_ready`` rises one edge late         fails           fails
 =========================================  ==============  ==============
 
-``jointreset`` cannot see an ignored mark, because both resets empty the request FIFO. The seeds
-change only the data, so both seeds give the same edges. The bench runs at the exact edges of a
-simulation without delays, and no case pulses the ring reset inside a core reset with requests
-waiting (doc/design_review.rst, J2 and J4). The requirements' cases of each reset alone, in
-mid-traffic, and an access in the first cycle after each reset are the locked bench's ``resets``
-run and the ring unit test, which 1.3's sign-off and ``make ringreset-unit`` run on the 1.3 RTL.
+``jointreset`` cannot see an ignored mark, because both resets empty the request FIFO. The bench
+runs at the exact edges of a simulation without delays, and no case pulses the ring reset inside a
+core reset with requests waiting (doc/design_review.rst, J2 and J4). The requirements' cases of each
+reset alone, in mid-traffic, and an access in the first cycle after each reset are the locked
+bench's ``resets`` run and the ring unit test.
+
+Reset-path check
+----------------
+
+A reset that is asserted between clock edges must reach only registers that it clears, never the
+logic in front of a register, an SRAM or a clock gate. Zero-delay simulation cannot show such a
+fault, so ``make reset-paths`` and ``make l2-reset-paths`` check each level's synthesized netlist
+(scripts/reset_paths.py) with these rules:
+
+- The sources are the reset pins, the reset synchronizers cleared from them, and any register
+  without reset that clears flops of another clock.
+- ``test_mode`` and ``scan_en`` are held at 0.
+- A finding of kind C is a path from a source through logic to an SRAM input, a clock-gate enable or
+  the data pin of a flop that the same source does not clear. A finding of kind D is a path through
+  logic to an asynchronous clear or set.
+- The synchronizer stages, whose data inputs may take a reset of another domain, are named in the
+  Makefile.
+
+The check does not follow a path through a flop's data input, does not see a reset masked by other
+logic, and does not cover shift mode. A missing port or file, an unknown cell, an unparsed line, an
+untraced clock or a netlist without a reset source fails it. On the synthesized netlist of the 1.3
+RTL it failed with 371 findings: 339 from the core reset through the ring handler's decisions into
+the stores' enables and addresses, the response FIFO and the crossing pointers, 24 from the ring
+reset through the node's push into the request FIFO's pointer and clock gates, and 8 through the OR
+of both pins into the crossing synchronizers' clears. On 1.4 it finds none.
 
 Sustained stall run
 -------------------
@@ -309,7 +355,7 @@ Mutant   Change                                        First failure in the enab
 
 Without the enable bench these three would be survivors again. Mutants 14, 27 and 28 survived an
 earlier draw and now fail the ``control``, ``ring`` and ``resets`` runs. Mutant 28 showed that
-Verilator evaluated the crossing reset, an OR of both reset pins, only once when the pins were
+Verilator evaluated the crossing reset of 1.0, an OR of both reset pins, only once when the pins were
 driven through the bench's virtual interface, so the bench now copies the reset pins at each of
 their edges. This was seen with Verilator 5.046, which evaluates logic that reads only
 virtual-interface signals once. A bench that drives the resets another way can hide a crossing reset
@@ -458,12 +504,7 @@ Run                Content
 ``lookahead``      an IN on an empty attribute FIFO and an OUT on a full varying FIFO, reached through
                    a top-level ENDIF, a LOOP of count 0 and a loop that ran once, each ending the
                    same number of cycles after its stream opens
-``jointreset``     both resets with the core clock stopped and the ring reset released first: every
-                   request refused in its own slot, none performed, and the emptied crossing taking
-                   eight of twelve requests afterwards
-``corereset``      the core reset alone, with the core clock stopped or running: requests waiting in
-                   the crossing answered with an error, later ones refused in their own slot, held
-                   responses leaving, none performed
+ring cases         ``jointreset``, ``corereset``, ``order`` and ``waitreads`` of the ring bench (above)
 =================  ================================================================================
 
 Each check was seen to fail on a scratch copy: the distance check on writes one edge late (15
@@ -477,36 +518,18 @@ for OUT the two loops end a cycle early. The ``drain`` case shows only that CTRL
 between the error and the restart; the restart bench checks the edge of each. The enable checks read
 an error found in the wait as a batch start, so ``loopreset`` runs without them.
 
-Ring requests during a core reset are held to the interface's section "Ring requests during a core
-reset" by two cases. The bench records the ring edge at which the node took each request and the
-edge at which its answer left, so a refusal in the request's own slot is told apart from an error
-sent later. Writes of CTRL with the run bit, START_PC and a word of each store go out among reads,
-and every store word written holds a known value first, so a refused write that was performed shows
-when it is read back.
-
-- ``jointreset`` asserts both resets with the core clock stopped and the crossing pointers at 3, 5
-  and 7, and releases the ring reset first. All twelve requests, from the node's first flit on,
-  must be refused in their own slot. Once the core has left reset none of their writes shows, and
-  with the core clock stopped again the emptied crossing takes exactly eight of twelve requests.
-- ``corereset`` asserts the core reset alone in six rounds, four with the core clock stopped and two
-  with it running. When ``rst_n`` falls, three writes wait in the crossing and a response is held
-  in the response FIFO by foreign flits in every free slot. Requests taken from the third ring edge
-  after the fall must be refused in their own slot, the waiting ones answered with an error in
-  request order, and the held response must leave as normal.
-
-Both cases end the reset with a request in every ring slot. Those that the node takes up to the
-second ring edge after the core leaves reset must be refused, and those from the third edge on
-served. Both fail on the 1.2 ring node: the crossing takes eight of the twelve requests of
-``jointreset``, takes the requests that arrive during the core reset, and performs the ones that the
-core serves after its reset (CTRL, START_PC and store writes answered with success). On scratch
-copies of the fixed RTL, ``corereset`` fails when the core answers a marked write with an error but
+``jointreset`` and ``corereset`` were written for the derivative first, and fail on the ring node of
+``vshader`` 1.2: the crossing takes eight of the twelve requests of ``jointreset``, takes the
+requests that arrive during the core reset, and performs the ones that the core serves after its
+reset (CTRL, START_PC and store writes answered with success). On scratch copies of the 2.0 RTL,
+``corereset`` fails when the core answers a marked write with an error but
 performs it (CTRL reads 1 and START_PC 155 after the reset, and a store word differs). Both fail
 when the node takes requests into the crossing during the reset, and when its view of the reset ends
 one ring edge late, which refuses the request at the third edge. ``jointreset`` still fails, with
 responses that match no request, when the core half of the crossing reset acts only at a clock
 edge. The joint reset leaves no marked request in the crossing, so it passes the marked write.
-Both cases pass with seeds 1 and 2 on the RTL with l2/ring.patch. In the sign-off of run 18 every
-directed run passed, coverage was 99.50% of lines and 99.39% of branches, and the default mutant draw
+Both passed with seeds 1 and 2 on the 2.0 RTL, and all four cases pass on 2.1. In the sign-off of
+run 18 every directed run passed, coverage was 99.50% of lines and 99.39% of branches, and the default mutant draw
 was caught in full, 30 of 30 and 20 of 20 in the control units. The third draw was not run again.
 
 A release counts the main bench alone, and it catches 28 of 30 and 18 of 20 of that draw (93.3% and
@@ -587,10 +610,15 @@ programs), the scalar unit and the arithmetic against exact references, the sequ
 pipeline with a model datapath, the ring with its resets, and a smoke test of the top. Each was seen
 to fail on planted faults in a copy of the RTL or on a wrong expected value.
 
+The ring unit test takes the four reset synchronizers of the top. Its joint resets hold both pins
+low together long enough for the crossing to clear, and it does not count the ``refetch`` pulses of
+the three ``clk`` edges after both pins fall, because a write that the core serves before it takes
+its reset is performed while its response is dropped.
+
 The checks of the layout that the sign-off command does not make are ours. Each was seen to fail
-once on a bad input. ``make eco-checks`` and ``make restart-checks`` run the same checks on the
-databases, netlists and patched sources of 1.1 and 1.2, in a second make that points them at
-build/eco/ or build/restart/:
+once on a bad input. At tag v1.3, ``make eco-checks`` and ``make restart-checks`` run the same checks
+on the databases, netlists and patched sources of 1.1 and 1.2, in a second make that points them at
+build/eco/ or build/restart/, and the rows from ``enable-report`` down run only there:
 
 =======================  ==========================================  ===================================
 Target                   Checks                                      Seen to fail on
@@ -602,8 +630,10 @@ Target                   Checks                                      Seen to fai
                          load (register-file ``B_DOUT`` and, from    the router's report; the run 07
                          1.1, ``spare_*`` cells allowed), routed     database, whose ``rebuffer235``
                          nets, router markers, constraints, slack    drives nothing; the ECO's database
-                         at both corners                             with one spare renamed
-                                                                     ``unused_nand``
+                         at both corners; on the derivative, the     with one spare renamed
+                         report of the route after hold repair       ``unused_nand``; a copy of the
+                                                                     derivative's report with one
+                                                                     marker added (the 2.1 run record)
 ``clock-report``         insertion and skew over all core sinks      limits of 2.0 and 0.4 ns; a
                                                                      missing database
 ``scan-flush``           a pattern through every chain in shift      two flops swapped in the chain
@@ -630,8 +660,12 @@ Target                   Checks                                      Seen to fai
                          engine, corner and parasitics, 95% of the   the RTL's dump for the netlist's
                          pins annotated; with ``IDLE_SIGNOFF``,      (0.2% annotated)
                          power_mw within 2%
-``idle-compare``         the ECO's idle power below 1.0's, each      the two reports in the other order;
-                         release agreeing with its sign-off          a report without ``IDLE_SIGNOFF``
+``idle-compare``         no clock gate open at idle on either level  1.0's report (82 gates open); a
+                         (``--closed``), each agreeing with its      report without ``IDLE_SIGNOFF``
+                         sign-off
+``reset-paths``          reset paths into logic in the synthesized   the synthesized 1.3 netlist (371
+                         netlist (`Reset-path check`_), and          findings)
+                         ``l2-reset-paths`` on the derivative's
 ``enable-report``        setup and hold slack of every enable the    a patch file that reconnects no
                          ECO reconnects, none negative               enable
 ``eco-unit``             the unit tests from the patched copy        (the unit tests of 1.0, above)
@@ -687,8 +721,9 @@ sign-off, each        ``patience`` in         the command's own limit     latest
 tool                  signoff/\*.toml         of the tool, times four     of checks (below)           tool's own
 ====================  ======================  ==========================  ==========================  ===============
 
-The stall run counts 55 instructions a batch, 16 cycles each on vshader and 32 on vshader_l2, so
-2,000 batches come to 1,760,000 and 3,520,000 cycles. The slowest netlist runs took 0.97 ms for each
+The ``release-compare`` limits apply at tag v1.3, where that comparison runs. The stall run counts
+55 instructions a batch, 16 cycles each on vshader and 32 on vshader_l2, so 2,000 batches come to
+1,760,000 and 3,520,000 cycles. The slowest netlist runs took 0.97 ms for each
 such cycle on 1.0 and 0.60 ms on the derivative, whose netlist is smaller, so 3 ms gives 3.1 and 5.0
 times their time. The RTL runs share the limit, and the report prints it. ``STALL_TIMEOUT`` still
 sets another limit in seconds. The bench's watchdog (20,000 cycles a batch) counts simulated cycles,
