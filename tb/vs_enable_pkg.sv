@@ -396,6 +396,7 @@ package vs_enable_pkg;
       bit    stalled;
       bit    flushing;
       bit    flushed;
+      bit    entering;
       bit    regfile_read;
       bit    instr_read;
       bit    const_read;
@@ -440,6 +441,9 @@ package vs_enable_pkg;
         after_reset++;
       end
       was_quiet = quiet;
+      // In functional mode the core takes its reset at the second clk edge after the pin falls and
+      // runs as usual until then, so the reset rules start at the third edge that the bench flags.
+      entering = quiet && quiet_edges <= 2;
       flush_edges = quiet_edges == 1 ? FLUSH - 1 : FLUSH;
       flushing = reset_seen && !quiet && after_reset <= flush_edges;
       flushed = !reset_seen || (!quiet && after_reset >= flush_edges + 2);
@@ -489,7 +493,7 @@ package vs_enable_pkg;
                          state(is_open(current_gate))));
 
         // core reset
-        if (quiet) begin
+        if (quiet && !entering) begin
           if (!pipe_open)
             note("pipeline reset", cycle, "pipeline gates",
                  $sformatf("%0d of %0d opened during the core reset", count, pipeline.size()));
@@ -637,10 +641,11 @@ package vs_enable_pkg;
         sram_seen[i] = sram_accesses[i];
         if (!used || scan)
           continue;
-        if (quiet)
-          note({"sram reset:", sram_names[i]}, cycle, "SRAM enables",
-               $sformatf("%s enabled during the core reset", sram_names[i]));
-        else if (sram_in_regfile[i] && idle)
+        if (quiet) begin
+          if (!entering)
+            note({"sram reset:", sram_names[i]}, cycle, "SRAM enables",
+                 $sformatf("%s enabled during the core reset", sram_names[i]));
+        end else if (sram_in_regfile[i] && idle)
           note({"sram idle:", sram_names[i]}, cycle, "register file",
                $sformatf("%s enabled while no batch has run since reset or stop", sram_names[i]));
         else if (gate_count > 0 && sram_in_regfile[i] && pipe_closed)
