@@ -54,7 +54,8 @@ module vs_async_fifo_rd #(
   assign data = storage[index];
 
   // CHECKS
-  // Off until the crossing reset is known high, since it comes from registers without reset.
-  advance_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(advance && count == 4'd0));
+  // Off while the crossing reset or the checked signals are unknown. The crossing reset comes from
+  // registers without reset, so after power-up the pointers are unknown until it has cleared them.
+  advance_when_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({advance, count})) !(advance && count == 4'd0));
 
 endmodule

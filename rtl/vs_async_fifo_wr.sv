@@ -71,7 +71,8 @@ module vs_async_fifo_wr #(
   end
 
   // CHECKS
-  // Off until the crossing reset is known high, since it comes from registers without reset.
-  push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
+  // Off while the crossing reset or the checked signals are unknown. The crossing reset comes from
+  // registers without reset, so after power-up the pointers are unknown until it has cleared them.
+  push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({push, full})) !(push && full));
 
 endmodule

@@ -179,7 +179,8 @@ module vs_ring_handler #(
   end
 
   // CHECKS
-  // Off until the crossing reset is known high, since it comes from registers without reset.
-  read_without_room : assert property (@(posedge clk) disable iff (crossing_rst_n !== 1'b1) !(response_push && response_used == 4'd8));
+  // Off while the crossing reset or the checked signals are unknown. The crossing reset comes from
+  // registers without reset, so after power-up the pointers are unknown until it has cleared them.
+  read_without_room : assert property (@(posedge clk) disable iff (crossing_rst_n !== 1'b1 || $isunknown({response_push, response_used})) !(response_push && response_used == 4'd8));
 
 endmodule
