@@ -322,9 +322,9 @@ that waits or arrives is (doc/design_review.rst, G1). So a host of these release
 request to the node answered before it asserts ``rst_n``, and must send the node no request from then
 until the core has left reset, which is the second ``clk`` edge after ``rst_n`` rises, with ``clk``
 running. From release 1.3, and in ``vshader_l2``, the node refuses such requests on the ring side,
-whether or not the core clock runs (interface, "Ring requests during a core reset"), and needs only
-that ``rst_n`` stays low for at least four ``ring_clk`` cycles with ``ring_clk`` running. The host
-rule does not apply to them. In every release the ring carries no defined transfer in ``test_mode``.
+whether or not the core clock runs (interface, "Ring requests during a core reset"). In 1.3 and 2.0
+this needs ``rst_n`` low for at least four ``ring_clk`` cycles with ``ring_clk`` running, and from
+1.4 and 2.1 only ``ring_clk`` running. The host rule does not apply to them. In every release the ring carries no defined transfer in ``test_mode``.
 
 Derivative vshader_l2
 ---------------------

@@ -141,16 +141,17 @@ one while ``clk`` is stopped, holds it in reset for at least one cycle once the 
 pin falls. The ring node takes its first flit at the third ``ring_clk`` edge after ``ring_rst_n``
 rises. ``attr_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, so the first attribute
 word moves at the fourth. The stores' contents and the registers of the register file survive a
-reset asserted at any moment, with ``rst_n`` held low as "Ring requests during a core reset" asks.
+reset asserted at any moment.
 
 Core reset alone (``rst_n``)
     ``attr_ready`` and ``vary_valid`` fall at once, so no stream word moves until the core leaves
     reset. The core goes on for up to two ``clk`` edges, and a ring request that it serves in those
     edges is performed and answered normally. From its reset on, both stream FIFOs are emptied, the
-    sequencer stops, CTRL, START_PC, STATUS and BATCHES clear, and the core answers every request
-    that it serves with an error and performs nothing. The ring node goes on running: a request
-    waiting for the core, or arriving during the reset, is answered with an error (below), and
-    responses already queued leave as normal. A write answered with an error did not happen.
+    sequencer stops, CTRL, START_PC, STATUS and BATCHES clear, and the core serves no ring request
+    until 16 ``clk`` cycles after it leaves reset and until the ring side's view of the reset has
+    ended (below). The ring node goes on running: a request waiting for the core, or arriving during
+    the reset, is answered with an error (below), and responses already queued leave as normal. A
+    write answered with an error did not happen.
 
 Ring reset alone (``ring_rst_n``)
     The node's register stage clears at once and ``ring_out_valid`` stays low. A flit that the node
@@ -192,7 +193,9 @@ clear the view, so ``ring_clk`` must run through a ring reset for the node to fo
 Request                                         Outcome
 ==============================================  ================================================
 Served by the core before it takes its reset    performed and answered normally
-Served by the core during its reset             answered with an error and not performed
+Waits for the core when it takes its reset     served once the core serves again, at least 16
+                                                ``clk`` cycles after it leaves reset; by then
+                                                marked, as below, if the view saw the reset
 Arrives while the view holds                    refused at once in its own slot with an error,
                                                 as one that finds the request FIFO full; it
                                                 never enters the crossing
@@ -204,16 +207,15 @@ Response already in the response FIFO           leaves as normal
 Accepted after the view ends                    served normally
 ==============================================  ================================================
 
-So no request that the core serves from its reset on, or that waits or arrives while the view holds,
-is performed, whether or not the core clock runs. A marked request is answered while the core clock
-runs in reset, and otherwise once the clock runs again, because only the core can take a request out
-of the crossing. Responses still leave in the order of their requests, except refusals, which are
-sent at once. The node sees a core reset only while ``ring_clk`` runs, so ``rst_n`` must stay low for
-at least four ``ring_clk`` cycles with ``ring_clk`` running. A shorter pulse, or one with
-``ring_clk`` stopped, can set the marks after the core has left reset, while it reads them, and can
-clear the crossing under "Both resets together", which follows the same view, while the core serves
-a request. The outcome of the requests waiting then, and of a store write served at that moment, is
-undefined. Both halves of the crossing still clear together or not at all.
+So no request that waits or arrives while the view holds is performed, whether or not the core clock
+runs. A marked request is answered with an error once the core serves again, because only the core
+can take a request out of the crossing. Responses still leave in the order of their requests, except
+refusals, which are sent at once. The core serves nothing until the view has ended, and the view
+starts no later than the 16 cycles that the core waits, so the marks and the crossing's clear under
+"Both resets together" are complete before the core reads the FIFO, for a pulse of any width. The
+node sees a core reset only while ``ring_clk`` runs: a pulse that no ``ring_clk`` edge samples is
+not seen, and the requests that wait through it are served normally after it, as are those that
+wait through a core reset with ``ring_clk`` stopped.
 
 Where requests meet
 -------------------

@@ -496,8 +496,14 @@ it, so that reads back to back keep up with one request per ``ring_clk`` cycle. 
 is answered in the cycle in which it is served, so it is served only once every store read served
 before it has been answered (``reads_waiting``), and only with room in the response FIFO for it and
 every read in flight. Responses therefore leave in request order. A write takes effect at the edge
-that pushes its response. During the core reset, and for a marked request, the handler answers with
-an error and performs nothing.
+that pushes its response. A marked request is answered with an error and performs nothing.
+
+From the core reset the handler serves nothing until 16 ``clk`` cycles after the core leaves reset
+and until a two-flop synchronizer on ``clk`` (``u_ring.u_handler.u_view_sync``) shows the ring
+side's view below out of reset. The view starts at most four ``ring_clk`` edges after ``rst_n``
+falls, so every request that waited through the reset is marked, or cleared with the crossing,
+before the handler reads it, and the crossing register never clears the core half while the
+handler serves. A reset that the view never sees lets the handler go on after the 16 cycles.
 
 The ring side follows the core reset through a two-flop synchronizer on ``ring_clk``
 (``u_ring.u_core_reset_view``) that samples ``u_core_port_reset``, so it sees a core reset from two

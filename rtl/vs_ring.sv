@@ -203,6 +203,7 @@ module vs_ring #(
     .request_count(request_count),
     .request_data(request_out),
     .request_void(request_void[request_rd_index]),
+    .core_view(core_running),
     .request_pop(request_pop),
     .response_used(response_used),
     .response_push(response_push),

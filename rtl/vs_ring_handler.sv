@@ -8,6 +8,7 @@ module vs_ring_handler #(
   input  logic [3:0]  request_count,
   input  logic [54:0] request_data,     // read, tag, addr, data
   input  logic        request_void,     // refused by the ring side during a core reset
+  input  logic        core_view,        // the ring side sees the core out of reset
   output logic        request_pop,
   input  logic [3:0]  response_used,
   output logic        response_push,
@@ -37,6 +38,12 @@ module vs_ring_handler #(
   logic        live;
   logic        accepted;
   logic        serve;
+  logic        view_seen;      // core_view taken on clk
+  logic [4:0]  settle;         // cycles left before serving after a core reset
+  logic [2:0]  view_low;       // cycles in a row in which the view shows the core in reset
+  logic        marks_done;     // every mark has been set since the view began
+  logic        marked_ok;      // marked requests may be served
+  logic        ready;
   logic        store_read;
   logic        reading;        // store read data arrives this cycle
   logic        reads_waiting;  // store reads served and not yet answered
@@ -69,6 +76,51 @@ module vs_ring_handler #(
   assign live = rst_n & ~request_void;
   assign accepted = live & legal & (idle | ~store_space);
 
+  // AFTER A CORE RESET
+  // In reset the handler answers every request with an error. Once the core leaves reset it serves
+  // an unmarked request only after the ring side's view of the reset has ended, so that every
+  // request that waited through the reset is marked, or cleared with the crossing, before the core
+  // reads it. The view starts at most four ring_clk edges after rst_n falls, so the handler first
+  // waits 16 cycles, long enough for it to start and for the crossing register after it. Marked
+  // requests are served once the view has held for four cycles, by when every mark is set, and a
+  // mark does not change again until its request leaves.
+  vs_sync u_view_sync (
+    .clk(clk),
+    .rst_n(crossing_rst_n),
+    .d(core_view),
+    .q(view_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 5'd16;
+    end else if (settle != 5'd0) begin
+      settle <= settle - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      view_low <= '0;
+    end else if (view_seen) begin
+      view_low <= '0;
+    end else if (view_low != 3'd4) begin
+      view_low <= view_low + 3'd1;
+    end
+  end
+
+  assign marks_done = view_low == 3'd4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_ok <= 1'b0;
+    end else if (marks_done) begin
+      marked_ok <= 1'b1;
+    end
+  end
+
+  assign ready = ~rst_n | ((settle == 5'd0) & view_seen) | (marked_ok & request_void);
+
   // SERVICE
   // Every request leaves the FIFO when it is served. A store read is answered when its data
   // arrives, from the tag and address held beside it, so that reads back to back keep up with one
@@ -85,7 +137,7 @@ module vs_ring_handler #(
   assign head_read = accepted & store_space & read;
   assign claimed = {1'b0, response_used} + {4'd0, pending[0]} + {4'd0, pending[1] & (STORE_READ_LATENCY == 2)};
   assign room = claimed < 5'd8;
-  assign serve = (request_count != 4'd0) & room & (head_read | ~reads_waiting);
+  assign serve = ready & (request_count != 4'd0) & room & (head_read | ~reads_waiting);
   assign store_read = serve & head_read;
   assign write = serve & accepted & ~read;
 

@@ -80,6 +80,11 @@ from = ["u_core_port_reset.released"]
 reason = "the core reset asserted at once, followed on the ring side so that the node refuses requests during a core reset whether or not the core clock runs (doc/interface.rst, Ring requests during a core reset)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core_reset_view.q"]
+reason = "the ring side's view of the core reset, followed back on clk so that after a core reset the core serves requests only once the view has ended (doc/specification.rst, Ring node)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_request_wr.g_entry*", "u_ring.u_response_wr.g_entry*"]
 reason = "FIFO words, read only once the write pointer that covers them has passed the reader's synchronizer"
@@ -87,7 +92,7 @@ reason = "FIFO words, read only once the write pointer that covers them has pass
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.request_void*"]
-reason = "marks on the request FIFO's entries, cleared with the entry's word before the write pointer covers it and set only while the ring side sees the core in reset, when the core performs no request"
+reason = "marks on the request FIFO's entries, cleared with the entry's word before the write pointer covers it and set only while the ring side sees the core in reset; the core acts on a mark only in its own reset, or once the view has held for four cycles or has ended"
 
 [[crossing]]
 scheme = "reset"
