@@ -626,8 +626,10 @@ edges against requests in flight with both clocks stopped and running, test mode
        edges (``vs_reset_clocked``), and only ``attr_ready``, ``vary_valid``, the node's register
        stage and the ring side's view of the core reset take the reset asserted at once. The node
        pushes a request one edge after taking it, if a sample of the ring reset shows it released,
-       and releases a response one edge after passing it on (specification, "Resets and modes" and
-       "Ring node").
+       and releases a response one edge after passing it on. After a core reset the handler serves
+       an unmarked request only once the ring side's view of the reset has ended, so the marks and
+       the crossing's clear are complete before it reads the FIFO (specification, "Resets and modes"
+       and "Ring node").
      - the reset-path check (``make reset-paths``, ``l2-reset-paths``): 371 findings on the 1.3
        netlist, 339 from the core reset through the handler's decisions into the stores' enables and
        addresses, the response FIFO and the crossing pointers, 24 from the ring reset through the

@@ -611,9 +611,13 @@ pipeline with a model datapath, the ring with its resets, and a smoke test of th
 to fail on planted faults in a copy of the RTL or on a wrong expected value.
 
 The ring unit test takes the four reset synchronizers of the top. Its joint resets hold both pins
-low together long enough for the crossing to clear, and it does not count the ``refetch`` pulses of
-the three ``clk`` edges after both pins fall, because a write that the core serves before it takes
-its reset is performed while its response is dropped.
+low together long enough for the crossing to clear. It does not count the ``refetch`` pulses of the
+three ``clk`` edges after both pins fall, and takes the stores as they stand after them, because a
+write that the core serves before it takes its reset is performed while its response is dropped.
+It prints how many requests the core serves in the first cycle after a core reset but no longer
+requires any, since the core now serves an unmarked request only once the ring side's view of the
+reset has ended, and a marked one once the view has held four cycles. So no unit test shows a
+request served in that first cycle, and the access in it is checked only for its outcome.
 
 The checks of the layout that the sign-off command does not make are ours. Each was seen to fail
 once on a bad input. At tag v1.3, ``make eco-checks`` and ``make restart-checks`` run the same checks
