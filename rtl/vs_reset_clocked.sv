@@ -3,7 +3,8 @@ module vs_reset_clocked (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic running      // the same reset as a register output, for logic
 );
 
   logic caught_n;   // low while the pin is low and until the edge after it rises
@@ -29,14 +30,12 @@ module vs_reset_clocked (
     released <= stage;
   end
 
-  // Scan needs the reset controllable from the pin. The bypass is a kit mux so that synthesis
-  // cannot add a consensus term, which would let the pin reach the logic that the reset gates in
-  // functional mode.
-  sg13g2_mux2_1 u_bypass (
-    .A0(released),
-    .A1(rst_pin_n),
-    .S(test_mode),
-    .X(rst_n)
-  );
+  // Scan needs the reset controllable from the pin. A kit mux here left the simulator's coverage
+  // build with every reset bypass low after test_mode rose, so the bypass is written as RTL.
+  assign rst_n = test_mode ? rst_pin_n : released;
+
+  // Logic takes the register itself, so that synthesis cannot merge the bypass into it and let the
+  // pin reach that logic in functional mode.
+  assign running = released;
 
 endmodule

@@ -5,9 +5,10 @@ module vs_ring #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,       // ring reset, asserted at once
-  input  logic        ring_edge_rst_n,  // ring reset, asserted at a ring_clk edge
+  input  logic        ring_live,        // ring reset taken at ring_clk edges, low in reset
   input  logic        clk,
   input  logic        rst_n,            // core reset, asserted at a clk edge
+  input  logic        core_live,        // the same reset as a register output, low in reset
   input  logic        core_rst_n,       // core reset, asserted at once
   input  logic        rst_pin_n,
   input  logic        ring_rst_pin_n,
@@ -69,7 +70,7 @@ module vs_ring #(
   // moves a pointer that the other domain is reading. In test mode both halves take the pins, as
   // every other reset does.
   always_ff @(posedge ring_clk) begin
-    crossing_request_n <= ring_edge_rst_n | core_running;
+    crossing_request_n <= ring_live | core_running;
   end
 
   assign crossing_test_n = rst_pin_n | ring_rst_pin_n;
@@ -199,6 +200,7 @@ module vs_ring #(
   vs_ring_handler #(.STORE_READ_LATENCY(STORE_READ_LATENCY)) u_handler (
     .clk(clk),
     .rst_n(rst_n),
+    .core_live(core_live),
     .crossing_rst_n(core_crossing_rst_n),
     .request_count(request_count),
     .request_data(request_out),

@@ -4,6 +4,7 @@ module vs_ring_handler #(
 ) (
   input  logic        clk,
   input  logic        rst_n,            // core reset
+  input  logic        core_live,        // the core reset as a register output, for logic
   input  logic        crossing_rst_n,   // crossing reset in this domain
   input  logic [3:0]  request_count,
   input  logic [54:0] request_data,     // read, tag, addr, data
@@ -73,7 +74,7 @@ module vs_ring_handler #(
 
   // Stores only while the shader is idle, nothing while the core is in reset
   // or that the ring side refused because it waited through a core reset
-  assign live = rst_n & ~request_void;
+  assign live = core_live & ~request_void;
   assign accepted = live & legal & (idle | ~store_space);
 
   // AFTER A CORE RESET
@@ -119,7 +120,7 @@ module vs_ring_handler #(
     end
   end
 
-  assign ready = ~rst_n | ((settle == 5'd0) & view_seen) | (marked_ok & request_void);
+  assign ready = ~core_live | ((settle == 5'd0) & view_seen) | (marked_ok & request_void);
 
   // SERVICE
   // Every request leaves the FIFO when it is served. A store read is answered when its data
@@ -184,7 +185,7 @@ module vs_ring_handler #(
     endcase
   end
 
-  assign error = reading ? ~rst_n : ~accepted;
+  assign error = reading ? ~core_live : ~accepted;
   assign response_data = reading ? {error, answer_tag, answer_addr, error ? 32'd0 : store_rdata}
                                  : {error, tag, addr, (read & ~error) ? register_rdata : 32'd0};
 

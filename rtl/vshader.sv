@@ -34,15 +34,17 @@ module vshader #(
   // asserted at once drive the stream ports' valid and ready, the ring node's register stage and the
   // ring side's view of the core reset.
   logic core_reset_n;
+  logic core_live;
   logic core_port_reset_n;
   logic ring_reset_n;
-  logic ring_edge_reset_n;
+  logic ring_live;
 
   vs_reset_clocked u_core_reset (
     .clk(clk),
     .rst_pin_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(core_reset_n)
+    .rst_n(core_reset_n),
+    .running(core_live)
   );
 
   vs_reset_sync u_core_port_reset (
@@ -63,7 +65,8 @@ module vshader #(
     .clk(ring_clk),
     .rst_pin_n(ring_rst_n),
     .test_mode(test_mode),
-    .rst_n(ring_edge_reset_n)
+    .rst_n(),
+    .running(ring_live)
   );
 
   // SCAN
@@ -94,9 +97,10 @@ module vshader #(
   ) u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_reset_n),
-    .ring_edge_rst_n(ring_edge_reset_n),
+    .ring_live(ring_live),
     .clk(clk),
     .rst_n(core_reset_n),
+    .core_live(core_live),
     .core_rst_n(core_port_reset_n),
     .rst_pin_n(rst_n),
     .ring_rst_pin_n(ring_rst_n),

@@ -48,15 +48,17 @@ module vs_ring_tb #(
   logic rst_pin_n = 1'b0;
   logic ring_rst_pin_n = 1'b0;
   logic rst_n;
+  logic core_live;
   logic core_port_rst_n;
   logic ring_rst_n;
-  logic ring_edge_rst_n;
+  logic ring_live;
 
   vs_reset_clocked u_core_reset (
     .clk(clk),
     .rst_pin_n(rst_pin_n),
     .test_mode(1'b0),
-    .rst_n(rst_n)
+    .rst_n(rst_n),
+    .running(core_live)
   );
 
   vs_reset_sync u_core_port_reset (
@@ -77,7 +79,8 @@ module vs_ring_tb #(
     .clk(ring_clk),
     .rst_pin_n(ring_rst_pin_n),
     .test_mode(1'b0),
-    .rst_n(ring_edge_rst_n)
+    .rst_n(),
+    .running(ring_live)
   );
 
   // DEVICE UNDER TEST
@@ -106,9 +109,10 @@ module vs_ring_tb #(
   ) dut (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .ring_edge_rst_n(ring_edge_rst_n),
+    .ring_live(ring_live),
     .clk(clk),
     .rst_n(rst_n),
+    .core_live(core_live),
     .core_rst_n(core_port_rst_n),
     .rst_pin_n(rst_pin_n),
     .ring_rst_pin_n(ring_rst_pin_n),
