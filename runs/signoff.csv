@@ -1,22 +1,22 @@
 name,figure,value
 vshader,bench_long_stall_vertex_instr_per_cycle,0.2015
-vshader,bench_stall_vertex_instr_per_cycle,0.7448
+vshader,bench_stall_vertex_instr_per_cycle,0.745
 vshader,bench_vertex_instr_per_cycle,1
-vshader,bench_workload_end_ns,205571
-vshader,bench_workload_start_ns,21331
-vshader,cell_area_um2,1.19924e+06
+vshader,bench_workload_end_ns,205891
+vshader,bench_workload_start_ns,21531
+vshader,cell_area_um2,1.21972e+06
 vshader,core_area_um2,4.55261e+06
 vshader,die_area_um2,4.64597e+06
-vshader,excepted_endpoints,5298
+vshader,excepted_endpoints,4584
 vshader,exceptions,10
-vshader,hold_slack_ns,0.093411
+vshader,hold_slack_ns,0.089439
 vshader,max_delays_ns,7.5
 vshader,period_ns,7.5
-vshader,power_mw,76.1442
-vshader,setup_slack_ns,0.177106
-vshader,synth_cells,57330
-vshader,timed_endpoints,41279
-vshader,wire_length_um,4.77286e+06
+vshader,power_mw,76.9883
+vshader,setup_slack_ns,0.165022
+vshader,synth_cells,57988
+vshader,timed_endpoints,41667
+vshader,wire_length_um,4.80945e+06
 vshader_idle,bench_long_stall_vertex_instr_per_cycle,0.2015
 vshader_idle,bench_stall_vertex_instr_per_cycle,0.7448
 vshader_idle,bench_vertex_instr_per_cycle,1
@@ -36,23 +36,23 @@ vshader_idle,synth_cells,57471
 vshader_idle,timed_endpoints,41309
 vshader_idle,wire_length_um,4.79018e+06
 vshader_l2,bench_long_stall_vertex_instr_per_cycle,0.1479
-vshader_l2,bench_stall_vertex_instr_per_cycle,0.4168
+vshader_l2,bench_stall_vertex_instr_per_cycle,0.4122
 vshader_l2,bench_vertex_instr_per_cycle,0.5
-vshader_l2,bench_workload_end_ns,393551
-vshader_l2,bench_workload_start_ns,25571
-vshader_l2,cell_area_um2,920046
+vshader_l2,bench_workload_end_ns,393331
+vshader_l2,bench_workload_start_ns,25491
+vshader_l2,cell_area_um2,924723
 vshader_l2,core_area_um2,4.1208e+06
 vshader_l2,die_area_um2,4.20964e+06
-vshader_l2,excepted_endpoints,5366
+vshader_l2,excepted_endpoints,4590
 vshader_l2,exceptions,10
-vshader_l2,hold_slack_ns,0.123565
+vshader_l2,hold_slack_ns,0.094173
 vshader_l2,max_delays_ns,7.5
 vshader_l2,period_ns,7.5
-vshader_l2,power_mw,51.1752
-vshader_l2,setup_slack_ns,0.191144
-vshader_l2,synth_cells,40989
-vshader_l2,timed_endpoints,33340
-vshader_l2,wire_length_um,3.84011e+06
+vshader_l2,power_mw,51.2844
+vshader_l2,setup_slack_ns,0.079628
+vshader_l2,synth_cells,40993
+vshader_l2,timed_endpoints,33641
+vshader_l2,wire_length_um,3.86826e+06
 vshader_restart,bench_long_stall_vertex_instr_per_cycle,0.2015
 vshader_restart,bench_stall_vertex_instr_per_cycle,0.7448
 vshader_restart,bench_vertex_instr_per_cycle,1
