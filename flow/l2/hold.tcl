@@ -31,6 +31,13 @@ set hold_pins [concat $sram_clock_pins $scan_entry_clocks]
 
 remove_fillers
 global_route -start_incremental
+
+# SETUP ON EXTRACTED WIRES
+# The extracted wires took about 0.09 ns more from a lane's half-product path than the global routes
+# had shown, and the flow check read -0.007 ns on it at the slow corner, so setup is repaired once
+# more on them, to a small margin, ahead of the hold repair.
+repair_timing -setup -setup_margin 0.05
+
 set_clock_uncertainty -hold $hold_target $hold_pins
 repair_timing -hold -hold_margin 0.0
 unset_clock_uncertainty -hold $hold_pins
