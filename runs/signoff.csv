@@ -40,7 +40,7 @@ vshader_l2,bench_stall_vertex_instr_per_cycle,0.4122
 vshader_l2,bench_vertex_instr_per_cycle,0.5
 vshader_l2,bench_workload_end_ns,393331
 vshader_l2,bench_workload_start_ns,25491
-vshader_l2,cell_area_um2,924723
+vshader_l2,cell_area_um2,924749
 vshader_l2,core_area_um2,4.1208e+06
 vshader_l2,die_area_um2,4.20964e+06
 vshader_l2,excepted_endpoints,4590
@@ -48,11 +48,11 @@ vshader_l2,exceptions,10
 vshader_l2,hold_slack_ns,0.094173
 vshader_l2,max_delays_ns,7.5
 vshader_l2,period_ns,7.5
-vshader_l2,power_mw,51.2844
-vshader_l2,setup_slack_ns,0.079628
+vshader_l2,power_mw,51.2856
+vshader_l2,setup_slack_ns,0.144357
 vshader_l2,synth_cells,40993
 vshader_l2,timed_endpoints,33641
-vshader_l2,wire_length_um,3.86826e+06
+vshader_l2,wire_length_um,3.86827e+06
 vshader_restart,bench_long_stall_vertex_instr_per_cycle,0.2015
 vshader_restart,bench_stall_vertex_instr_per_cycle,0.7448
 vshader_restart,bench_vertex_instr_per_cycle,1
