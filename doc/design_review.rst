@@ -751,6 +751,6 @@ same releases.
      - flow/l2/hold.tcl deletes the first route's 11_route_drc.rpt and writes the markers of its own
        route there, so the flow check reads the route that is handed off.
      - ``make l2-ci`` and ``l2-checks`` (``flow-check``); a check run on a copy of the report with one
-       marker added (the 2.1 run record)
+       marker added (run 22)
      - fixed
 

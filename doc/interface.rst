@@ -193,7 +193,7 @@ clear the view, so ``ring_clk`` must run through a ring reset for the node to fo
 Request                                         Outcome
 ==============================================  ================================================
 Served by the core before it takes its reset    performed and answered normally
-Waits for the core when it takes its reset     served once the core serves again, at least 16
+Waits for the core when it takes its reset      served once the core serves again, at least 16
                                                 ``clk`` cycles after it leaves reset; by then
                                                 marked, as below, if the view saw the reset
 Arrives while the view holds                    refused at once in its own slot with an error,

@@ -272,10 +272,11 @@ fault, so ``make reset-paths`` and ``make l2-reset-paths`` check each level's sy
 The check does not follow a path through a flop's data input, does not see a reset masked by other
 logic, and does not cover shift mode. A missing port or file, an unknown cell, an unparsed line, an
 untraced clock or a netlist without a reset source fails it. On the synthesized netlist of the 1.3
-RTL it failed with 371 findings: 339 from the core reset through the ring handler's decisions into
-the stores' enables and addresses, the response FIFO and the crossing pointers, 24 from the ring
-reset through the node's push into the request FIFO's pointer and clock gates, and 8 through the OR
-of both pins into the crossing synchronizers' clears. On 1.4 it finds none.
+RTL, with the derivative's reset synchronizer, it failed with 371 findings: 339 from the core reset
+through the ring handler's decisions into the stores' enables and addresses, the response FIFO and
+the crossing pointers, 24 from the ring reset through the node's push into the request FIFO's pointer
+and clock gates, and 8 through the OR of both pins into the crossing synchronizers' clears. On 1.4
+and 2.1 it finds none (runs/reports/22-reset-paths.txt).
 
 Sustained stall run
 -------------------
@@ -637,7 +638,7 @@ Target                   Checks                                      Seen to fai
                          at both corners; on the derivative, the     with one spare renamed
                          report of the route after hold repair       ``unused_nand``; a copy of the
                                                                      derivative's report with one
-                                                                     marker added (the 2.1 run record)
+                                                                     marker added (run 22)
 ``clock-report``         insertion and skew over all core sinks      limits of 2.0 and 0.4 ns; a
                                                                      missing database
 ``scan-flush``           a pattern through every chain in shift      two flops swapped in the chain

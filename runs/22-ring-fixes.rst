@@ -33,7 +33,8 @@ seeds::
     ERROR waitreads, instruction-store reads in every slot: first varying word 2166 clk cycles
           after the CTRL write, expected at most 35 (32 without reads, plus 3)
 
-The reset-path check (21434ba) failed on the synthesized netlist of the 1.3 RTL with 371 findings:
+The reset-path check (21434ba) failed on the synthesized netlist of the 1.3 RTL as folded at 592d256,
+whose reset synchronizers already had the derivative's kit mux, with 371 findings:
 339 paths from the core reset through the handler's decisions into the stores' enables and
 addresses, the response FIFO and the crossing pointers, 24 from the ring reset through the node's
 push into the request FIFO's pointer and clock gates, and 8 through the OR of both pins into the

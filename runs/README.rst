@@ -303,3 +303,29 @@ and routing stages.
      - 1.203
      - 63.6%
      - `21-release.rst <21-release.rst>`_
+   * - 22
+     - 60f9e1a, cbfc32e
+     - releases 1.4 and 2.1: new runs of both flows with the ring units' fixes (response order, reads
+       in the wait, resets at clock edges, crossing register); SIGNOFF PASS on both, shift +2.254
+     - 74,295
+     - +0.165
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1.220
+     - 64.0%
+     - `22-ring-fixes.rst <22-ring-fixes.rst>`_
+   * - 23
+     - 554023a
+     - releases 1.4 and 2.1: make release from a clean clone, both configurations SIGNOFF PASS
+       with --release
+     - 74,295
+     - +0.165
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1.220
+     - 64.0%
+     - `23-release.rst <23-release.rst>`_
