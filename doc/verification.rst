@@ -191,11 +191,11 @@ The ring bench (tb/ringreset/, top ``vs_ringreset_tb``) holds the ring's rules o
 the pins, with its own copy of the locked top. It records the ring edge at which the node took each
 request and the edge at which its answer left, so a refusal in the request's own slot is told apart
 from an error sent later, and it reads scratch words back so that no write answered with an error
-may have changed anything. ``make ring-bench`` builds it on design.json and runs its four cases with
+may have changed anything. ``make ring-bench`` builds it on design.json and runs its six cases with
 seeds 1 and 2, and ``make l2-bench`` runs the same cases in the derivative's directed bench. The
-seeds change only the data, so both give the same edges. Sign-off runs ``jointreset`` and
-``corereset`` as an extra bench of ``vshader`` and among the derivative's directed runs, and
-``order`` and ``waitreads`` run only through make.
+seeds change only the data, so both give the same edges, except in ``ringpulse``, where they also
+choose the slots that carry requests away from the ring reset. Sign-off runs every case as an extra
+bench of ``vshader`` and among the derivative's directed runs.
 
 =================  ================================================================================
 Case               Content
@@ -217,6 +217,18 @@ Case               Content
                    store in every ring slot or every second slot (and instruction-store reads in
                    every third) for 800 slots, against the start without reads plus three cycles,
                    and every read's data
+``shortread``      an instruction-store and a constant-store read in consecutive slots while the
+                   shader waits for its first attribute word, and an ``rst_n`` pulse of 2.6 ns
+                   starting at each 0.5 ns step over the 60 ns from the first read's ring edge:
+                   every read answered once, with the word at its address or with an error, and
+                   the core reset by every pulse
+``ringpulse``      store reads and writes in most ring slots, ``ring_rst_n`` low over ring edge R1
+                   alone (from 1 ns after R0 to 2 ns before R2), and an ``rst_n`` pulse of 5, 15 or
+                   30 ns starting at 2.5 ns steps from 19.5 ns before R1 to 40.5 ns after it, at
+                   each of the three phases of ``ring_clk`` against ``clk`` and with R4 and R5
+                   carrying requests or left free: no response sent twice or without a request,
+                   every request taken after R6 answered in order, every read's data, and no write
+                   answered with an error performed
 =================  ================================================================================
 
 Each reset ends with an access in its first cycle: the first attribute word at the fourth ``clk``
@@ -247,10 +259,28 @@ ring reset clears the view                 fails           passes
 =========================================  ==============  ==============
 
 ``jointreset`` cannot see an ignored mark, because both resets empty the request FIFO. The bench
-runs at the exact edges of a simulation without delays, and no case pulses the ring reset inside a
-core reset with requests waiting (doc/design_review.rst, J2 and J4). The requirements' cases of each
-reset alone, in mid-traffic, and an access in the first cycle after each reset are the locked
-bench's ``resets`` run and the ring unit test.
+runs at the exact edges of a simulation without delays (doc/design_review.rst, J2), and only
+``ringpulse`` pulses the ring reset inside a core reset with requests waiting, always with the core
+clock running (J4 has it stopped). The requirements' cases of each reset alone, in mid-traffic, and
+an access in the first cycle after each reset are the locked bench's ``resets`` run and the ring
+unit test.
+
+Both resets may empty the crossing in ``ringpulse``, which drops the requests and responses waiting
+in it. The crossing cannot clear once the ring pin has been high for more than three ring cycles, so
+a request taken up to R6 may go unanswered. The bench counts such a request as dropped when a
+response to a later request overtakes it, or when nothing answers it, and any other missing or
+reordered answer fails. Reads take constants c0 to c127 and scratch words that no request of the
+case writes, so every answered read has a known word. In ``shortread`` every store word holds its
+own address in bits 13:0, so a word read from another address shows. A failed design assertion
+stops the simulator before ``BENCH PASS``, so the run fails.
+
+``shortread`` and ``ringpulse`` fail on ``vshader`` 1.4 and ``vshader_l2`` 2.1 with both seeds. In
+``shortread`` a read that the core serves at the ``clk`` edge at which it takes the reset of a short
+pulse is answered as a normal response with a word that its address does not hold (a constant-store
+read of 0x0912 answered with 0x00000000 for the pulse from 25.1 ns, and ten pulse starts in each
+read position). In ``ringpulse`` the same happens to a read taken at R0 with a pulse of 5 ns from
+3.0 ns after R1. With R4 free and a pulse of 5 ns from 5.5 ns after R1, the node releases a response
+from the emptied response FIFO, which the design's ``advance_when_empty`` assertion reports.
 
 Reset-path check
 ----------------
@@ -505,7 +535,8 @@ Run                Content
 ``lookahead``      an IN on an empty attribute FIFO and an OUT on a full varying FIFO, reached through
                    a top-level ENDIF, a LOOP of count 0 and a loop that ran once, each ending the
                    same number of cycles after its stream opens
-ring cases         ``jointreset``, ``corereset``, ``order`` and ``waitreads`` of the ring bench (above)
+ring cases         ``jointreset``, ``corereset``, ``order``, ``waitreads``, ``shortread`` and
+                   ``ringpulse`` of the ring bench (above)
 =================  ================================================================================
 
 Each check was seen to fail on a scratch copy: the distance check on writes one edge late (15

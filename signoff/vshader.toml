@@ -53,12 +53,13 @@ plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
 
 # Ring requests during a core reset, with both resets or the core reset alone and the core clock
 # stopped or running, none of which may be performed (doc/interface.rst, Ring requests during a core
-# reset), the order of responses behind a store read, and the batch start under store reads in the
-# wait.
+# reset), the order of responses behind a store read, the batch start under store reads in the
+# wait, store reads across core reset pulses shorter than a clk period, and a ring reset pulse over
+# one ring edge swept across a core reset pulse.
 [[extra_bench]]
 top = "vs_ringreset_tb"
 files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "tb/vs_enable_pkg.sv", "tb/vs_env_pkg.sv", "tb/ringreset/vs_ringreset_pkg.sv", "tb/ringreset/vs_ringreset_tb.sv"]
-plusargs = ["+test=jointreset +seed=1", "+test=jointreset +seed=2", "+test=corereset +seed=1", "+test=corereset +seed=2", "+test=order +seed=1", "+test=waitreads +seed=1"]
+plusargs = ["+test=jointreset +seed=1", "+test=jointreset +seed=2", "+test=corereset +seed=1", "+test=corereset +seed=2", "+test=order +seed=1", "+test=waitreads +seed=1", "+test=shortread +seed=1", "+test=shortread +seed=2", "+test=ringpulse +seed=1", "+test=ringpulse +seed=2"]
 
 # SCAN
 [[inserted]]

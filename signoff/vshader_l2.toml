@@ -55,11 +55,13 @@ plusargs = ["+test=restart +seed=1", "+test=restart +seed=2"]
 # streams by pass, the drain window, fetch and read counts, START_PC between batches, the timing of
 # a starved IN or OUT that a branch chooses, ring requests during a core reset, with both resets or
 # the core reset alone and the core clock stopped or running, none of which may be performed, the
-# order of responses behind a store read, and the batch start under store reads in the wait.
+# order of responses behind a store read, the batch start under store reads in the wait, store
+# reads across core reset pulses shorter than a clk period, and a ring reset pulse over one ring
+# edge swept across a core reset pulse.
 [[extra_bench]]
 top = "vs_l2_tb"
 files = ["model/vs_model_pkg.sv", "tb/vs_asm_pkg.sv", "tb/vs_bench_pkg.sv", "tb/vs_bench_if.sv", "build/l2/src/tb/vs_enable_pkg.sv", "build/l2/src/tb/vs_env_pkg.sv", "tb/l2/vs_l2_pkg.sv", "tb/l2/vs_l2_probes.sv", "tb/l2/vs_l2_tb.sv", "build/l2/src/tb/vs_enable_probes.sv"]
-plusargs = ["+test=distance", "+test=swizzle", "+test=dot", "+test=branch", "+test=starve", "+test=streams", "+test=drain", "+test=fetch", "+test=reads", "+test=startpc", "+test=branchstream", "+test=loopreset", "+test=lookahead", "+test=jointreset", "+test=corereset", "+test=order", "+test=waitreads", "+test=dot +enables", "+test=streams +enables", "+test=workload", "+test=random +seed=3"]
+plusargs = ["+test=distance", "+test=swizzle", "+test=dot", "+test=branch", "+test=starve", "+test=streams", "+test=drain", "+test=fetch", "+test=reads", "+test=startpc", "+test=branchstream", "+test=loopreset", "+test=lookahead", "+test=jointreset", "+test=corereset", "+test=order", "+test=waitreads", "+test=shortread", "+test=ringpulse", "+test=dot +enables", "+test=streams +enables", "+test=workload", "+test=random +seed=3"]
 
 # SCAN
 [[inserted]]

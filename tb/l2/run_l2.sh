@@ -5,7 +5,7 @@ set -eu
 root=$(pwd)
 design=${DESIGN_JSON:-build/l2/src/design.json}
 build=${BUILD_DIR:-$root/build/l2/bench}
-tests=${TESTS:-"distance swizzle dot branch starve streams drain fetch reads startpc branchstream loopreset lookahead jointreset corereset order waitreads"}
+tests=${TESTS:-"distance swizzle dot branch starve streams drain fetch reads startpc branchstream loopreset lookahead jointreset corereset order waitreads shortread ringpulse"}
 # also run with the enable checks of the copy's enable bench
 enable_tests=${ENABLE_TESTS:-"dot streams"}
 seeds=${SEEDS:-"1 2"}
@@ -33,7 +33,7 @@ run() {
   "$build/vs_l2_tb/Vvs_l2_tb" "+test=$1" "+seed=$2" $4 > "$log" 2>&1 || status=1
   result=$(grep -a "^BENCH " "$log" | tail -1)
   echo "$1 seed $2$3: $result"
-  [ "$result" = "BENCH PASS" ] || { grep -a -m 5 "ERROR" "$log" || true; status=1; }
+  [ "$result" = "BENCH PASS" ] || { grep -a -m 5 "ERROR\|%Error" "$log" || true; status=1; }
 }
 
 for test in $tests; do

@@ -122,6 +122,7 @@ module vs_l2_tb;
   always @(posedge ring_clk)
     if (env != null) begin
       env.ring_watch(ring_in_valid);
+      env.response_watch(ring_out_valid, ring_out_data);
       env.ring_edge(bus.ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
       ring_in_valid <= env.next_ring_valid;
       ring_in_data <= env.next_ring_data;

@@ -7,7 +7,7 @@ design=${DESIGN_JSON:-design.json}
 build=${BUILD_DIR:-$root/build/ring-bench}
 # RINGRESET_BENCH runs the bench of one copy on the design of another
 bench_dir=${RINGRESET_BENCH:-$(dirname "$design")/tb/ringreset}
-tests=${TESTS:-"jointreset corereset order waitreads"}
+tests=${TESTS:-"jointreset corereset order waitreads shortread ringpulse"}
 seeds=${SEEDS:-"1 2"}
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -33,7 +33,7 @@ for test in $tests; do
     "$build/vs_ringreset_tb/Vvs_ringreset_tb" "+test=$test" "+seed=$seed" > "$log" 2>&1 || status=1
     result=$(grep -a "^BENCH " "$log" | tail -1)
     echo "$test seed $seed: $result"
-    [ "$result" = "BENCH PASS" ] || { grep -a -m 5 "ERROR" "$log" || true; status=1; }
+    [ "$result" = "BENCH PASS" ] || { grep -a -m 5 "ERROR\|%Error" "$log" || true; status=1; }
   done
 done
 exit $status

@@ -20,6 +20,8 @@ package vs_ringreset_pkg;
         "corereset": test_core_reset();
         "order":     test_order();
         "waitreads": test_wait_reads();
+        "shortread": test_short_read();
+        "ringpulse": test_ring_pulse();
         default:    fail($sformatf("unknown test '%s'", name));
       endcase
     endtask
@@ -966,6 +968,397 @@ package vs_ringreset_pkg;
       if (latency < quiet - WAIT_MARGIN || latency > quiet + WAIT_MARGIN)
         fail($sformatf("bench: waitreads: without reads the start moved from %0d to %0d clk cycles",
                        quiet, latency));
+    endtask
+
+    // SHORT CORE RESET PULSES
+    // Two store reads go out in consecutive slots while the shader waits for its first attribute
+    // word, and an rst_n pulse of 2.6 ns starts at 0.5 ns steps over the 60 ns from the ring edge
+    // that takes the first read. The core takes its reset at the second clk edge after the fall, so
+    // the sweep crosses the edges at which the core serves each read. Every read must be answered
+    // once, with the word at its address or with an error.
+    localparam int SHORT_STEPS = 120;
+    localparam real SHORT_STEP_NS = 0.5;
+    localparam real SHORT_PULSE_NS = 2.6;
+    // The pulse starts 0.1 ns after the step grid, so that neither of its edges meets a clock edge.
+    localparam real SHORT_OFFSET_NS = 0.1;
+
+    int short_normal[2];       // by read position in the step
+    int short_errors[2];
+    int short_wrong[2];
+    real short_wrong_from[2];  // pulse starts of the wrong answers
+    real short_wrong_to[2];
+
+    // Every store word outside the program carries its own address in bits 13:0, so that a word
+    // read from another address shows.
+    task fill_stores(vs_program p);
+      for (int a = 0; a < 'h0C00; a++) begin
+        logic [31:0] word;
+
+        if (a / 4 >= p.base && a / 4 < p.base + p.size())
+          continue;
+        word = rng.next();
+        word[13:0] = 14'(a);
+        send(KIND_WRITE, 14'(a), word, EXPECT_OK);
+      end
+      ring_sync();
+    endtask
+
+    // Constant reads start at 0818, c6.x.
+    function logic [13:0] short_address(bit constant, int step);
+      if (constant)
+        return 14'('h0800 + ('h018 + 5 * step) % 'h0400);
+      return 14'(('h0A0 + 7 * step) % 'h0800);
+    endfunction
+
+    task short_read_step(vs_program p, bit constant_first, int step);
+      string what;
+      string store[2];
+      real delay;
+      int taken;
+      int ids[$];
+      logic [13:0] addrs[2];
+
+      store = '{"instruction-store", "constant-store"};
+      delay = SHORT_STEP_NS * step;
+      what = $sformatf("shortread, %s read first, rst_n low %0.1f ns from %0.1f ns after the first read was taken",
+                       store[constant_first], SHORT_PULSE_NS, SHORT_OFFSET_NS + delay);
+      addrs[0] = short_address(constant_first, step);
+      addrs[1] = short_address(!constant_first, step);
+
+      // the shader waits with the run bit set
+      start(p.base);
+      repeat (6)
+        @(posedge vif.ring_clk);
+
+      // both reads at one phase of the clocks' common 60 ns period
+      do
+        @(negedge vif.ring_clk);
+      while (ring_count % 3 != 0);
+      watch_start();
+      foreach (addrs[i]) begin
+        if (!shadow.exists(int'(addrs[i])))
+          fail($sformatf("bench: store word %04h has no known value", addrs[i]));
+        ids.push_back(post(KIND_READ, addrs[i], 32'h0, EXPECT_EITHER));
+      end
+      repeat (2)
+        @(posedge vif.ring_clk);
+      #(SHORT_OFFSET_NS);
+      taken = ring_count;
+      #(delay);
+      vif.rst_n = 1'b0;
+      forget_core_state();
+      #(SHORT_PULSE_NS);
+      vif.rst_n = 1'b1;
+
+      wait_answered(what, ids);
+      ring_sync();
+      watching = 1'b0;
+      if (!taken_edge.exists(ids[0]) || taken_edge[ids[0]] != taken)
+        fail($sformatf("bench: %s: first read not taken at the ring edge before the pulse", what));
+      foreach (ids[i]) begin
+        int id;
+        logic [31:0] word;
+
+        id = ids[i];
+        word = shadow[int'(addrs[i])];
+        if (!done_kind.exists(id))
+          continue;
+        if (done_kind[id] == KIND_ERROR) begin
+          short_errors[i]++;
+        end else if (done_data[id] !== word) begin
+          if (short_wrong[0] + short_wrong[1] < 3)
+            fail($sformatf("%s: %s read of %04h answered with %08h, the store holds %08h", what,
+                           store[addrs[i] >= 14'h0800], addrs[i], done_data[id], word));
+          if (short_wrong[i] == 0)
+            short_wrong_from[i] = SHORT_OFFSET_NS + delay;
+          short_wrong_to[i] = SHORT_OFFSET_NS + delay;
+          short_wrong[i]++;
+        end else begin
+          short_normal[i]++;
+        end
+      end
+
+      // every pulse resets the core
+      repeat (10)
+        @(posedge vif.ring_clk);
+      after_core_reset(what);
+    endtask
+
+    task test_short_read();
+      vs_program p;
+      string store[2];
+      string position[2];
+
+      bring_up();
+      p = wait_program();
+      load_program(p);
+      fill_stores(p);
+      store = '{"instruction-store", "constant-store"};
+      position = '{"first", "second"};
+      for (int lead = 1; lead >= 0; lead--) begin
+        string what;
+
+        what = $sformatf("shortread, %s read first", store[lead]);
+        short_normal = '{0, 0};
+        short_errors = '{0, 0};
+        short_wrong = '{0, 0};
+        for (int step = 0; step < SHORT_STEPS; step++)
+          short_read_step(p, lead == 1, step);
+        for (int i = 0; i < 2; i++)
+          if (short_wrong[i] > 0)
+            fail($sformatf("%s: the %s read answered with a word that its address does not hold at %0d of %0d pulse starts, from %0.1f to %0.1f ns",
+                           what, position[i], short_wrong[i], SHORT_STEPS,
+                           short_wrong_from[i], short_wrong_to[i]));
+        $display("%s: %0d pulse starts, first read %0d responses, %0d wrong, %0d errors, second read %0d responses, %0d wrong, %0d errors",
+                 what, SHORT_STEPS, short_normal[0], short_wrong[0], short_errors[0],
+                 short_normal[1], short_wrong[1], short_errors[1]);
+        if (short_normal[0] + short_normal[1] == 0 || short_errors[0] + short_errors[1] == 0)
+          fail($sformatf("bench: %s: the sweep did not reach both a response and an error", what));
+      end
+    endtask
+
+    // A RING RESET PULSE OVER ONE EDGE
+    // Store reads and writes go out in most ring slots. ring_rst_n falls 1 ns after ring edge R0
+    // and rises 2 ns before R2, so that R1 alone samples it low. An rst_n pulse of 5, 15 or 30 ns
+    // starts at 2.5 ns steps from 19.5 ns before R1 to 40.5 ns after it, with R0 at each phase of
+    // the clocks' common period. The node takes its first flit after the ring reset at R4, and the
+    // slots up to R6 carry requests, or leave R4, or R4 and R5, free, so that the node can send a
+    // response at the edges at which the crossing may clear.
+    // Both resets may clear the crossing, which drops the requests and responses waiting in it.
+    // The crossing cannot clear once the ring pin has been high for more than three ring cycles,
+    // so a request taken up to R6 may go unanswered. Every other request must be answered exactly
+    // once, no response may come twice, and a read must carry the word at its address or an
+    // error. Reads take c0-c127 and the upper half of the instruction scratch words, which no
+    // request here writes.
+    localparam int PULSE_FIRST = -11;         // rst_n falls 8 + 2.5 * m ns after R1
+    localparam int PULSE_LAST = 13;
+    localparam int PULSE_DROP_EDGES = 6;
+
+    int pulse_edge = 0;          // ring edge R0 of the current step
+    int pulse_quiet = 0;         // free slots from R4
+    int drop_edge = -1;          // last ring edge whose requests both resets may drop, -1 off
+    string pulse_name;
+    bit pulse_watch = 1'b0;
+    bit pulse_streaming = 1'b0;
+    int pulse_ids[$];
+    logic [13:0] pulse_read_addr[int];
+    int pulse_dropped = 0;
+    int sent_edge[int];          // by tag, the ring edge of its last response
+    logic [13:0] sent_addr[int];
+
+    function bit droppable(request_t r);
+      return drop_edge >= 0 && taken_edge.exists(r.id) && taken_edge[r.id] <= drop_edge;
+    endfunction
+
+    function void drop_request(request_t r);
+      if (r.kind == KIND_WRITE)
+        shadow.delete(int'(r.addr));
+      finish_request(r, 2'bxx, 32'hx);
+      pulse_dropped++;
+    endfunction
+
+    // Called at every ring_clk edge before the ring agent, with the node's output. A response that
+    // overtakes requests that both resets may have dropped drops them, so that the order check sees
+    // it at the head. Every response is remembered by its tag, so that one sent a second time is
+    // named as such before the agent finds no request for it.
+    function void response_watch(logic ring_out_valid, logic [63:0] ring_out_data);
+      logic [63:0] f;
+      int tag;
+      int found;
+
+      if (!pulse_watch || !checks_on || vif.ring_rst_n !== 1'b1 || ring_reset_event || !prev_active)
+        return;
+      if (ring_out_valid !== 1'b1 || (prev_in_valid && !prev_in_request))
+        return;
+      f = ring_out_data;
+      if ($isunknown(f[63:48]) || f[63:62] < KIND_OK || f[61:56] != NODE_ID)
+        return;
+      tag = int'(f[55:48]);
+      found = -1;
+      foreach (inflight[i])
+        if (found < 0 && inflight[i].tag == f[55:48])
+          found = i;
+      if (found < 0) begin
+        if (sent_addr.exists(tag) && sent_addr[tag] == f[45:32])
+          fail($sformatf("%s: response %s sent at ring edge R%0d, a second time after R%0d",
+                         pulse_name, flit_text(f), ring_count - 1 - pulse_edge,
+                         sent_edge[tag] - pulse_edge));
+        return;
+      end
+      if (!(f[63:62] == KIND_ERROR && prev_in_request && found == inflight.size() - 1))
+        while (found > 0 && droppable(inflight[0])) begin
+          drop_request(inflight[0]);
+          inflight.delete(0);
+          found--;
+        end
+      sent_edge[tag] = ring_count - 1;
+      sent_addr[tag] = f[45:32];
+    endfunction
+
+    // A request posted now goes out two edges after this one, or at R4 if the ring reset holds it.
+    // From R0 to R4 the free slots are chosen, elsewhere 15% of the slots are left free at random.
+    function bit pulse_slot(int edge_now);
+      int first;
+
+      if (edge_now < pulse_edge || edge_now > pulse_edge + 4)
+        return rng.chance(85);
+      first = pulse_quiet == 0 ? pulse_edge + 1 : pulse_edge + 2 + pulse_quiet;
+      return edge_now >= first;
+    endfunction
+
+    task pulse_stream();
+      while (pulse_streaming) begin
+        @(negedge vif.ring_clk);
+        if (pulse_streaming && ring_send_q.size() == 0 && pulse_slot(ring_count)) begin
+          int pick;
+          int id;
+          logic [13:0] addr;
+
+          pick = rng.range(0, 99);
+          if (pick < 60) begin
+            addr = 14'('h0800 + rng.range(0, 511));
+            id = post(KIND_READ, addr, 32'h0, EXPECT_EITHER);
+            pulse_read_addr[id] = addr;
+          end else if (pick < 75) begin
+            addr = 14'(SCRATCH_INSTR + 128 + rng.range(0, 127));
+            id = post(KIND_READ, addr, 32'h0, EXPECT_EITHER);
+            pulse_read_addr[id] = addr;
+          end else if (pick < 90) begin
+            addr = 14'(SCRATCH_CONST + rng.range(0, 255));
+            id = post(KIND_WRITE, addr, rng.next(), EXPECT_EITHER);
+          end else begin
+            addr = 14'(SCRATCH_INSTR + rng.range(0, 127));
+            id = post(KIND_WRITE, addr, rng.next(), EXPECT_EITHER);
+          end
+          pulse_ids.push_back(id);
+        end
+      end
+    endtask
+
+    task ring_pulse_step(int phase, int quiet, real offset, real length);
+      string slots[3];
+
+      slots = '{"requests from R4", "R4 free", "R4 and R5 free"};
+      pulse_name = $sformatf("ringpulse, rst_n low %0.0f ns from %0.1f ns after R1, R0 at clock phase %0d, %s",
+                             length, offset, phase, slots[quiet]);
+      $display("%s", pulse_name);
+      watch_start();
+      pulse_watch = 1'b1;
+      pulse_ids.delete();
+      pulse_read_addr.delete();
+      pulse_edge = 1_000_000_000;
+      pulse_quiet = quiet;
+      pulse_streaming = 1'b1;
+      fork
+        pulse_stream();
+        begin
+          repeat (24)
+            @(posedge vif.ring_clk);
+          do
+            @(negedge vif.ring_clk);
+          while (ring_count % 3 != phase);
+          pulse_edge = ring_count + 1;
+          @(posedge vif.ring_clk);
+          fork
+            begin
+              #(1.0);
+              drop_edge = pulse_edge + PULSE_DROP_EDGES;
+              vif.ring_rst_n = 1'b0;
+              #(37.0);
+              vif.ring_rst_n = 1'b1;
+            end
+            begin
+              #(20.0 + offset);
+              vif.rst_n = 1'b0;
+              forget_core_state();
+              #(length);
+              vif.rst_n = 1'b1;
+            end
+          join
+          repeat (30)
+            @(posedge vif.ring_clk);
+          pulse_streaming = 1'b0;
+        end
+      join
+
+      // requests left without an answer
+      repeat (30)
+        @(posedge vif.ring_clk);
+      while (inflight.size() > 0) begin
+        request_t r;
+
+        r = inflight.pop_front();
+        if (droppable(r)) begin
+          drop_request(r);
+        end else begin
+          fail($sformatf("%s: request to %04h (tag %02h) taken at ring edge R%0d not answered",
+                         pulse_name, r.addr, r.tag,
+                         taken_edge.exists(r.id) ? taken_edge[r.id] - pulse_edge : -1));
+          finish_request(r, 2'bxx, 32'hx);
+        end
+      end
+      drop_edge = -1;
+      pulse_watch = 1'b0;
+      ring_sync();
+      watching = 1'b0;
+
+      foreach (pulse_ids[i]) begin
+        int id;
+        logic [13:0] addr;
+
+        id = pulse_ids[i];
+        if (!pulse_read_addr.exists(id) || !done_kind.exists(id) || done_kind[id] !== KIND_OK)
+          continue;
+        addr = pulse_read_addr[id];
+        if (done_data[id] !== shadow[int'(addr)])
+          fail($sformatf("%s: read of %04h taken at ring edge R%0d answered with %08h, the store holds %08h",
+                         pulse_name, addr, taken_edge.exists(id) ? taken_edge[id] - pulse_edge : -1,
+                         done_data[id], shadow[int'(addr)]));
+      end
+    endtask
+
+    task test_ring_pulse();
+      int lengths[3];
+      int requests;
+      int served;
+      int refused;
+      int lost;
+
+      bring_up();
+      prime_scratch();
+      lengths = '{5, 15, 30};
+      requests = 0;
+      served = 0;
+      refused = 0;
+      lost = 0;
+      pulse_dropped = 0;
+      foreach (lengths[l])
+        for (int phase = 0; phase < 3; phase++)
+          for (int quiet = 0; quiet < 3; quiet++)
+            for (int m = PULSE_FIRST; m <= PULSE_LAST; m++) begin
+              ring_pulse_step(phase, quiet, 8.0 + 2.5 * m, real'(lengths[l]));
+              foreach (pulse_ids[i]) begin
+                requests++;
+                if (done_kind[pulse_ids[i]] === KIND_OK)
+                  served++;
+                else if (done_kind[pulse_ids[i]] === KIND_ERROR)
+                  refused++;
+                else
+                  lost++;
+              end
+            end
+      $display("ringpulse: %0d steps, %0d requests, %0d served, %0d answered with an error, %0d dropped by both resets, %0d dropped at the ring reset",
+               3 * 3 * 3 * (PULSE_LAST - PULSE_FIRST + 1), requests, served, refused,
+               pulse_dropped, lost - pulse_dropped);
+
+      // no write answered with an error happened
+      for (int a = 0; a < 256; a++) begin
+        if (shadow.exists(SCRATCH_CONST + a))
+          send(KIND_READ, 14'(SCRATCH_CONST + a), 32'h0, EXPECT_OK, CHECK_SHADOW);
+        if (a < 128 && shadow.exists(SCRATCH_INSTR + a))
+          send(KIND_READ, 14'(SCRATCH_INSTR + a), 32'h0, EXPECT_OK, CHECK_SHADOW);
+      end
+      ring_sync();
     endtask
 
   endclass
