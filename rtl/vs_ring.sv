@@ -108,6 +108,7 @@ module vs_ring #(
   vs_ring_node #(.NODE_ID(NODE_ID)) u_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .crossing_rst_n(ring_crossing_rst_n),
     .test_mode(test_mode),
     .core_down(core_down),
     .ring_in_valid(ring_in_valid),

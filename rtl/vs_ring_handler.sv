@@ -49,6 +49,7 @@ module vs_ring_handler #(
   logic        reading;        // store read data arrives this cycle
   logic        reads_waiting;  // store reads served and not yet answered
   logic [1:0]  pending;        // store reads waiting for data, by age
+  logic [1:0]  intact;         // the same reads, with no core reset since they were served
   logic        write;
   logic        error;
   logic [31:0] register_rdata;
@@ -127,6 +128,9 @@ module vs_ring_handler #(
   // arrives, from the tag and address held beside it, so that reads back to back keep up with one
   // request per ring_clk cycle. Any other request is answered at once, and so is served only once
   // every store read before it has been answered, with room in the response FIFO for it.
+  // The read's data path in the prefetch takes the core reset, while the read waits here on the
+  // crossing reset. A read that sees a core reset in any cycle before its answer is answered with
+  // an error, since a reset of one cycle clears the word select and skips the capture.
   logic       head_read;
   logic [4:0] claimed;
   logic       room;
@@ -145,12 +149,14 @@ module vs_ring_handler #(
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       pending <= '0;
+      intact <= '0;
       held_tag[0] <= '0;
       held_tag[1] <= '0;
       held_addr[0] <= '0;
       held_addr[1] <= '0;
     end else begin
       pending <= {pending[0], store_read};
+      intact <= {intact[0] & core_live, store_read};
       held_tag[0] <= tag;
       held_tag[1] <= held_tag[0];
       held_addr[0] <= addr;
@@ -185,7 +191,7 @@ module vs_ring_handler #(
     endcase
   end
 
-  assign error = reading ? ~core_live : ~accepted;
+  assign error = reading ? ~(intact[STORE_READ_LATENCY-1] & core_live) : ~accepted;
   assign response_data = reading ? {error, answer_tag, answer_addr, error ? 32'd0 : store_rdata}
                                  : {error, tag, addr, (read & ~error) ? register_rdata : 32'd0};
 

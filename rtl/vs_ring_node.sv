@@ -4,6 +4,7 @@ module vs_ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,       // asserted at once, released at a ring_clk edge
+  input  logic        crossing_rst_n,   // crossing reset in this domain
   input  logic        test_mode,
   input  logic        core_down,        // the core is in reset, as the ring side sees it
   input  logic        ring_in_valid,
@@ -30,7 +31,9 @@ module vs_ring_node #(
   logic [54:0] taken_data;
   logic        live_sample;
   logic        send;
-  logic        sent;
+  logic        sent;             // a response was loaded at the last edge
+  logic        sent_entry;       // the same, cleared with the crossing
+  logic        passed;           // sent, and its entry is still in the FIFO
   logic        delivered;
   logic [63:0] refusal_flit;
   logic [63:0] response_flit;
@@ -64,12 +67,21 @@ module vs_ring_node #(
   // after, from a sample of sent that settles in between. A ring reset that clears the register
   // stage before the response is passed on clears sent, so the response is sent again after the
   // reset instead of being lost, and the FIFO's read pointer changes only at clean edges.
-  assign send = slot_free & (response_count > ({3'b000, sent} + {3'b000, delivered}));
+  // The register stage can leave its reset an edge before the crossing clears, so the count of
+  // loaded entries is also kept on the crossing reset, and a clear drops it with the entries.
+  assign passed = sent & sent_entry;
+  assign send = slot_free & (response_count > ({3'b000, passed} + {3'b000, delivered}));
   assign response_advance = delivered;
-  assign response_offset = {1'b0, sent} + {1'b0, delivered};
+  assign response_offset = {1'b0, passed} + {1'b0, delivered};
 
-  always_ff @(posedge ring_clk) begin
-    delivered <= sent;
+  always_ff @(posedge ring_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      sent_entry <= 1'b0;
+      delivered <= 1'b0;
+    end else begin
+      sent_entry <= send;
+      delivered <= passed;
+    end
   end
 
   assign response_flit = {
