@@ -155,8 +155,8 @@ ci-vshader: tools bench unit ring-bench reset-paths gds flow-check check-floorpl
     scan-flush reset-check net-report handoff-check
 
 # SIGN-OFF
-# Both levels from a clean checkout: the flow of vshader (release 1.4) and that of the derivative
-# vshader_l2 (release 2.1), the project's own checks on each database and the whole sign-off command
+# Both levels from a clean checkout: the flow of vshader (release 1.5) and that of the derivative
+# vshader_l2 (release 2.2), the project's own checks on each database and the whole sign-off command
 # for each configuration. A release run holds both to the release bars, with nothing open and the
 # figures of runs/signoff.csv. Every configuration runs even when one before it fails.
 OWN_CHECKS := gds flow-check check-floorplan equiv clock-report scan-flush reset-check stall-run net-report \
@@ -178,9 +178,9 @@ include tools/idle_power.mk
 # and held to no open clock gate at idle.
 .PHONY: idle-compare
 idle-compare:
-	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.4 \
+	$(MAKE) --no-print-directory idle-power IDLE_FLOW=$(FLOW) IDLE_OUT=build/idle/v1.5 \
 	    IDLE_SIGNOFF=build/signoff/vshader/report.json
-	python3 scripts/idle_compare.py --closed build/idle/v1.4/report.txt
+	python3 scripts/idle_compare.py --closed build/idle/v1.5/report.txt
 	$(MAKE) --no-print-directory l2-idle
 	python3 scripts/idle_compare.py --closed $(L2_IDLE)/report.txt
 

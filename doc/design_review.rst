@@ -754,3 +754,55 @@ same releases.
        marker added (run 22)
      - fixed
 
+
+Releases 1.5 and 2.2
+--------------------
+
+The faults below were found in releases 1.4 and 2.1 by simulation, and each failing case was run on
+them. Both need a reset pulse of one or two cycles of its clock, which the interface allows, and both
+are fixed in new RTL, so 1.5 and 2.2 are new runs of the flow from the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - A constant-store read of 0x0818 reaches the core while it waits for the first attribute word,
+       and ``rst_n`` pulses low for 2.6 ns between two ``clk`` edges. The core serves the read at
+       the edge at which it takes its one-cycle reset, which clears the read's word select and skips
+       its capture, and the read is answered normally with 0x4CFD54E8, a word never written there.
+     - serious
+     - Each store read in flight keeps a flag, cleared by any cycle of core reset before its answer,
+       and a read without it is answered with an error (``intact`` in the ring handler). Run 24's
+       record lists the other decisions that span two reset copies and why each holds.
+     - ``shortread`` in the ring bench and in tb/l2: a 2.6 ns pulse swept in 0.5 ns steps across the
+       edges around the serving edge, for reads of both stores
+     - fixed
+   * - L2
+     - ``ring_rst_n`` low across one ring edge with a core reset inside it: the crossing register
+       clears the crossing at the edge at which the node's register stage, already out of reset,
+       loads a response, and the node then releases an entry of the emptied response FIFO and sends
+       responses that it had already sent (tag 65, address 0x080D).
+     - serious
+     - A copy of the node's ``sent`` flag and its release flag ``delivered`` take the crossing reset,
+       and a response counts as loaded only while both copies show it.
+     - ``ringpulse`` in the ring bench and in tb/l2: an ``rst_n`` pulse swept across a ring reset
+       pulse that spans one ring edge, with responses waiting and being sent
+     - fixed
+   * - L3
+     - The interface said that the core serves no ring request until 16 cycles after a core reset,
+       that requests waiting through a pulse that no ring edge samples are served normally, and that
+       requests in every ring slot never fill the request FIFO. In reset the core answers each
+       request that reaches it with an error, marked requests get their error once the view has held
+       for four cycles, and the FIFO fills while the core waits after a reset. The integration notes
+       gave the derivative two reset rules, and the release of a short pulse was one edge off.
+     - minor
+     - The interface, the specification and the integration notes state what the RTL does.
+     - none: statements in the documents
+     - fixed

@@ -312,6 +312,21 @@ from the releases before them as follows (design review K1 to K3 and J1):
   fifth edge after the node takes it, which still lets requests come in every ring slot without
   filling the request FIFO.
 
+Releases 1.5 and 2.2
+--------------------
+
+Release 1.5 of ``vshader`` and release 2.2 of ``vshader_l2`` are again new runs of their flows from
+the sources, with the floorplan, pin and grid scripts of 1.4 and 2.1, so the chip takes every view
+again and balances the neighbours to the new clock arrival. At the ports they differ from 1.4 and 2.1
+as follows (design review L1 and L2):
+
+- A store read that the core serves in the edges before it takes its reset, and whose data come
+  after it, is answered with an error. In 1.4 and 2.1 a reset of one ``clk`` cycle at the edge that
+  serves the read lets it be answered normally with another word.
+- Every response is sent once. In 1.4 and 2.1 a ``ring_rst_n`` pulse during which at most one
+  ``ring_clk`` edge came, together with a core reset, can clear the crossing at the edge at which
+  the node loads a response, after which the node sends responses that it had already sent.
+
 Ring requests and a core reset
 ------------------------------
 
@@ -377,5 +392,4 @@ GDS, the two constraint files, the net report and the stall run) and checks them
 ``vshader``.
 
 The host rule for ring requests around a core reset (above) does not apply to ``vshader_l2``, whose
-node refuses them itself, as that of release 1.3 does. It needs ``rst_n`` low for at least four
-``ring_clk`` cycles with ``ring_clk`` running.
+node refuses them itself under the conditions given there for each release.

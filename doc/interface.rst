@@ -83,9 +83,9 @@ while it waits (see "Both resets together"). Responses leave in the order of the
 refusals in the request's own slot, which are answered at once with an error. A request is refused so
 when it finds the request FIFO full or when the node sees the core in reset. With the request and
 response FIFOs eight entries deep, requests at one per ``ring_clk`` cycle never fill them while the
-core is running its clock, because a request gives its entry back at the fourth or fifth ``ring_clk``
-edge after the node takes it (the push at the next edge, the pointer crossing, the access and the
-return crossing).
+core is serving, which it does not for at least 16 ``clk`` cycles after a core reset, because a
+request gives its entry back at the fourth or fifth ``ring_clk`` edge after the node takes it (the
+push at the next edge, the pointer crossing, the access and the return crossing).
 
 Outside the reset rules below, either clock may stop low and restart at its rated period, and the
 block goes on where it stopped. Requests that arrive while ``clk`` is stopped wait in the request
@@ -136,7 +136,9 @@ Resets
 Each reset pin is synchronized on its own clock, and each domain leaves reset at the second rising
 edge of its clock after its pin rises. The core takes its reset at the second ``clk`` edge after
 ``rst_n`` falls, or at the third when the synchronizer resolves late, and a pulse of any width, also
-one while ``clk`` is stopped, holds it in reset for at least one cycle once the clock runs.
+one while ``clk`` is stopped, holds it in reset for at least one cycle once the clock runs. After a
+pulse during which at most one ``clk`` edge came, the core leaves reset at the third edge after
+``rst_n`` rises.
 ``attr_ready``, ``vary_valid`` and the ring node's register stage take their reset as soon as their
 pin falls. The ring node takes its first flit at the third ``ring_clk`` edge after ``ring_rst_n``
 rises. ``attr_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, so the first attribute
@@ -146,12 +148,15 @@ reset asserted at any moment.
 Core reset alone (``rst_n``)
     ``attr_ready`` and ``vary_valid`` fall at once, so no stream word moves until the core leaves
     reset. The core goes on for up to two ``clk`` edges, and a ring request that it serves in those
-    edges is performed and answered normally. From its reset on, both stream FIFOs are emptied, the
-    sequencer stops, CTRL, START_PC, STATUS and BATCHES clear, and the core serves no ring request
-    until 16 ``clk`` cycles after it leaves reset and until the ring side's view of the reset has
-    ended (below). The ring node goes on running: a request waiting for the core, or arriving during
-    the reset, is answered with an error (below), and responses already queued leave as normal. A
-    write answered with an error did not happen.
+    edges is performed and answered normally, except a store read whose data, due two cycles after
+    it is served, come after the core has taken its reset, which is answered with an error. From
+    its reset on, both stream FIFOs are emptied, the sequencer stops, and CTRL, START_PC, STATUS and
+    BATCHES clear. In reset the core answers each request that reaches it with an error and performs
+    none. After it leaves reset it answers marked requests with an error once the view has held for
+    four ``clk`` cycles, and serves unmarked requests from 16 ``clk`` cycles after it leaves reset,
+    once the ring side's view of the reset has ended (below). The ring node goes on running:
+    a request waiting for the core, or arriving during the reset, is answered with an error (below),
+    and responses already queued leave as normal. A write answered with an error did not happen.
 
 Ring reset alone (``ring_rst_n``)
     The node's register stage clears at once and ``ring_out_valid`` stays low. A flit that the node
@@ -192,10 +197,13 @@ clear the view, so ``ring_clk`` must run through a ring reset for the node to fo
 ==============================================  ================================================
 Request                                         Outcome
 ==============================================  ================================================
-Served by the core before it takes its reset    performed and answered normally
-Waits for the core when it takes its reset      served once the core serves again, at least 16
-                                                ``clk`` cycles after it leaves reset; by then
-                                                marked, as below, if the view saw the reset
+Served by the core before it takes its reset    performed and answered normally; a store read
+                                                whose data come after the core takes its reset
+                                                is answered with an error
+Reaches the core while it is in reset           answered with an error and not performed
+Waits for the core through its reset            marked, as below, if the view saw the reset;
+                                                otherwise served normally from 16 ``clk`` cycles
+                                                after the core leaves reset
 Arrives while the view holds                    refused at once in its own slot with an error,
                                                 as one that finds the request FIFO full; it
                                                 never enters the crossing
@@ -208,14 +216,16 @@ Accepted after the view ends                    served normally
 ==============================================  ================================================
 
 So no request that waits or arrives while the view holds is performed, whether or not the core clock
-runs. A marked request is answered with an error once the core serves again, because only the core
-can take a request out of the crossing. Responses still leave in the order of their requests, except
-refusals, which are sent at once. The core serves nothing until the view has ended, and the view
-starts no later than the 16 cycles that the core waits, so the marks and the crossing's clear under
-"Both resets together" are complete before the core reads the FIFO, for a pulse of any width. The
-node sees a core reset only while ``ring_clk`` runs: a pulse that no ``ring_clk`` edge samples is
-not seen, and the requests that wait through it are served normally after it, as are those that
-wait through a core reset with ``ring_clk`` stopped.
+runs. A marked request is answered with an error when it reaches the core in reset, or once the
+view has held for four ``clk`` cycles, because only the core can take a request out of the
+crossing. Responses still leave in the order of their requests, except
+refusals, which are sent at once. The core serves an unmarked request only once the view has
+ended, and the view starts within the 16 cycles that the core waits, so no request that waited
+through a reset that the view saw is performed: by then it is marked, or the crossing's clear under
+"Both resets together" has dropped it, for a pulse of any width. The node sees a core reset only
+while ``ring_clk`` runs: a pulse that no ``ring_clk`` edge samples is not seen, and of the requests
+that wait through it, those that reach the core during the reset get an error and the others are
+served normally after it, as with a core reset during which ``ring_clk`` is stopped.
 
 Where requests meet
 -------------------

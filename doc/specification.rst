@@ -436,8 +436,8 @@ Resets and modes
 Each reset pin feeds two synchronizers on its own clock:
 
 - ``vs_reset_clocked`` asserts the reset at the second rising edge after the pin falls, or at the
-  third when its first stage resolves late, and releases it at the second edge after the pin rises.
-  A catcher flop cleared by the pin feeds two flops without reset, so a pulse of any width, also one
+  third when its first stage resolves late, and releases it at the second edge after the pin rises,
+  or at the third after a pulse during which at most one edge came. A catcher flop cleared by the pin feeds two flops without reset, so a pulse of any width, also one
   while the clock is stopped, holds the domain in reset for at least one cycle once the clock runs.
 - ``vs_reset_sync`` asserts the reset at once and releases it at the second edge after the pin rises.
 
@@ -487,8 +487,12 @@ edge, and only if a sample of the ring reset taken at the edge of the flit showe
 FIFO counts as full with the request on its way. A response is loaded into the register stage at one
 edge, passed on at the next, and released from the response FIFO one edge after that, from a sample
 of the stage's ``sent`` flag. A ring reset that clears the stage before the response is passed on
-clears ``sent``, so the response is sent again after the reset. The FIFOs' pointers and clock gates
-thus see only signals that change at ``ring_clk`` edges.
+clears ``sent``, so the response is sent again after the reset. The stage can leave its reset one
+edge before the crossing register clears the crossing, so a copy of ``sent`` (``sent_entry``) and
+the release flag (``delivered``) take the crossing reset, and a response counts as loaded only while
+both copies show it. A clear at the edge at which the stage loads a response then drops its entry
+with the others, the response is sent once, and the read pointer moves only for an entry in the
+FIFO. The FIFOs' pointers and clock gates thus see only signals that change at ``ring_clk`` edges.
 
 The handler serves the request at the head of the request FIFO and takes it out as it serves it. A
 store read is answered two cycles later, when its data arrive, from the tag and address held beside
@@ -498,12 +502,20 @@ before it has been answered (``reads_waiting``), and only with room in the respo
 every read in flight. Responses therefore leave in request order. A write takes effect at the edge
 that pushes its response. A marked request is answered with an error and performs nothing.
 
-From the core reset the handler serves nothing until 16 ``clk`` cycles after the core leaves reset
-and until a two-flop synchronizer on ``clk`` (``u_ring.u_handler.u_view_sync``) shows the ring
-side's view below out of reset. The view starts at most four ``ring_clk`` edges after ``rst_n``
-falls, so every request that waited through the reset is marked, or cleared with the crossing,
-before the handler reads it, and the crossing register never clears the core half while the
-handler serves. A reset that the view never sees lets the handler go on after the 16 cycles.
+A read in flight waits on the crossing reset, while its word select and capture in the prefetch take
+the core reset, which can clear them for one cycle and leave another word behind. So a flag beside
+each read in flight (``intact``) is cleared by any cycle of core reset between the read and its
+answer, and a read without it is answered with an error.
+
+In reset the handler answers the head request with an error in every cycle in which ``clk`` runs
+and there is room for the answer. After the core reset it serves an unmarked request only from 16
+``clk`` cycles after the core leaves reset, and once a two-flop synchronizer on ``clk``
+(``u_ring.u_handler.u_view_sync``) shows the ring side's view below out of reset. It answers a
+marked request with an error once that synchronizer has shown the view in reset for four cycles, by
+when every mark is set. The view starts at most four ``ring_clk`` edges after ``rst_n`` falls, so no
+request that waited through a reset that the view saw is performed: it is marked, or cleared with
+the crossing, before the handler serves it. A reset that the view never sees lets the handler go on
+after the 16 cycles.
 
 The ring side follows the core reset through a two-flop synchronizer on ``ring_clk``
 (``u_ring.u_core_reset_view``) that samples ``u_core_port_reset``, so it sees a core reset from two
@@ -518,7 +530,8 @@ pin drives no synchronizer's data input while the chains shift.
 
 One ``ring_clk`` register, ``u_ring.crossing_request_n``, is asserted at an edge at which both the
 ring reset as taken at ring edges (``u_ring_edge_reset``) and the view of the core reset are
-asserted. It clears the ring halves of both FIFOs and the marks directly, and the core halves through
+asserted. It clears the ring halves of both FIFOs, the marks and the node's ``sent_entry`` and
+``delivered`` directly, and the core halves through
 ``u_ring.u_core_crossing_reset``, which releases at the second ``clk`` edge after the register does.
 Every pulse therefore clears both halves or neither, and neither reset alone moves a pointer that
 the other domain reads. In ``test_mode`` both halves take the OR of the two pins through a kit mux.

@@ -280,7 +280,9 @@ pulse is answered as a normal response with a word that its address does not hol
 read of 0x0912 answered with 0x00000000 for the pulse from 25.1 ns, and ten pulse starts in each
 read position). In ``ringpulse`` the same happens to a read taken at R0 with a pulse of 5 ns from
 3.0 ns after R1. With R4 free and a pulse of 5 ns from 5.5 ns after R1, the node releases a response
-from the emptied response FIFO, which the design's ``advance_when_empty`` assertion reports.
+from the emptied response FIFO, which the design's ``advance_when_empty`` assertion reports. Both
+cases pass on 1.5 and 2.2 with both seeds (a quarter to a half of the pulse starts of ``shortread``
+end in a normal response, and the rest in an error).
 
 Reset-path check
 ----------------
