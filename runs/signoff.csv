@@ -4,19 +4,19 @@ vshader,bench_stall_vertex_instr_per_cycle,0.745
 vshader,bench_vertex_instr_per_cycle,1
 vshader,bench_workload_end_ns,205891
 vshader,bench_workload_start_ns,21531
-vshader,cell_area_um2,1.21972e+06
+vshader,cell_area_um2,1.22142e+06
 vshader,core_area_um2,4.55261e+06
 vshader,die_area_um2,4.64597e+06
-vshader,excepted_endpoints,4584
+vshader,excepted_endpoints,4596
 vshader,exceptions,10
-vshader,hold_slack_ns,0.089439
+vshader,hold_slack_ns,0.11764
 vshader,max_delays_ns,7.5
 vshader,period_ns,7.5
-vshader,power_mw,76.9883
-vshader,setup_slack_ns,0.165022
-vshader,synth_cells,57988
-vshader,timed_endpoints,41667
-vshader,wire_length_um,4.80945e+06
+vshader,power_mw,77.7405
+vshader,setup_slack_ns,0.1544
+vshader,synth_cells,57935
+vshader,timed_endpoints,41687
+vshader,wire_length_um,4.8687e+06
 vshader_idle,bench_long_stall_vertex_instr_per_cycle,0.2015
 vshader_idle,bench_stall_vertex_instr_per_cycle,0.7448
 vshader_idle,bench_vertex_instr_per_cycle,1
@@ -40,19 +40,19 @@ vshader_l2,bench_stall_vertex_instr_per_cycle,0.4122
 vshader_l2,bench_vertex_instr_per_cycle,0.5
 vshader_l2,bench_workload_end_ns,393331
 vshader_l2,bench_workload_start_ns,25491
-vshader_l2,cell_area_um2,924749
+vshader_l2,cell_area_um2,927705
 vshader_l2,core_area_um2,4.1208e+06
 vshader_l2,die_area_um2,4.20964e+06
-vshader_l2,excepted_endpoints,4590
+vshader_l2,excepted_endpoints,4602
 vshader_l2,exceptions,10
-vshader_l2,hold_slack_ns,0.094173
+vshader_l2,hold_slack_ns,0.116146
 vshader_l2,max_delays_ns,7.5
 vshader_l2,period_ns,7.5
-vshader_l2,power_mw,51.2856
-vshader_l2,setup_slack_ns,0.144357
-vshader_l2,synth_cells,40993
-vshader_l2,timed_endpoints,33641
-vshader_l2,wire_length_um,3.86827e+06
+vshader_l2,power_mw,51.6551
+vshader_l2,setup_slack_ns,0.190849
+vshader_l2,synth_cells,41259
+vshader_l2,timed_endpoints,33661
+vshader_l2,wire_length_um,3.90514e+06
 vshader_restart,bench_long_stall_vertex_instr_per_cycle,0.2015
 vshader_restart,bench_stall_vertex_instr_per_cycle,0.7448
 vshader_restart,bench_vertex_instr_per_cycle,1
