@@ -317,8 +317,8 @@ Releases 1.5 and 2.2
 
 Release 1.5 of ``vshader`` and release 2.2 of ``vshader_l2`` are again new runs of their flows from
 the sources, with the floorplan, pin and grid scripts of 1.4 and 2.1, so the chip takes every view
-again and balances the neighbours to the new clock arrival. At the ports they differ from 1.4 and 2.1
-as follows (design review L1 and L2):
+again and balances the neighbours to the new clock arrival, which runs 24 and 25 give. At the ports
+they differ from 1.4 and 2.1 as follows (design review L1 and L2):
 
 - A store read that the core serves in the edges before it takes its reset, and whose data come
   after it, is answered with an error. In 1.4 and 2.1 a reset of one ``clk`` cycle at the edge that

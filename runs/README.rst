@@ -329,3 +329,29 @@ and routing stages.
      - 1.220
      - 64.0%
      - `23-release.rst <23-release.rst>`_
+   * - 24
+     - 956233d
+     - releases 1.5 and 2.2: new runs of both flows with the short-pulse fixes (store read flag,
+       node's loaded-response copy on the crossing reset); SIGNOFF PASS on both, shift +2.141
+     - 74,178
+     - +0.154
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 1.221
+     - 64.0%
+     - `24-short-resets.rst <24-short-resets.rst>`_
+   * - 25
+     - efc4474
+     - releases 1.5 and 2.2: make release from a clean clone, both configurations SIGNOFF PASS
+       with --release
+     - 74,178
+     - +0.154
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 1.221
+     - 64.0%
+     - `25-release.rst <25-release.rst>`_
