@@ -45,5 +45,5 @@ rose by 0.7 and 0.4 mW. With ``--release`` only the main bench counts for mutant
 of 20 on ``vshader``, 28 of 30 and 18 of 20 on the derivative (run 24), against the bars of 85% and
 70%.
 
-CI passed on a clean clone of 956233d in 12 minutes; the commit after it changes runs/signoff.csv
-alone.
+CI passed on a clean clone of 956233d in 12 minutes, and on one of 3e70a31, which adds these
+records, in 11 minutes.
